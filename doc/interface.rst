@@ -1,0 +1,365 @@
+.. ----------------------------------------------------------------------
+.. interface.rst  Ports, registers and cycle behaviour of sifnos_bhp
+.. ----------------------------------------------------------------------
+
+=====================================
+Sifnos-BHP precoder: block interface
+=====================================
+
+1 Overview
+==========
+
+``sifnos_bhp`` takes 24-bit complex symbols for eight slots on a valid/ready
+link, keeps them in per-slot FIFOs and, once per vector period of eight
+``sym_clk`` cycles, multiplies the vector of lit-slot symbols by the 8x8
+complex matrix of the current illumination pattern. The eight results leave
+on a 192-bit bus with eight lit flags and a strobe. A dwell table and two
+banks of coefficients are loaded by a host over AHB-Lite.
+
+This document gives everything that is visible at the ports and in the
+registers. A testbench and a reference model can be written from it alone.
+Cycle numbers refer to rising edges of ``sym_clk`` unless ``hclk`` is named.
+
+2 Ports
+=======
+
+2.1 Port list
+-------------
+
+All ports are listed below. Directions are seen from the block.
+
+=================  =====  =====  =======  ==========================================
+Port               Dir    Width  Clock    Function
+=================  =====  =====  =======  ==========================================
+sym_clk            in     1      \-       symbol clock, 80 MHz
+sym_rst_n          in     1      async    reset of the sym_clk domain, active low
+sym_valid          in     1      sym_clk  symbol offered
+sym_ready          out    1      sym_clk  symbol can be taken
+sym_data           in     28     sym_clk  slot [27:24], Q [23:12], I [11:0]
+sf_strobe          in     1      sym_clk  superframe strobe, one cycle
+vec_strobe         out    1      sym_clk  one cycle in every vector period
+vec_lit            out    8      sym_clk  beam b carries data
+vec_data           out    192    sym_clk  beam b in [24b+23:24b], Q high, I low
+hclk               in     1      \-       AHB clock, 50 MHz, asynchronous
+hresetn            in     1      hclk     AHB reset, active low
+hsel               in     1      hclk     slave select
+haddr              in     13     hclk     byte address
+htrans             in     2      hclk     transfer type
+hwrite             in     1      hclk     write
+hsize              in     3      hclk     transfer size
+hready             in     1      hclk     bus ready
+hwdata             in     32     hclk     write data
+hrdata             out    32     hclk     read data
+hreadyout          out    1      hclk     transfer done
+hresp              out    1      hclk     0 OKAY, 1 ERROR
+irq                out    1      hclk     interrupt, active high
+scan_en            in     1      \-       scan shift enable
+scan_mode          in     1      \-       scan test mode
+scan_in            in     8      \-       scan chain inputs
+scan_out           out    8      \-       scan chain outputs
+=================  =====  =====  =======  ==========================================
+
+In functional use ``scan_en`` and ``scan_mode`` are 0. Scan chain 7 belongs to
+``hclk``, chains 0 to 6 to ``sym_clk``. The chains are stitched in the layout,
+so in the RTL ``scan_out`` is 0 and ``scan_in`` is unused.
+
+2.2 Numbers and formats
+-----------------------
+
+Symbols are signed 12-bit integers. Coefficients are signed Q1.11 values,
+12 bits each. A complex value of 24 bits holds I in its low 12 bits and Q in
+its high 12 bits. Slots 0 to 7 are the cluster's beams, and slot k of the
+input is beam k of the output.
+
+3 Resets
+========
+
+3.1 sym_clk domain
+------------------
+
+``sym_rst_n`` is asserted asynchronously. Its release passes through a
+two-flop synchronizer, so the domain leaves reset at the second rising edge of
+``sym_clk`` after ``sym_rst_n`` rises. That edge is called E2 below, and
+cycle 0 is the cycle that begins at E2. The first register update is at the
+edge that ends cycle 0.
+
+A reset of this domain empties the FIFOs, stops the scheduler (CTRL.EN = 0),
+selects bank 0 as active, clears every pending request and returns every
+register to the value in section 6. The SRAM contents (dwell table and both
+coefficient banks) are kept. During the reset and in cycle 0:
+
+* ``sym_ready``, ``vec_strobe``, ``vec_lit`` and ``vec_data`` are 0;
+* every AHB access completes with ERROR, including one already waiting
+  (section 5.4).
+
+3.2 hclk domain
+---------------
+
+``hresetn`` is asserted asynchronously and released synchronously to ``hclk``
+by the AHB system, so the front end uses it directly. The first ``hclk`` edge
+with ``hresetn`` high may already sample a transfer. A reset of this domain
+alone returns the front end to idle. An access in flight at that time may or
+may not take effect on the ``sym_clk`` side, and its response is discarded.
+During the reset ``hreadyout`` is 1, ``hresp`` is 0 and ``hrdata`` is 0.
+
+Either reset may be asserted alone, for any length of time, at any time.
+No acknowledge from before a reset completes a later access, and no request
+from before a reset is served after it (section 5.4).
+
+4 Symbol and vector path
+========================
+
+4.1 Symbol link
+---------------
+
+A symbol is taken at a rising edge T where ``sym_valid`` and ``sym_ready``
+are both 1. It is held in a link register during the next cycle and written to
+its slot's FIFO at edge T+1. A symbol whose slot field is 8 to 15 is taken
+and dropped at T+1: DROP_COUNT increments and IRQ_STATUS.DROP is set.
+
+Each slot has a FIFO of 128 symbols. Its occupancy ``occ[k]`` counts a symbol
+from edge T+1 and stops counting it at the step decision that consumes it
+(section 4.3). Its read-pending flag ``pend[k]`` is set at the decision edge D
+of a step in which slot k is lit, and cleared at edge D+k+1, unless another
+step sets it at that edge.
+
+``sym_ready`` is a register. At each rising edge it is loaded with 1 when
+the domain is out of reset and every slot has ``occ[k] + pend[k] <= 125``,
+using the values before the edge, and with 0 otherwise. It never depends on
+``sym_data``. The margin of three covers the symbol in the link register, the
+one taken at that edge and the one that may be taken at the next.
+
+4.2 Vector period
+-----------------
+
+A period counter runs from 0 to 7 and is 0 in cycle 0, so period boundaries
+lie at the edges that end cycles 7, 15, 23 and so on. The cycle in which the
+counter is 7 is the decision cycle, and the edge D that ends it is the
+decision edge of that period.
+
+4.3 Step decision
+-----------------
+
+At every decision edge D the scheduler takes the following actions, in this
+order of priority, using the state before the edge.
+
+1. Superframe switch. If a strobe is pending (``sf_strobe`` was 1 at an edge
+   after the previous decision edge, up to and including D-1), the strobe is
+   cleared. If a swap is pending, the active bank flips and the swap is no
+   longer pending, and IRQ_STATUS.SWAP is set. IRQ_STATUS.SUPERFRAME is set.
+   If CTRL.EN is 1, the scheduler runs from entry 0: index 0, its lit mask,
+   pattern and length. If CTRL.EN is 0, the scheduler stops.
+2. Otherwise, if CTRL.EN is 0, the scheduler stops.
+3. Otherwise, if the scheduler runs and its dwell count has reached the last
+   period of the entry, the next entry is taken: index i+1 when
+   i < TABLE_LAST, else the walk ends (STATUS.TABLE_END = 1,
+   IRQ_STATUS.TABLE_END set) and every period is blank, with nothing
+   consumed and no underflow counted, until the next superframe switch.
+4. Otherwise the scheduler stays in its entry and counts one more period.
+
+``sf_strobe`` sampled at D itself is acted on at D+8. A strobe and a dwell end
+in one period give entry 0. Several strobes before one decision edge count as
+one. A scheduler that is stopped starts only at a superframe switch with
+CTRL.EN = 1, so the first period after CTRL.EN is set runs entry 0 from the
+first strobe.
+
+An entry of length L (L = 0 means 65,536) lasts exactly L periods, counted
+from the decision edge that selects it. The period that follows the decision
+edge uses the selected entry's lit mask M and pattern P. It is a step when
+the scheduler runs, M is not zero and ``occ[k] >= 1`` for every k in M (values
+before D). A step consumes one symbol from each lit slot (``occ[k]`` drops by 1
+at D). When the scheduler runs, M is not zero and some lit slot is empty, the
+period is blank, nothing is consumed, UNDERFLOW_COUNT increments and
+IRQ_STATUS.UNDERFLOW is set. The dwell count advances in every period, blank
+or not, so dwell switches stay on the symbol timeline.
+
+4.4 Vector arithmetic
+---------------------
+
+For a step with lit mask M and pattern P in bank B, let ``s[k]`` be the symbol
+consumed from slot k (0 for k not in M) and ``c[b][k]`` the coefficient of
+beam b in column k of pattern P, bank B (section 7.3). For each beam b
+
+* ``acc[b] = sum over k of c[b][k] * s[k]``, complex, in full precision;
+* each part of ``y[b]`` is ``(acc + 1024) >>> 11`` (arithmetic shift, so
+  rounding is half up), saturated to -2048 .. 2047.
+
+4.5 Vector output
+-----------------
+
+``vec_strobe`` is 1 in every cycle whose period counter is 2, and 0 otherwise,
+so it is first high in cycle 2. ``vec_lit`` and ``vec_data`` change only at
+the edge that raises ``vec_strobe``, and hold until the next such edge.
+
+The step decided at edge D leaves at edge D+10: ``vec_lit = M`` and beam b of
+``vec_data`` is ``y[b]`` for b in M and 0 otherwise. A blank period gives
+``vec_lit = 0`` and ``vec_data = 0`` at its D+10.
+
+4.6 Throughput and latency
+--------------------------
+
+With all slots lit and symbols offered in every cycle, a vector leaves in
+every period, 8 cycles a vector. The latency of a vector runs from the edge T
+at which the last of its symbols is taken to the edge at which ``vec_strobe``
+rises with it. The earliest decision that can use a symbol taken at T is at
+T+2, so the latency is 12 cycles when T+2 is a decision edge and 19 at worst.
+The limit is 19 cycles.
+
+5 Host interface
+================
+
+5.1 Transfers
+-------------
+
+The slave samples a transfer at an ``hclk`` edge where ``hsel``, ``htrans[1]``
+and ``hready`` are 1. ``htrans`` IDLE and BUSY get a zero-wait OKAY. Only word
+transfers are served: ``hsize`` other than 2 gives ERROR. Every served
+transfer stalls with ``hreadyout`` low until the ``sym_clk`` side has served
+it. An ERROR takes two cycles, the first with ``hreadyout = 0, hresp = 1`` and
+the second with ``hreadyout = 1, hresp = 1``. ``hrdata`` is 0 except in the
+last cycle of a read that completes with OKAY.
+
+5.2 Front end states
+--------------------
+
+The front end keeps the transfer's address and direction from the address
+phase. It raises its request at an ``hclk`` edge at which all of these hold:
+the transfer is in its data phase, the synchronized acknowledge is 0, the
+synchronized ``sym_clk`` reset state is 0, and the edge is the 16th ``hclk``
+edge after ``hresetn`` rose or a later one. At that edge it loads the hold
+registers with the address, the direction and ``hwdata``. At the first edge at
+which the synchronized acknowledge is 1 it takes the response and drops the
+request, and the transfer completes in the next cycle. At an edge of the data
+phase at which the synchronized ``sym_clk`` reset state is 1, the request is
+dropped and the transfer completes with ERROR, whatever the acknowledge.
+
+The 16-edge wait after ``hresetn`` lets an acknowledge that answers a request
+from before the reset rise and fall before a new request can rise, and keeps
+the hold registers still while the ``sym_clk`` side may be reading them. A
+transfer sampled in the first cycle after ``hresetn`` rises is therefore
+served after that wait.
+
+5.3 Crossing timing
+-------------------
+
+Request, acknowledge, the ``sym_clk`` reset state and the interrupt each cross
+through a two-flop synchronizer. The ``sym_clk`` side serves a request at the
+first edge S at which its synchronized request is 1 while it is idle:
+
+* a register write takes effect at S, and logic that samples the register at
+  S sees the old value;
+* a register read returns the value before S;
+* an SRAM write or read is issued at S, a read's data is taken at S+1;
+* the acknowledge rises at S+1 for an SRAM read and at S otherwise.
+
+The acknowledge stays high until the synchronized request is seen low, and
+falls at that edge. The address, direction and write data registers that cross
+have no reset, and are read only while the request is high.
+
+5.4 Resets and the crossing
+---------------------------
+
+After its own reset the ``sym_clk`` side is not ready: it serves nothing and
+reports its reset state as 1 until it sees the synchronized request low.
+While the front end sees that state, it completes every transfer with ERROR
+and raises no request. A request from before a ``sym_clk`` reset is therefore
+never served after it, and the first transfer after the reset is served once
+the state has cleared.
+
+6 Registers
+===========
+
+6.1 Address map
+---------------
+
+The 13-bit byte address space is divided as follows. Addresses must be word
+aligned. An unaligned or unmapped address gives ERROR and has no effect.
+
+================  =================  ===================================
+Range             Contents           Access
+================  =================  ===================================
+0x0000 - 0x003F   registers          section 6.2
+0x0400 - 0x07FF   dwell table        256 words, read and write
+0x1000 - 0x1BFF   coefficients       6 x 128 words of the shadow bank
+================  =================  ===================================
+
+6.2 Register list
+-----------------
+
+The registers are listed below. Reserved bits read 0 and ignore writes.
+Addresses not listed inside 0x0000 - 0x003F give ERROR.
+
+=======  ===============  =====  =======  ===========================================
+Offset   Name             Bits   Reset    Function
+=======  ===============  =====  =======  ===========================================
+0x000    CTRL             [0]    0        EN: scheduler enable
+\        \                [1]    0        SWAP: write 1 to request a bank swap, reads pending
+\        \                [11:8] 0        reserved for the switching guard
+0x004    STATUS           [0]    0        RUNNING
+\        \                [1]    0        BANK: active coefficient bank
+\        \                [2]    0        SWAP_PENDING
+\        \                [3]    0        TABLE_END: walk passed TABLE_LAST
+\        \                [15:8] 0        INDEX: current dwell entry
+0x008    TABLE_LAST       [7:0]  0        last entry of the walk
+0x00C    IRQ_STATUS       [4:0]  0        write 1 to clear
+0x010    IRQ_ENABLE       [4:0]  0        enables of IRQ_STATUS bits
+0x014    UNDERFLOW_COUNT  [15:0] 0        blank periods for want of symbols
+0x018    DROP_COUNT       [15:0] 0        symbols with slot 8 to 15
+0x020    FIFO_LEVEL0..7   [7:0]  0        ``occ[k]`` at 0x020 + 4k, read only
+=======  ===============  =====  =======  ===========================================
+
+IRQ_STATUS bits: [0] UNDERFLOW, [1] DROP, [2] SUPERFRAME, [3] SWAP,
+[4] TABLE_END. ``irq`` is the synchronized OR of IRQ_STATUS AND IRQ_ENABLE.
+
+6.3 Rules where requests meet
+-----------------------------
+
+The outcome is fixed wherever a host access and the ``sym_clk`` logic meet on
+one register or memory in one cycle, as listed below.
+
+==============================================  ======================================
+Case                                            Outcome
+==============================================  ======================================
+IRQ_STATUS bit set and cleared at one edge      the bit stays set
+Counter written and incremented at one edge     the counter is cleared and then counts
+                                                the event, so it reads 1
+Counters at 65,535                              they hold (saturate)
+Write to CTRL.EN at a decision edge             the decision sees the old value
+Write of SWAP = 1 at a superframe switch        the swap is pending for the next switch
+Write to the dwell table or TABLE_LAST          ERROR and no write while CTRL.EN = 1
+Write to the coefficients                       ERROR and no write while a swap is
+                                                pending
+Read of the coefficients at a bank flip         the bank before the edge S
+Read of the dwell table                         allowed at any time
+FIFO write and step read of one FIFO word       cannot occur: ``sym_ready`` is held
+                                                low by ``pend[k]``
+Strobe and dwell end in one period              entry 0 is taken
+Reset of either domain in mid-access            see sections 3 and 5.4
+==============================================  ======================================
+
+7 Memories and word formats
+===========================
+
+7.1 Dwell entry
+---------------
+
+A dwell entry holds the length in vector periods in bits [15:0] (0 means
+65,536), the pattern in bits [19:16] and the lit mask in bits [27:20]. Bits
+[31:28] are stored and ignored.
+
+7.2 Entry 0 copy
+----------------
+
+The scheduler keeps a copy of entry 0, because a superframe switch must
+select entry 0 within the decision cycle. While CTRL.EN is 0 the copy is
+reloaded from the dwell table in every cycle, so it is current after any
+reset and after any host write. While CTRL.EN is 1 the table cannot change.
+
+7.3 Coefficients
+----------------
+
+Each of the six coefficient memories holds two banks of 16 patterns of 8
+columns, addressed {bank, pattern[3:0], column[2:0]}. The column of 192 bits
+is {coef5, ..., coef0}, and beam b takes bits [24b+23:24b]. Host word w of the
+coefficient range (byte address 0x1000 + 4w, w = 0 to 767) is word w mod 128
+of memory w / 128 in the shadow bank, which is the bank that is not active.
