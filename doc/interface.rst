@@ -311,6 +311,11 @@ Offset   Name             Bits   Reset    Function
 IRQ_STATUS bits: [0] UNDERFLOW, [1] DROP, [2] SUPERFRAME, [3] SWAP,
 [4] TABLE_END. ``irq`` is the synchronized OR of IRQ_STATUS AND IRQ_ENABLE.
 
+STATUS.RUNNING is set at a superframe switch with CTRL.EN = 1 and cleared at
+the decision edge at which the scheduler stops or the walk ends. STATUS.INDEX
+is the entry in use, and keeps the last entry after the walk ends.
+STATUS.TABLE_END is cleared at the next superframe switch or stop.
+
 6.3 Rules where requests meet
 -----------------------------
 

@@ -1,0 +1,683 @@
+.. ----------------------------------------------------------------------
+.. spec.rst  Specification of the Sifnos-BHP precoder
+.. ----------------------------------------------------------------------
+
+=====================================
+Sifnos-BHP precoder: specification
+=====================================
+
+1 Design
+========
+
+1.1 Function
+------------
+
+Sifnos-BHP is the precoding stage of a gateway modulator that serves one
+eight-beam cluster. Symbols for eight slots, one slot per beam, arrive on a
+valid/ready link and wait in per-slot FIFOs. Once per vector period a dwell
+scheduler decides whether a vector step starts. A step reads one symbol from
+each lit slot and multiplies the vector by the 8x8 complex matrix of the
+current illumination pattern. Eight multiply-accumulate lanes, one per beam,
+produce the eight output samples, which leave on the east edge with eight lit
+flags and a strobe. A host loads the dwell table and the coefficients over
+AHB-Lite.
+
+The dwell table holds up to 256 entries of pattern, lit mask and length. The
+scheduler walks it from entry 0 to TABLE_LAST and restarts at entry 0 on each
+superframe strobe. Coefficients are kept in two banks of 16 patterns. The host
+writes the shadow bank, and the banks swap at a superframe strobe once a swap
+has been requested. Everything seen at the ports and in the registers is given
+in "Sifnos-BHP precoder: block interface", which this document does not
+repeat.
+
+1.2 Blank periods
+-----------------
+
+A period in which no step starts is blank. It leaves ``vec_lit = 0`` and
+``vec_data = 0``. A period is blank when the scheduler is stopped, when the lit
+mask is zero, when a lit slot is empty (an underflow, which is counted), and
+after the walk has passed TABLE_LAST until the next superframe strobe. The
+dwell count advances in blank periods too, so dwell switches stay on the
+symbol timeline. The block interface, section 4.3, gives the rules in order of
+priority.
+
+1.3 Structure
+-------------
+
+The block is one level, ``sifnos_bhp``, laid out flat in sky130hd. Each unit
+is one module in one file, and SRAMs, clock gates and synchronizers are placed
+behind wrappers. The units are listed below.
+
+==============  =========  ==================================================
+Unit            Clock      Function
+==============  =========  ==================================================
+bhp_input       sym_clk    link register, slot decode, FIFO write, drops
+bhp_fifo_ctrl   sym_clk    pointers, occupancy, read-pending flags,
+                           ``sym_ready``
+bhp_scheduler   sym_clk    period timer, table walk and prefetch, dwell
+                           count, superframe and bank swap, step decision,
+                           SRAM read addresses, lane clock enables
+bhp_lane (x8)   gated      coefficient and symbol registers, complex
+                           multiply-accumulate, rounding, saturation
+bhp_output      gated      vector register, lit flags, strobe
+bhp_regs        sym_clk    registers, host access to SRAM port 0, interrupts
+bhp_ahb         hclk       AHB-Lite slave, request side of the crossing
+bhp_sram_*                 wrappers of the two SRAM macros
+bhp_clock_gate             wrapper of sky130_fd_sc_hd__sdlclkp
+bhp_sync                   two-flop synchronizer
+bhp_reset_sync             reset synchronizer of sym_clk
+==============  =========  ==================================================
+
+1.4 Sizing
+----------
+
+The top has one sizing parameter, ``NUM_LANES`` (4 or 8 accepted). The vector
+period is 64 / NUM_LANES cycles. At 8 lanes a vector leaves every 8 cycles,
+which is 10 Mbaud per beam at 80 MHz. At 4 lanes the period is 16 cycles, the
+throughput halves and the worst latency grows to 35 cycles, so only 8 lanes
+meets this specification. The planned size is 37,000 standard cells. If the
+first synthesis at 8 lanes is far from it, the planned size is corrected.
+
+2 Clocks and resets
+===================
+
+2.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. Setup is timed at ss, 1.60 V,
+100 C (ss_100C_1v60) and hold at ss and at ff (ff_n40C_1v95). The clocks and
+their setup and hold uncertainties are listed below.
+
+=========  =======  ======  =======  =======================================
+Clock      Period   Setup   Hold     Contents
+=========  =======  ======  =======  =======================================
+sym_clk    12.5 ns  0.4 ns  0.05 ns  everything but the AHB front end
+hclk       20.0 ns  0.6 ns  0.05 ns  AHB front end, synchronizers into hclk
+=========  =======  ======  =======  =======================================
+
+2.2 Port budgets
+----------------
+
+The budgets in functional mode are listed below. The last column is what is
+left inside the block after the external delay and the setup uncertainty.
+
+==============================  =======  =========  ========  =============
+Ports                           Clock    Direction  External  Left in block
+==============================  =======  =========  ========  =============
+sym_valid, sym_data             sym_clk  in         5.0 ns    7.1 ns
+sym_ready                       sym_clk  out        5.0 ns    7.1 ns
+sf_strobe                       sym_clk  in         6.5 ns    5.6 ns
+vec_data, vec_lit, vec_strobe   sym_clk  out        5.6 ns    6.5 ns
+AHB-Lite inputs, hresetn        hclk     in         9.0 ns    10.4 ns
+hrdata, hreadyout, hresp, irq   hclk     out        9.0 ns    10.4 ns
+==============================  =======  =========  ========  =============
+
+The scan ports take 40 % of the period in both modes. In shift mode all
+ports have an external delay of 40 % of the 50 ns period (20.0 ns).
+``sym_rst_n`` is asynchronous and is bounded by a maximum delay of 12.5 ns.
+``sf_strobe`` comes from the timing unit across the die, so its pin is placed
+beside ``sym_clk`` at the middle of the south edge and it is registered once
+before the decision uses it. Each port is driven by a sky130_fd_sc_hd__buf_2
+and loaded with 35 fF.
+
+2.3 Resets
+----------
+
+``sym_rst_n`` is asserted asynchronously and released through
+``bhp_reset_sync``, a two-flop synchronizer. The sym_clk registers with a
+reset take the synchronized reset asynchronously. ``hresetn`` is released
+synchronously by the AHB system, so the front end takes it directly and its
+release is timed as an AHB input. A synchronizer there would hold the front
+end in reset for two cycles in which a master may already start a transfer.
+
+Either reset may be asserted alone. What each does at the ports is given in
+the block interface, section 3. The SRAM contents are kept through both. The
+register copy of dwell entry 0 is reloaded from the table in every cycle while
+CTRL.EN is 0, so it is valid again two cycles after a sym_clk reset without
+a reload of the table.
+
+2.4 Clock-domain crossing
+-------------------------
+
+Host accesses cross between the clocks by a four-phase request/acknowledge
+handshake on levels. A toggle handshake is not used, because a toggle pair
+falls out of step when one side alone is reset and a request is then
+replayed. The front end raises its request only while the synchronized
+acknowledge is 0, and loads the address, direction and write-data hold
+registers at the edge at which it raises it. The hold registers have no reset,
+so a request that has crossed always carries whole values. After its own reset
+the sym_clk side serves nothing until it has seen the request low, and it
+reports its reset state to hclk through a synchronizer. While that state is
+1, the front end completes all transfers with ERROR.
+
+After ``hresetn`` rises, the front end raises no request before the 16th hclk
+edge. An acknowledge that answers a request from before the reset has fallen
+on the hclk side within about 100 ns of the reset's assertion (three sym_clk
+periods and three hclk periods). The wait of 320 ns therefore covers it with a
+margin of three, even for a reset of one cycle.
+
+Request, acknowledge, the sym_clk reset state and the interrupt each cross
+through ``bhp_sync``. Paths between the clocks are bounded by a maximum delay
+of 12.5 ns, one sym_clk period, so the hold registers have settled by the time
+the sym_clk side sees the synchronized request.
+
+3 Modes
+=======
+
+The block has two timing modes, listed below. The constraints describe each
+mode in a file of its own.
+
+=======  ========  ========  =======  =========  ==========================
+Mode     sym_clk   hclk      scan_en  scan_mode  Use
+=======  ========  ========  =======  =========  ==========================
+func     12.5 ns   20.0 ns   0        0          operation
+shift    50.0 ns   50.0 ns   1        1          scan shift at 20 MHz
+=======  ========  ========  =======  =========  ==========================
+
+In shift mode ``scan_mode`` bypasses the reset synchronizer, so ``sym_rst_n``
+controls the sym_clk resets directly, and ``scan_en`` opens the clock gates
+through their test enable. Uncertainties are those of functional mode.
+
+4 Step pipeline
+===============
+
+4.1 Step decision
+-----------------
+
+A period counter runs from 0 to 7. The cycle in which it is 7 is the decision
+cycle, and D is the edge that ends it. The decision is formed in that cycle
+from registered state. It selects the current entry, the prefetched next entry
+or the copy of entry 0, and starts a step when the scheduler runs, the lit
+mask is not zero and every lit slot is non-empty. In the same cycle its result
+updates the read pointers, occupancies, read-pending flags, dwell counter and
+table index, and drives the read address and chip select of the two FIFO and
+six coefficient SRAMs. The decision stays in one cycle, because the latency
+chain of section 7 has no cycle to spare. Terms that can be registered ahead
+of it, such as a flag that the dwell ends next period, are allowed where the
+port behaviour is unchanged.
+
+A superframe switch takes entry 0 from the register copy, because the SRAM
+cannot deliver entry 0 within the decision cycle. The active bank flips at the
+decision edge of a superframe switch with a swap pending, not inside a
+period. While the scheduler runs, the next entry is read from u_dwell at D+1
+after a switch and is held in registers from D+2.
+
+4.2 Cycle table
+---------------
+
+The table below follows one step at 8 lanes. Edge D+k is k edges after D, and
+the phase is that of the cycle which the edge ends.
+
+=============  =====  ======================================================
+Edge           Phase  Action
+=============  =====  ======================================================
+D              7      decision, pointers and counters updated, read-pending
+                      flags set, ``prev_mask`` takes the old ``step_mask``,
+                      reads of FIFO slot 0 and coefficient column 0 issued
+D+k, k=1..7    k-1    reads of FIFO slot k and coefficient column k issued
+D+k+1, k=0..7  k      lane input registers take coefficient k and symbol k
+                      (0 for an unlit slot), ``pend[k]`` cleared
+D+2            1      accumulators load the product of column 0, with no
+                      clear
+D+k+2, k=1..6  k+1    accumulators add the product of column k
+D+8            7      next decision, ``prev_mask`` takes this step's mask
+D+9            0      last accumulation (column 7)
+D+10           1      output register takes the rounded, saturated vector,
+                      ``vec_strobe`` is high in the following cycle
+=============  =====  ======================================================
+
+Read data of an access issued at edge E is valid after the falling edge of the
+cycle that E starts, and is taken at E+1.
+
+4.3 Lane and output clock gates
+-------------------------------
+
+A step runs two edges into the period after next, so the lane gates cannot
+follow the current decision alone. Lane b is clocked at edges D+1 to D+9 of
+each step whose mask M holds b. Its enable is formed only from registers:
+
+``lane_enable[b] = step_mask[b] | (phase == 0 & prev_mask[b])``
+
+where ``phase`` is the counter in the cycle before the edge. Edges D+1 to D+8
+follow cycles in which ``step_mask`` still holds M. Edge D+9 follows the
+phase-0 cycle of the period after, in which ``step_mask`` already holds the
+next step and ``prev_mask`` holds M. No lane register acts at D, so no path
+runs from the decision straight to the lane gates.
+
+The output register's gate opens for the edge that ends phase 1 when
+``prev_mask`` is not zero or the register does not hold a blank vector. The
+first blank period therefore loads zeros, and later blank periods leave the
+gate closed. ``vec_strobe`` is an ungated flop.
+
+4.4 FIFO read pending
+---------------------
+
+The read pointers and the decision's occupancy move at D, but slot k is read
+only at D+k. The free space that drives ``sym_ready`` therefore counts a
+started step's word as occupied until its read is issued, through
+``pend[k]``, set at D and cleared at D+k+1. Without it a full slot would take
+a new symbol into the word about to be read. The rule is in the block
+interface, section 4.1.
+
+5 Memories
+==========
+
+5.1 Instances
+-------------
+
+The nine macros are the kit's 1RW+1R SRAMs. The two FIFO macros are
+sky130_sram_2kbyte_1rw1r_32x512_8 and the others
+sky130_sram_1kbyte_1rw1r_32x256_8. All their ports run on the ungated
+``sym_clk``. Their use is listed below.
+
+==============  ======  =====================  ===============  ==================================
+Instance        Words   Port 0                 Port 1           Address
+==============  ======  =====================  ===============  ==================================
+u_fifo0         512     writes of slots 0-3    step reads       {slot[1:0], pointer[6:0]}
+u_fifo1         512     writes of slots 4-7    step reads       {slot[1:0], pointer[6:0]}
+u_dwell         256     host                   prefetch, copy   entry index
+u_coef0..5      256     host                   step reads       {bank, pattern[3:0], column[2:0]}
+==============  ======  =====================  ===============  ==================================
+
+The six coefficient macros are read in lockstep. Each FIFO macro holds four slots of 128 words. A FIFO word is ``{8'h00,
+symbol[23:0]}``, written with all four byte masks set. The dwell entry and the
+coefficient column are laid out as the block interface, sections 7.1 and 7.3,
+gives them. Because lane b takes bits [24b+23:24b] of the 192-bit column,
+u_coef0 to u_coef2 feed lanes 0 to 3 and u_coef3 to u_coef5 feed lanes 4 to 7.
+Host port-0 accesses to a coefficient macro use the address ``{~bank,
+word[6:0]}``, which is the shadow bank.
+
+5.2 Pins and drive
+------------------
+
+In R0 a macro has its port-1 data and ``clk1`` on the north edge, ``csb1`` at
+the top of the east edge, and its port-1 address bits near the south-east
+corner, with bit 0 (bits 0 and 1 on the 512-word macro) on the north edge.
+Port 0 has its data and mask on the south edge, and its address, chip select,
+write enable and clock on the west edge or near the south-west corner. The Liberty of the macros sets a slew limit of 0.04 ns on
+the address and mask pins that no cell meets at ss. These 184 pins
+(7 x 20 + 2 x 22) are listed as macro pins with that reason, held to the
+constraints' transition limit, and driven by a strong buffer placed beside
+each pin.
+
+5.3 Timing model
+----------------
+
+The macros have a typical-only Liberty model (TT, 1.8 V, 25 C). Each figure
+in this document that rests on it is marked as an estimate, and sign-off
+derates these instances by 10 %. Read data leaves the macro 0.34 to 0.53 ns
+after the falling edge of its clock. The address setup is 0.103 ns.
+
+6 Registers
+===========
+
+The address map, the register list and the outcome where host and scheduler
+meet on one register or memory are given in the block interface, section 6.
+The registers live in ``bhp_regs`` on sym_clk, and ``irq`` is synchronized
+into hclk. CTRL bits [11:8] are reserved for the switching guard of section
+16. The host interface carries only table loads
+and status reads, so the several cycles of each clock that the handshake
+takes per access are of no concern.
+
+7 Throughput and latency
+========================
+
+7.1 Throughput
+--------------
+
+With all eight slots lit and a symbol offered in every cycle, a step starts in
+each period, so a vector leaves every 8 cycles. The bench reports this as
+``vector_cycles`` and the limit is 8.0.
+
+7.2 Latency chain
+-----------------
+
+Latency runs from the edge T at which the last symbol of a vector is taken to
+the edge at which ``vec_strobe`` rises with that vector. The chain is listed
+below.
+
+========  ===========================================================
+Edge      Event
+========  ===========================================================
+T         symbol taken into the link register
+T+1       symbol written to its FIFO and counted in ``occ[k]``
+D         first decision edge at or after T+2 that starts the step
+D+10      vector in the output register, ``vec_strobe`` rises
+========  ===========================================================
+
+The decision at D uses occupancies from before D, so the earliest decision
+edge that sees the symbol is T+2. When T+2 is a decision edge, the latency is
+2 + 10 = 12 cycles. When T+1 is a decision edge, the symbol misses it and the
+next decision edge is T+9, so the latency is 9 + 10 = 19 cycles. Symbols taken
+at the other six phases fall between, so the latency is 12 to 19 cycles. The
+limit is 19 cycles, which leaves no cycle to spare. A timing fix on this chain
+must not add a register stage, and the multiply-accumulate stays in one
+cycle. The bench reports the worst case as ``latency_cycles``.
+
+7.3 Budgets on the chain
+------------------------
+
+The two tightest parts of the chain are budgeted below. Both rest on the SRAM
+model, so both are estimates.
+
+==============================  ===========================================  ========
+Path                            Arithmetic                                   Budget
+==============================  ===========================================  ========
+decision to SRAM address        12.5 - 0.4 uncertainty - 1.1 x 0.103 setup   11.99 ns
+SRAM read data to lane input    6.25 half period - 1.1 x 0.529 access        5.27 ns
+                                - 0.4 uncertainty
+==============================  ===========================================  ========
+
+The decision budget is shared between the logic and the wire across the macro
+field, which is the main risk of the design. Both budgets are further reduced
+by clock skew and by the setup of the capturing register.
+
+8 Multiply-accumulate
+=====================
+
+Coefficients are signed Q1.11 and symbols are signed 12-bit integers. Each
+lane forms one complex product per cycle:
+
+``pr = cr * sr - ci * si``, ``pi = cr * si + ci * sr``
+
+A 12 x 12 signed product lies within +/-2^22, because the largest magnitude
+is (-2048) x (-2048). A part of the complex product lies within +/-2^23, and
+the sum of eight columns within +/-2^26. The value +2^26 needs 28 bits in two's
+complement, so each accumulator part is 28 bits wide and cannot overflow.
+
+The output of each part adds 1024 and shifts right arithmetically by 11, which
+rounds half up (1.5 gives 2 and -1.5 gives -1), and then saturates to -2048 to
+2047. The result can reach +/-2^15 before saturation. The rule is stated in the
+block interface, section 4.4.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline follows from 46 % utilization, counted as standard cells, taps and
+macros over the core, and an aspect ratio of 1.3:1. Taps are
+sky130_fd_sc_hd__tapvpwrvgnd_1 (0.46 x 2.72 um) placed every 27.6 um in each
+row and offset by 13.8 um in alternate rows, which is 1.67 % of the row area
+outside the macros. The area sum is given below.
+
+==================================================  ==============
+Item                                                Area (um2)
+==================================================  ==============
+7 x 256x32 SRAM, 479.78 x 397.5 um                  1,334,988
+2 x 512x32 SRAM, 683.1 x 416.54 um                    569,077
+Standard cells, 37,000 at 12 um2 (estimate)           444,000
+Taps, 1.67 % of core minus macros                      55,346
+Total                                               2,403,411
+Core, 5,666 sites by 737 rows (46.0 %)              5,224,814
+==================================================  ==============
+
+With taps counted, the core area A solves 0.46 A = 2,348,065 + 0.0167 (A -
+1,904,065), which gives A = 5.225 mm2. At 1.3:1 that is 2,606.2 x 2,004.8 um,
+rounded to 5,666 sites of 0.46 um (2,606.36 um) by 737 rows of 2.72 um
+(2,004.64 um). The die adds 22 sites and 4 rows on each side for the pins, so
+it is 2,626.60 x 2,026.40 um. The cell figure is an estimate, which the first
+synthesis replaces, and the core is then recomputed with the same sum.
+
+9.2 Bands
+---------
+
+Data flows west to east with the host on the south, so the core is laid out in
+horizontal bands, listed below from south to north. The lane band takes the
+height that the others leave.
+
+================  ====================  ======  ==========================================
+Band              y in core (um)        Height  Contents
+================  ====================  ======  ==========================================
+Host band         0 to 200.00           200.00  AHB front end, bhp_regs, host paths to the
+                                                south row's port 0
+South macro row   200.00 to 616.54      416.54  u_fifo1, u_coef0, u_coef1, u_coef2
+Lane band         616.54 to 1,528.10    911.56  bhp_input at the west edge, lanes 0 to 3
+                                                along the south row and 4 to 7 along the
+                                                north row, u_dwell and bhp_scheduler at
+                                                the middle, clock root at the centre
+North macro row   1,528.10 to 1,944.64  416.54  u_fifo0, u_coef3, u_coef4, u_coef5
+North channel     1,944.64 to 2,004.64  60.00   host paths to the north row's port 0
+================  ====================  ======  ==========================================
+
+The lane band less u_dwell is 2.185 mm2 and would hold all estimated cells at
+20 %. Over the whole core the cells and taps fill 15 % of the area outside
+the macros.
+
+9.3 Macro placement
+-------------------
+
+The macro rows face the lane band with their port-1 edges. The south row is in
+R0 and the north row in MX, so port 1 faces south there. In each row the
+macros' port-1 edges are aligned on the lane band, so the shorter 256-word
+macros leave a strip of 19.04 um on their far side. u_dwell is centred in the
+lane band west of the clock root, which leaves strips of 257 um above and
+below it for the lanes. The positions are given
+below in core coordinates.
+
+===========  ======  =====================  =====================
+Instance     Orient  x (um)                 y (um)
+===========  ======  =====================  =====================
+u_fifo1      R0      40.00 to 723.10        200.00 to 616.54
+u_coef0      R0      783.10 to 1,262.88     219.04 to 616.54
+u_coef1      R0      1,322.88 to 1,802.66   219.04 to 616.54
+u_coef2      R0      1,862.66 to 2,342.44   219.04 to 616.54
+u_fifo0      MX      40.00 to 723.10        1,528.10 to 1,944.64
+u_coef3      MX      783.10 to 1,262.88     1,528.10 to 1,925.60
+u_coef4      MX      1,322.88 to 1,802.66   1,528.10 to 1,925.60
+u_coef5      MX      1,862.66 to 2,342.44   1,528.10 to 1,925.60
+u_dwell      R0      783.10 to 1,262.88     873.57 to 1,271.07
+===========  ======  =====================  =====================
+
+A row needs 40 + 683.1 + 3 x (60 + 479.78) = 2,342.44 um, which leaves an east
+region of 2,606.36 - 2,342.44 = 263.92 um. The channels and gaps serve the
+macro pins as listed below.
+
+================  ========  ===================================================
+Space             Width     Use
+================  ========  ===================================================
+West channel      40 um     port-0 address and controls of u_fifo0 and u_fifo1
+Gaps in a row     60 um     port-1 address drivers of the macro to the west,
+                            port-0 pins of the macro to the east, and the
+                            sym_clk trunk between u_coef0 and u_coef1
+East region       263.9 um  output registers over the full height, beside the
+                            east pins
+================  ========  ===================================================
+
+Each macro has a placement keep-out of 5 um. Each channel is wider than 14 um
+after the keep-out, because narrower rows beside a macro get no taps. The
+scripts place macros and pins by query from these rules and snap them to the
+row and site grid. The floorplan check in CI holds the placed design to the
+utilization, keep-outs, pin sides, macro orientations, chains and routing
+layers.
+
+9.4 Pins
+--------
+
+The pins are placed on three edges as listed below. Pins on the east and west
+edges are on met3, and pins on the south edge on met2.
+
+=====  ===================================  ====  ===============================
+Edge   Ports                                Pins  Placement
+=====  ===================================  ====  ===============================
+West   sym_valid, sym_ready, sym_data       30    beside bhp_input
+East   vec_data, vec_lit, vec_strobe        201   full height, 9.97 um apart
+South  sf_strobe, AHB-Lite, irq, clocks,    111   sym_clk and sf_strobe at the
+       resets, scan                               middle, AHB-Lite under the
+                                                  host band's front end
+=====  ===================================  ====  ===============================
+
+No pin is placed on the north edge.
+
+10 Clocking
+===========
+
+``sym_clk`` enters at the middle of the south edge, at x = 1,292.88 um, which
+is the middle of the gap between u_coef0 and u_coef1. That gap holds the core
+centre line (x = 1,303.18 um), so the trunk runs straight up it to the root at
+the centre of the lane band (1,303.18, 1,072.32 um). The trunk is about
+1,090 um long.
+
+The lane clock gates (one per lane), the output register's gate and the FIFO
+control's gate are sky130_fd_sc_hd__sdlclkp cells behind ``bhp_clock_gate``,
+placed at the root. Their enables come from registers (section 4.3). Because
+the gates sit at the root, their enable paths are timed against an early clock
+and lose most of the insertion delay, so the enable registers are placed near
+the root. All SRAM clock pins are leaves of the ungated tree. ``hclk`` enters
+on the south edge under the AHB front end, and its tree stays in the host
+band.
+
+11 Power grid
+=============
+
+The block's grid is listed below. Met5 belongs to the chip grid and is not
+drawn by the block.
+
+=======  ==========  =========================================================
+Layer    Direction   Use
+=======  ==========  =========================================================
+met1     horizontal  0.48 um rails on each row
+met4     vertical    1.6 um straps over the standard-cell areas and channels,
+                     stopping at the macros, and the block's supply pins
+met3,    both        the macros' vccd1 and vssd1 rings, joined to the
+met4                 straps in the channels beside each macro
+met5     horizontal  chip grid, assumed at a pitch of 150 um
+=======  ==========  =========================================================
+
+The supply sources for sign-off are the crossings of the assumed met5 straps
+with the block's met4 straps. The pitch of 150 um is coarser than a block grid
+would be, so that assumption errs on the safe side. If the chip grid differs,
+the drop is analysed again with its real crossings.
+
+The static drop is limited to 3 % per rail. The drop is analysed at the
+typical corner, whose supply is 1.80 V, so the budget is 0.03 x 1.80 V =
+54 mV on VDD and 54 mV on VSS. This is the block's share, from the met5
+crossings to the cells. The chip grid's drop down to the crossings is the
+chip's share. Each SRAM is assumed to draw 6 mW, which is 6 / 1.80 =
+3.33 mA, or 30.0 mA for all nine (an estimate). The standard-cell current comes
+from the workload run on the final netlist.
+
+12 Idle power
+=============
+
+Hot-standby modulators spend most of their time idle, so idle standard-cell
+power must be at most 15 % of full-load standard-cell power. SRAM power is
+left out of both. The two conditions are listed below.
+
+=========  =================================================================
+Condition  Definition
+=========  =================================================================
+Full load  all eight slots lit, a symbol offered in every cycle, a vector in
+           every period
+Idle       scheduler running on an entry with lit mask 0, no input
+           (``sym_valid`` = 0), no host access, both clocks running
+=========  =================================================================
+
+In idle no step starts, so the lane gates stay closed, the coefficient SRAMs
+are not selected and the output gate closes after the first blank period. A
+period with lit mask 0 is blank without an underflow and opens no gate. The
+workload run contains a full-load window and an idle window, and prints their
+start and end times. The project's idle-power script computes both powers on
+the final netlist with extracted parasitics and the activity of those windows.
+
+13 Test
+=======
+
+All flops are mux-D scan flops. They are stitched into chains by clock
+domain after the first global placement, by location, with at most 300 flops
+a chain. The chains and their ports are listed below.
+
+=========  ========  =====================  ===================================
+Chain      Clock     Ports                  Flops (estimate)
+=========  ========  =====================  ===================================
+0 to 6     sym_clk   scan_in/scan_out[6:0]  about 1,460 in all, about 210 each
+7          hclk      scan_in/scan_out[7]    about 110
+=========  ========  =====================  ===================================
+
+The sym_clk estimate counts the lanes (8 x 104 = 832), the output register
+(201), the FIFO control (185), the scheduler (about 120), the registers (about
+100) and the link register (29). Seven chains hold 2,100, so the limit is
+met with margin. The first synthesis replaces these figures.
+
+The clock gates' test enable is ``scan_en``, so gated flops shift. No chain
+ends on the first stage of a synchronizer, because that flop may go
+metastable in operation and must not drive a port. The SRAMs are not in the
+chains. A scan shift simulation flushes each chain in shift mode.
+
+14 Verification
+===============
+
+14.1 Model and testbench
+------------------------
+
+This specification and a cycle-accurate reference model of the ports come
+before the RTL. The self-checking testbench is written from the
+specification, independently of the RTL. It drives the block and the model
+with the same stimulus and compares all outputs in each cycle. The same
+runs are repeated on the synthesized and the final netlist.
+
+14.2 Runs
+---------
+
+The testbench runs are listed below. The random run is repeated with three
+seeds.
+
+============  ================================================================
+Run           Content
+============  ================================================================
+workload      sustained traffic with all slots lit, prints ``vector_cycles``,
+              then an idle window with lit mask 0 for the power activity
+latency       each vector's last symbol into empty FIFOs at every phase of the
+              period, prints ``latency_cycles`` (the worst case)
+sym_reset     ``sym_rst_n`` alone in mid-traffic and mid-access, after odd and
+              even access counts, an access in the first cycle after, and a
+              restart without reloading the table
+ahb_reset     ``hresetn`` alone in mid-access, after odd and even access
+              counts, a reset of one cycle, an access in the first cycle after
+superframe    strobes at every phase and mid-dwell, the first strobe after
+              enable, swaps, tables shorter and longer than the superframe
+blank         a step followed by each kind of blank period
+backpressure  a one-slot burst into a full FIFO while steps run (slots 3 and
+              7), overflow, drops
+arithmetic    rounding ties, saturation at both ends, extreme coefficients
+host          address map, ERROR responses, refused writes, collision cases
+              of the block interface, section 6.3, interrupts
+random        random traffic, tables, strobes and host accesses
+============  ================================================================
+
+14.3 Scripts and flow checks
+----------------------------
+
+The project's scripts cover what sign-off does not measure: a scan shift
+simulation through each chain, a short four-state simulation in which no
+control output is unknown after reset, the idle-power script and the
+floorplan check. CI runs the flow through global placement, which fails on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or
+an unconnected supply. It then proves the placed netlist equal to the RTL and
+runs the early sign-off on the placed layout.
+
+15 Timing of the single level
+=============================
+
+The block is one level with no hardened partition. Its sign-off timing runs on
+the flat layout with extracted parasitics, so that run is its flat timing and
+no separate flat-timing run is made. A hardened lane partition was rejected,
+because the coefficient bus and the root-gated lane clocks would then cross an
+abstract boundary on the two most critical paths.
+
+16 Switching guard revision
+===========================
+
+After netlist freeze one functional ECO adds a switching guard. At each dwell
+switch the scheduler holds for a programmed 0 to 15 vector periods (CTRL bits
+[11:8]), with the lit flags cleared and the lanes still clocked. The change
+touches the scheduler's advance term and the lane clock enables, which are
+kept as named signals in ``bhp_scheduler`` for that reason, and the placement
+leaves free room beside it. SRAM placement, the clock tree and the power grid
+stay frozen, and at most 300 cells are added or moved.
+
+The guard is a programmed hold, so the latency limit counts unguarded periods
+only. The guard revision's latency and idle runs program a guard of 0, and
+the guard is tested by runs of its own at 0, 1 and 15 periods. Both revisions
+are delivered.
