@@ -1,0 +1,91 @@
+# ----------------------------------------------------------------------
+# tools.mk  Tool names and command lines of the build
+# ----------------------------------------------------------------------
+
+SYNTH := gatesyn
+PNR   := laypnr
+SIM   := poppy
+EQUIV := eqcheck
+
+TOOL_VERSIONS := $(shell $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQUIV) --version)
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_EFFORT ?= medium
+
+define run_synthesis
+rm -f $(NETLIST)
+mkdir -p $(SYNTH_DIR)
+env THREADS=$(THREADS) SYNTH_DIR=$(SYNTH_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+    RTL_FILES="$(RTL)" SDC=$(FUNC_SDC) SRAM_LIBS="$(SRAM_LIBS)" \
+    $(SYNTH) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
+    || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+grep -E 'FLOW-04[06]' $(SYNTH_DIR)/synth.log
+endef
+
+# ======================================================================
+# Layout stages
+# ======================================================================
+
+# The stage scripts take their paths from the environment. STAGE_IN and
+# STAGE_OUT name databases without their extension.
+# $(call run_layout,SCRIPT,STAGE_IN,STAGE_OUT)
+define run_layout
+rm -f $(3).odb $(3).def
+env NETLIST=$(NETLIST) SDC=$(FUNC_SDC) SCAN_EN_FREE=1 BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) \
+    STAGE_IN=$(2) STAGE_OUT=$(3) \
+    $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(3).log $(1) > /dev/null \
+    || { tail -n 20 $(3).log; exit 1; }
+test -s $(3).odb
+test -s $(3).def
+endef
+
+EXPORT_SCRIPT := tools/export.tcl
+
+# $(call run_export,DATABASE,NETLIST)
+define run_export
+env INPUT_DB=$(1) EQUIV_NETLIST=$(2) \
+    $(PNR) -exit -no_init -no_splash -log $(2:.v=.log) $(EXPORT_SCRIPT) > /dev/null
+endef
+
+# ======================================================================
+# Simulation
+# ======================================================================
+
+TEST ?= workload
+SEED ?= 1
+
+KIT_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+              $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+              $(SRAM_MACROS:%=$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/%.v)
+
+define run_simulation
+$(SIM) sim --top $(BENCH_TOP) --seed $(SEED) --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+    $(KIT_MODELS:%=-v %) $(RTL) $(BENCH) +test=$(TEST)
+endef
+
+# ======================================================================
+# Equivalence
+# ======================================================================
+
+EQUIV_JOB := tools/eqcheck.yaml
+
+# The checker refuses paths through links and inputs in its own folder,
+# so it runs in the resolved folder with its inputs one level down.
+define run_equivalence
+rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/equivalent.log
+mkdir -p $(EQUIV_DIR)/in
+$(SYNTH) ref --top $(DESIGN) --lib $(SLOW_LIB) $(SRAM_LIBS:%=--lib %) --remove-port scan_out \
+    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1
+cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+sed -e 's|@DESIGN@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|g' \
+    -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(realpath $(SLOW_LIB) $(SRAM_LIBS)))|' \
+    $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml > equivalent.log 2>&1 \
+    || { tail -n 20 equivalent.log; exit 1; }
+grep 'Verdict' $(EQUIV_DIR)/equivalent.log
+endef
