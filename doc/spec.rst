@@ -381,11 +381,10 @@ lane forms one complex product per cycle:
 ``pr = cr * sr - ci * si``, ``pi = cr * si + ci * sr``
 
 A 12 x 12 signed product lies within +/-2^22, because the largest magnitude
-is (-2048) x (-2048). The two products of one part cannot both reach it with
-the same sign, because (-2048) x (-2048) pairs with (-2048) x 2047 at most,
-so a part of the complex product lies within +/-8,386,560. Eight columns sum
-to at most 67,092,480 in magnitude, which is below 2^26, so each accumulator
-part is 27 bits wide and cannot overflow.
+is (-2048) x (-2048). The imaginary part ``cr * si + ci * sr`` reaches +2^23
+when all four values are -2048, so eight columns can sum to exactly +2^26.
+That value needs 28 bits in two's complement, so each accumulator part is 28
+bits wide and cannot overflow.
 
 The output of each part adds 1024 and shifts right arithmetically by 11, which
 rounds half up (1.5 gives 2 and -1.5 gives -1), and then saturates to -2048 to

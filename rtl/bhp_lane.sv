@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module bhp_lane #(
-  parameter int ACCUMULATOR_WIDTH = 27
+  parameter int ACCUMULATOR_WIDTH = 28
 ) (
   input  logic                                clock,
   input  logic                                first_column,

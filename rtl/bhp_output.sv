@@ -4,7 +4,7 @@
 
 module bhp_output #(
   parameter int NUM_LANES = 8,
-  parameter int ACCUMULATOR_WIDTH = 27
+  parameter int ACCUMULATOR_WIDTH = 28
 ) (
   input  logic                                            clock,
   input  logic                                            output_clock,

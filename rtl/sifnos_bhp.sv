@@ -41,8 +41,8 @@ module sifnos_bhp #(
   output logic [7:0]   scan_out
 );
 
-  // A sum of eight full-scale complex products stays inside 27 bits
-  localparam int ACCUMULATOR_WIDTH = 27;
+  // Eight products of -2048 - j2048 sum to +2^26 in the imaginary part
+  localparam int ACCUMULATOR_WIDTH = 28;
 
   // Reset
   logic                                        reset_n;
