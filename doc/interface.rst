@@ -157,7 +157,8 @@ order of priority, using the state before the edge.
    consumed and no underflow counted, until the next superframe switch.
 4. Otherwise the scheduler stays in its entry and counts one more period.
 
-``sf_strobe`` sampled at D itself is acted on at D+8. A strobe and a dwell end
+``sf_strobe`` is ignored during the reset and at E2, and a strobe sampled
+at D itself is acted on at D+8. A strobe and a dwell end
 in one period give entry 0. Several strobes before one decision edge count as
 one. A scheduler that is stopped starts only at a superframe switch with
 CTRL.EN = 1, so the first period after CTRL.EN is set runs entry 0 from the
@@ -213,9 +214,12 @@ The limit is 19 cycles.
 
 The slave samples a transfer at an ``hclk`` edge where ``hsel``, ``htrans[1]``
 and ``hready`` are 1. ``htrans`` IDLE and BUSY get a zero-wait OKAY. Only word
-transfers are served: ``hsize`` other than 2 gives ERROR. Every served
-transfer stalls with ``hreadyout`` low until the ``sym_clk`` side has served
-it. An ERROR takes two cycles, the first with ``hreadyout = 0, hresp = 1`` and
+transfers are served: ``hsize`` other than 2 gives ERROR at once, from the
+front end, with the two ERROR cycles as the first cycles of the data phase.
+Every other transfer crosses to the ``sym_clk`` side, unaligned and unmapped
+ones included, and stalls with ``hreadyout`` low until that side has served
+it. An ERROR from that side starts in the cycle after the edge that takes the
+acknowledge. An ERROR takes two cycles, the first with ``hreadyout = 0, hresp = 1`` and
 the second with ``hreadyout = 1, hresp = 1``. ``hrdata`` is 0 except in the
 last cycle of a read that completes with OKAY.
 
@@ -253,7 +257,17 @@ first edge S at which its synchronized request is 1 while it is idle:
 * the acknowledge rises at S+1 for an SRAM read and at S otherwise.
 
 The acknowledge stays high until the synchronized request is seen low, and
-falls at that edge. The address, direction and write data registers that cross
+falls at that edge. The response registers (read data and error flag) change
+only when the acknowledge rises. From a ``sym_clk`` reset on, the error flag
+reads 1, so an acknowledge that is already crossing when the reset begins
+completes its transfer with ERROR.
+
+The synchronizer of the request into ``sym_clk`` resets to 1, so a request
+that is still high after a short ``sym_clk`` reset is never taken for a new
+one. The synchronizers of the acknowledge, the reset state and the interrupt
+into ``hclk`` reset to 0. ``irq`` is the output of its synchronizer, whose
+input is a ``sym_clk`` register that holds the OR of IRQ_STATUS AND
+IRQ_ENABLE. The address, direction and write data registers that cross
 have no reset, and are read only while the request is high.
 
 5.4 Resets and the crossing
@@ -289,31 +303,34 @@ Range             Contents           Access
 The registers are listed below. Reserved bits read 0 and ignore writes.
 Addresses not listed inside 0x0000 - 0x003F give ERROR.
 
-=======  ===============  =====  =======  ===========================================
-Offset   Name             Bits   Reset    Function
-=======  ===============  =====  =======  ===========================================
-0x000    CTRL             [0]    0        EN: scheduler enable
-\        \                [1]    0        SWAP: write 1 to request a bank swap, reads pending
-\        \                [11:8] 0        reserved for the switching guard
-0x004    STATUS           [0]    0        RUNNING
-\        \                [1]    0        BANK: active coefficient bank
-\        \                [2]    0        SWAP_PENDING
-\        \                [3]    0        TABLE_END: walk passed TABLE_LAST
-\        \                [15:8] 0        INDEX: current dwell entry
-0x008    TABLE_LAST       [7:0]  0        last entry of the walk
-0x00C    IRQ_STATUS       [4:0]  0        write 1 to clear
-0x010    IRQ_ENABLE       [4:0]  0        enables of IRQ_STATUS bits
-0x014    UNDERFLOW_COUNT  [15:0] 0        blank periods for want of symbols
-0x018    DROP_COUNT       [15:0] 0        symbols with slot 8 to 15
-0x020    FIFO_LEVEL0..7   [7:0]  0        ``occ[k]`` at 0x020 + 4k, read only
-=======  ===============  =====  =======  ===========================================
+=======  ===============  ======  =====  ===================================================
+Offset   Name             Bits    Reset  Function
+=======  ===============  ======  =====  ===================================================
+0x000    CTRL             [0]     0      EN: scheduler enable
+\        \                [1]     0      SWAP: write 1 to request a bank swap, reads pending
+\        \                [11:8]  0      reserved for the switching guard
+0x004    STATUS           [0]     0      RUNNING
+\        \                [1]     0      BANK: active coefficient bank
+\        \                [2]     0      SWAP_PENDING
+\        \                [3]     0      TABLE_END: walk passed TABLE_LAST
+\        \                [15:8]  0      INDEX: current dwell entry
+0x008    TABLE_LAST       [7:0]   0      last entry of the walk
+0x00C    IRQ_STATUS       [4:0]   0      write 1 to clear
+0x010    IRQ_ENABLE       [4:0]   0      enables of IRQ_STATUS bits
+0x014    UNDERFLOW_COUNT  [15:0]  0      blank periods for want of symbols
+0x018    DROP_COUNT       [15:0]  0      symbols with slot 8 to 15
+0x020    FIFO_LEVEL0..7   [7:0]   0      ``occ[k]`` at 0x020 + 4k, read only
+=======  ===============  ======  =====  ===================================================
 
 IRQ_STATUS bits: [0] UNDERFLOW, [1] DROP, [2] SUPERFRAME, [3] SWAP,
 [4] TABLE_END. ``irq`` is the synchronized OR of IRQ_STATUS AND IRQ_ENABLE.
+Writes to STATUS and FIFO_LEVEL complete with OKAY and have no effect. Any
+write to UNDERFLOW_COUNT or DROP_COUNT clears it, whatever the data.
 
 STATUS.RUNNING is set at a superframe switch with CTRL.EN = 1 and cleared at
 the decision edge at which the scheduler stops or the walk ends. STATUS.INDEX
-is the entry in use, and keeps the last entry after the walk ends.
+is the entry in use, and keeps its value after the walk ends or the scheduler
+stops.
 STATUS.TABLE_END is cleared at the next superframe switch or stop.
 
 6.3 Rules where requests meet
