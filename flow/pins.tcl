@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------
+# pins.tcl  Port sides by interface
+# ----------------------------------------------------------------------
+
+proc port_side {name} {
+  switch -regexp -- $name {
+    {^sym_(valid|ready|data)} { return west }
+    {^vec_}                   { return east }
+    {^scan_}                  { return scan }
+    {^(sym_rst_n|sf_strobe)$} { return strobe }
+    {^(h|irq$)}               { return host }
+    {^sym_clk$}               { return clock }
+  }
+  error "port $name belongs to no interface"
+}
+
+set pin_block [ord::get_db_block]
+set pin_die   [$pin_block getDieArea]
+
+# Ports by interface
+set ports_by_side [dict create]
+foreach bterm [$pin_block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} { continue }
+  dict lappend ports_by_side [port_side [$bterm getName]] [$bterm getName]
+}
+
+# Symbol and vector pins face the lane band, between the two macro rows.
+set lane_bottom [expr {[microns [[[find_macro $pin_block u_coef0] getBBox] yMax]] + $halo_y}]
+set lane_top    [expr {[microns [[[find_macro $pin_block u_coef3] getBBox] yMin]] - $halo_y}]
+
+# sym_clk enters below the gap between u_coef0 and u_coef1, near the
+# middle of the south edge, and runs up that gap to the root.
+set gap_west    [microns [[[find_macro $pin_block u_coef0] getBBox] xMax]]
+set gap_east    [microns [[[find_macro $pin_block u_coef1] getBBox] xMin]]
+set clock_x     [expr {($gap_west + $gap_east) / 2.0}]
+set die_width   [microns [$pin_die dx]]
+
+# The host pins sit under u_coef1, east of the clock pin.
+set host_west   [expr {$gap_east + $macro_gap}]
+set host_east   [microns [[[find_macro $pin_block u_coef1] getBBox] xMax]]
+
+# Scan pins may take any place on the south edge. They have nothing to
+# follow until the chains are stitched, and are placed again after that.
+set scan_region   "bottom:*"
+set strobe_region [format "bottom:%.2f-%.2f" [expr {0.30 * $die_width}] [expr {$clock_x - 10.0}]]
+set host_region   [format "bottom:%.2f-%.2f" $host_west [expr {$host_east - $macro_gap}]]
+
+set_io_pin_constraint -region left:$lane_bottom-$lane_top -pin_names [dict get $ports_by_side west]
+set_io_pin_constraint -region right:$lane_bottom-$lane_top -pin_names [dict get $ports_by_side east]
+set_io_pin_constraint -region $scan_region                -pin_names [dict get $ports_by_side scan]
+set_io_pin_constraint -region $strobe_region              -pin_names [dict get $ports_by_side strobe]
+set_io_pin_constraint -region $host_region                -pin_names [dict get $ports_by_side host]
+
+# Clock entry and the rest
+place_pin -pin_name sym_clk -layer $pin_ver_layer \
+  -location [list $clock_x [microns [$pin_die yMin]]] -force_to_die_boundary
+
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer

@@ -1,0 +1,108 @@
+# ----------------------------------------------------------------------
+# settings.tcl  Layout settings of sifnos_bhp by stage
+# ----------------------------------------------------------------------
+
+set design            sifnos_bhp
+set build_dir         $::env(BUILD_DIR)
+set report_dir        $build_dir/reports
+set view_dir          $build_dir/views
+
+# ----------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------
+
+set platform_dir      $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef          $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef          $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set rc_script         $platform_dir/setRC.tcl
+set cell_lib          $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_dir          $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set sram_masters      {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+
+set site              unithd
+set tap_master        sky130_fd_sc_hd__tapvpwrvgnd_1
+set dont_use          {*__probe_p_* *__probec_p_* *__lpflow_*}
+
+# Input pins of the SRAMs get a gate area, because the kit's LEF has none
+# and check_antennas would pass nets that break the rule in the GDS.
+set sram_gate_area    0.06
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+set utilization       0.46
+set aspect            1.3
+set core_margin       10.0
+
+set host_band         200.0
+set north_channel     60.0
+set west_channel      40.0
+set macro_gap         60.0
+
+# sym_clk climbs the gap east of u_coef0, and the host band's traffic to
+# the lane band and the north row takes the same way. At 60 um that gap
+# overflowed (168 nets for about 125 tracks), so it is 100 um wide.
+set clock_gap         100.0
+set clock_gap_after   {u_coef0 u_coef3}
+set dwell_offset      60.0
+
+# Top edges of the SRAMs sit this far above a multiple of the track
+# period, where the router reaches all their met4 pins.
+set macro_track_period 6.9
+set macro_track_offset 0.8
+
+set halo_x            5.0
+set halo_y            12.0
+set tap_distance      14.0
+
+set pin_hor_layer     met3
+set pin_ver_layer     met2
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+set power_net         VDD
+set ground_net        VSS
+set rail_width        0.48
+
+# Each row piece needs a strap pair. The offset puts the first pair into
+# the 35 um of rows of the west channel, and a pitch of 48 met4 tracks
+# leaves a pair in the 50 um of rows of every 60 um gap.
+set strap_layer       met4
+set strap_width       1.6
+set strap_spacing     1.6
+set strap_pitch       44.16
+set strap_offset      15.0
+
+# SRAM feeds: a met3 bus beside each macro edge, met4 stubs from the
+# macro's supply bars into it. The first 4 um beside the edge stay free
+# for the macro's pins to reach met3. A 2 um bus carries 13 mA, four
+# times an SRAM's 3.3 mA, and takes three met3 tracks along the edge.
+set feed_bus_start    4.0
+set feed_bus_height   2.0
+set feed_stub_reach   5.0
+set feed_bar_overlap  2.0
+set feed_notch_margin 0.6
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set sram_driver_pins  {^(addr[01]|wmask0)\[}
+set sram_driver_cell  sky130_fd_sc_hd__buf_16
+set sram_driver_reach 40.0
+set tie_cells         {*__conb_*}
+
+set signal_layers     met1-met4
+set clock_layers      met3-met4
+set place_density     0.40
+set max_chain_length  300
+set chains_sym_clk    {0 1 2 3 4 5 6}
+set chains_hclk       {7}
+set sync_pattern      {*sync*}
+
+# Capacity kept back from the global route: more on the layers that hold
+# the cells' pins, little on met3 and met4, which hold none.
+set layer_adjustment  {met1 0.45 met2 0.30 met3 0.10 met4 0.10}

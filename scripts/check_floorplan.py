@@ -1,0 +1,686 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# check_floorplan.py  Placed sifnos_bhp against its floorplan targets
+# ----------------------------------------------------------------------
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+import tomllib
+
+UTILIZATION_PCT = 46.0
+UTILIZATION_TOLERANCE = 1.5
+ASPECT = 1.3
+ASPECT_TOLERANCE = 0.02
+CHANNEL_TOLERANCE = 0.5
+EDGE_TOLERANCE = 2.0
+CLOCK_MIDDLE_SHARE = 0.05
+
+SOUTH_ROW = ["u_fifo1", "u_coef0", "u_coef1", "u_coef2"]
+NORTH_ROW = ["u_fifo0", "u_coef3", "u_coef4", "u_coef5"]
+DWELL = "u_dwell"
+
+
+class InputError(Exception):
+    pass
+
+
+# ======================================================================
+# Flow settings
+# ======================================================================
+
+def read_settings(path):
+    """Reads the plain 'set NAME VALUE' lines of a Tcl settings file."""
+    values = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line.startswith("set "):
+                continue
+            match = re.match(r"set\s+(\S+)\s+(.+)$", line)
+            if not match:
+                raise InputError(f"{path}:{number}: unreadable setting")
+            name, value = match.groups()
+            if value.startswith("{") and value.endswith("}"):
+                values[name] = value[1:-1]
+                continue
+
+            def substitute(found):
+                key = found.group(1) or found.group(2)
+                if found.group(1):
+                    if key not in os.environ:
+                        raise InputError(f"{path}:{number}: environment variable {key} is not set")
+                    return os.environ[key]
+                if key not in values:
+                    raise InputError(f"{path}:{number}: unknown variable {key}")
+                return values[key]
+
+            values[name] = re.sub(r"\$::env\((\w+)\)|\$(\w+)", substitute, value)
+    return values
+
+
+def setting(settings, name, kind=str):
+    if name not in settings:
+        raise InputError(f"setting {name} is missing")
+    try:
+        return kind(settings[name])
+    except ValueError:
+        raise InputError(f"setting {name} = {settings[name]} is not a {kind.__name__}")
+
+
+# ======================================================================
+# LEF
+# ======================================================================
+
+def read_lef(path, library):
+    if not os.path.exists(path):
+        raise InputError(f"no LEF at {path}")
+    with open(path) as handle:
+        text = handle.read()
+    for layer, body in re.findall(r"^\s*LAYER\s+(\S+)\s*\n(.*?)^\s*END\s+\1", text, re.S | re.M):
+        if re.search(r"TYPE\s+ROUTING", body):
+            library["layers"].append(layer)
+    for site, body in re.findall(r"^\s*SITE\s+(\S+)\s*\n(.*?)^\s*END\s+\1", text, re.S | re.M):
+        size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", body)
+        if size:
+            library["sites"][site] = tuple(float(value) for value in size.groups())
+    for name, body in re.findall(r"^MACRO\s+(\S+)\s*\n(.*?)^END\s+\1", text, re.S | re.M):
+        size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", body)
+        kind = re.search(r"CLASS\s+([A-Z ]+?)\s*;", body)
+        if not size or not kind:
+            raise InputError(f"{path}: macro {name} has no SIZE or CLASS")
+        pins = {}
+        for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1", body, re.S | re.M):
+            direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+            rect = re.search(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", pin_body)
+            pins[pin] = {
+                "direction": direction.group(1) if direction else "INOUT",
+                "rect": tuple(float(value) for value in rect.groups()) if rect else None,
+            }
+        library["macros"][name] = {
+            "size": tuple(float(value) for value in size.groups()),
+            "class": kind.group(1),
+            "pins": pins,
+        }
+
+
+# ======================================================================
+# DEF
+# ======================================================================
+
+def statements(text, section):
+    match = re.search(rf"^{section}\s+\d+\s*;(.*?)^END\s+{section}", text, re.S | re.M)
+    if not match:
+        raise InputError(f"DEF has no {section} section")
+    return [part.strip() for part in re.split(r";\s*\n", match.group(1)) if part.strip()]
+
+
+def read_def(path):
+    if not os.path.exists(path):
+        raise InputError(f"no DEF at {path}")
+    with open(path) as handle:
+        text = handle.read()
+    design = {}
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not die:
+        raise InputError("DEF has no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    design["die"] = tuple(int(value) / scale for value in die.groups())
+
+    rows = re.findall(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M)
+    if not rows:
+        raise InputError("DEF has no rows")
+    design["rows"] = [(site, int(x) / scale, int(y) / scale, int(nx), int(ny), int(sx) / scale)
+                      for site, x, y, nx, ny, sx, _ in rows]
+
+    components = {}
+    for statement in statements(text, "COMPONENTS"):
+        match = re.match(r"-\s+(\S+)\s+(\S+)(.*)$", statement, re.S)
+        if not match:
+            raise InputError(f"unreadable component: {statement[:80]}")
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+        components[name] = {
+            "master": master,
+            "status": place.group(1) if place else "UNPLACED",
+            "location": (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    design["components"] = components
+
+    pins = {}
+    for statement in statements(text, "PINS"):
+        match = re.match(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)$", statement, re.S)
+        if not match:
+            raise InputError(f"unreadable pin: {statement[:80]}")
+        name, net, rest = match.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+        pins[name] = {
+            "net": net,
+            "special": "+ SPECIAL" in rest,
+            "layers": set(re.findall(r"LAYER\s+(\S+)", rest)),
+            "location": (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None,
+        }
+    design["pins"] = pins
+
+    nets = {}
+    for statement in statements(text, "NETS"):
+        match = re.match(r"-\s+(\S+)(.*)$", statement, re.S)
+        if not match:
+            raise InputError(f"unreadable net: {statement[:80]}")
+        name, rest = match.groups()
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest.split("+")[0])
+        nets[name] = {
+            "connections": [(owner, pin) for owner, pin in connections if not re.match(r"-?\d", owner)],
+            "layers": set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", rest)),
+        }
+    design["nets"] = nets
+
+    special_layers = set()
+    for statement in statements(text, "SPECIALNETS"):
+        special_layers |= set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", statement))
+    design["special_layers"] = special_layers
+
+    blockages = []
+    if re.search(r"^BLOCKAGES", text, re.M):
+        for statement in statements(text, "BLOCKAGES"):
+            rect = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+            if statement.startswith("- PLACEMENT") and rect:
+                blockages.append({"soft": "+ SOFT" in statement,
+                                  "rect": tuple(int(value) / scale for value in rect.groups())})
+    design["blockages"] = blockages
+    return design
+
+
+# ======================================================================
+# Geometry
+# ======================================================================
+
+def box_of(component, library):
+    x, y = component["location"]
+    width, height = library["macros"][component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def macro_pin_location(component, library, pin):
+    rect = library["macros"][component["master"]]["pins"][pin]["rect"]
+    x, y = component["location"]
+    height = library["macros"][component["master"]]["size"][1]
+    px = (rect[0] + rect[2]) / 2.0
+    py = (rect[1] + rect[3]) / 2.0
+    if component["orient"] == "N":
+        return (x + px, y + py)
+    if component["orient"] == "FS":
+        return (x + px, y + height - py)
+    raise InputError(f"macro orientation {component['orient']} is not handled")
+
+
+def centre(component, library):
+    box = box_of(component, library)
+    return ((box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0)
+
+
+# ======================================================================
+# Checks
+# ======================================================================
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def item(self, name, passed, figure):
+        status = "pass" if passed else "FAIL"
+        if not passed:
+            self.failures += 1
+        print(f"{status:5} {name:34} {figure}")
+
+
+def find_macros(design, library):
+    found = {}
+    for name, component in design["components"].items():
+        if library["macros"].get(component["master"], {}).get("class") != "BLOCK":
+            continue
+        match = re.match(r"^\\?(u_[a-z]+\d*)[^0-9]", name + " ")
+        found.setdefault(match.group(1) if match else name, []).append(name)
+    macros = {}
+    for unit in SOUTH_ROW + NORTH_ROW + [DWELL]:
+        names = found.get(unit, [])
+        if len(names) != 1:
+            raise InputError(f"expected one macro {unit}, found {len(names)}")
+        macros[unit] = names[0]
+    return macros
+
+
+def check_outline(design, library, settings, report):
+    rows = design["rows"]
+    core = (min(row[1] for row in rows), min(row[2] for row in rows),
+            max(row[1] + row[3] * row[5] for row in rows),
+            max(row[2] + row[4] * library["sites"][row[0]][1] for row in rows))
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+
+    area = 0.0
+    for component in design["components"].values():
+        master = library["macros"].get(component["master"])
+        if master is None:
+            raise InputError(f"no LEF view of {component['master']}")
+        area += master["size"][0] * master["size"][1]
+    utilization = 100.0 * area / (width * height)
+    aspect = width / height
+
+    report.item("utilization setting", abs(setting(settings, "utilization", float) * 100.0 - UTILIZATION_PCT) < 1e-6,
+                f"{setting(settings, 'utilization', float) * 100.0:.1f} %")
+    report.item("aspect setting", abs(setting(settings, "aspect", float) - ASPECT) < 1e-6, settings["aspect"])
+    report.item("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
+                f"{utilization:.2f} % (cells, taps and macros over {width:.2f} x {height:.2f} um)")
+    report.item("aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE, f"{aspect:.3f}")
+    return core
+
+
+def check_macros(design, library, settings, macros, core, report):
+    components = design["components"]
+    boxes = {unit: box_of(components[name], library) for unit, name in macros.items()}
+    period = setting(settings, "macro_track_period", float)
+    offset = setting(settings, "macro_track_offset", float)
+
+    wrong = [unit for unit in SOUTH_ROW + [DWELL] if components[macros[unit]]["orient"] != "N"]
+    wrong += [unit for unit in NORTH_ROW if components[macros[unit]]["orient"] != "FS"]
+    report.item("orientation (south R0, north MX)", not wrong, ", ".join(wrong) or "9 macros")
+
+    loose = [unit for unit, name in macros.items() if components[name]["status"] not in ("FIXED", "FIRM")]
+    report.item("macros fixed", not loose, ", ".join(loose) or "9 macros")
+
+    off_grid = [unit for unit, box in boxes.items()
+                if any(abs(value * 200.0 - round(value * 200.0)) > 1e-6 for value in box[:2])]
+    report.item("manufacturing grid", not off_grid, ", ".join(off_grid) or "0.005 um")
+
+    outside = [unit for unit, box in boxes.items()
+               if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]]
+    report.item("inside the core", not outside, ", ".join(outside) or "9 macros")
+
+    units = list(boxes)
+    crossing = [f"{a}/{b}" for i, a in enumerate(units) for b in units[i + 1:] if overlaps(boxes[a], boxes[b])]
+    report.item("no overlap", not crossing, ", ".join(crossing) or "9 macros")
+
+    misaligned = [unit for unit, box in boxes.items()
+                  if abs((box[3] - offset) / period - round((box[3] - offset) / period)) * period > 0.006]
+    report.item("top edges on the track period", not misaligned,
+                ", ".join(misaligned) or f"{period} k + {offset} um")
+
+    south_tops = {round(boxes[unit][3], 3) for unit in SOUTH_ROW}
+    north_bottoms = [boxes[unit][1] for unit in NORTH_ROW]
+    report.item("south row tops aligned", len(south_tops) == 1, " ".join(f"{top:.3f}" for top in sorted(south_tops)))
+    report.item("north row bottoms within a period", max(north_bottoms) - min(north_bottoms) < period,
+                f"{max(north_bottoms) - min(north_bottoms):.3f} um")
+    return boxes
+
+
+def check_channels(design, library, settings, boxes, core, report):
+    west = setting(settings, "west_channel", float)
+    gap = setting(settings, "macro_gap", float)
+    clock_gap = setting(settings, "clock_gap", float)
+    clock_after = setting(settings, "clock_gap_after").split()
+    halo_x = setting(settings, "halo_x", float)
+    halo_y = setting(settings, "halo_y", float)
+
+    channels = []
+    for row in (SOUTH_ROW, NORTH_ROW):
+        first = boxes[row[0]][0] - core[0]
+        report.item(f"west channel {row[0]}", abs(first - west) <= CHANNEL_TOLERANCE, f"{first:.2f} um")
+        channels.append((core[0], boxes[row[0]][1], boxes[row[0]][0], boxes[row[0]][3]))
+        for left, right in zip(row, row[1:]):
+            width = boxes[right][0] - boxes[left][2]
+            wanted = clock_gap if left in clock_after else gap
+            report.item(f"gap {left}/{right}", abs(width - wanted) <= CHANNEL_TOLERANCE and width >= gap,
+                        f"{width:.2f} um")
+            channels.append((boxes[left][2], max(boxes[left][1], boxes[right][1]),
+                             boxes[right][0], min(boxes[left][3], boxes[right][3])))
+
+    soft = [blockage["rect"] for blockage in design["blockages"] if blockage["soft"]]
+    open_channels = [channel for channel in channels
+                     if not any(rect[0] <= channel[0] + 0.01 and rect[2] >= channel[2] - 0.01 and
+                                rect[1] <= channel[1] + 0.01 and rect[3] >= channel[3] - 0.01 for rect in soft)]
+    report.item("soft blockages over channels", not open_channels,
+                f"{len(channels) - len(open_channels)} of {len(channels)}")
+
+    intruders = []
+    for name, component in design["components"].items():
+        master = library["macros"][component["master"]]
+        if master["class"] == "BLOCK" or component["location"] is None:
+            continue
+        box = box_of(component, library)
+        for unit, macro in boxes.items():
+            keep_out = (macro[0] - halo_x + 0.001, macro[1] - halo_y + 0.001,
+                        macro[2] + halo_x - 0.001, macro[3] + halo_y - 0.001)
+            if overlaps(box, keep_out):
+                intruders.append(f"{name} at {unit}")
+    report.item("keep-outs free of cells", not intruders,
+                ", ".join(intruders[:5]) or f"{halo_x} um beside, {halo_y} um above and below")
+
+
+def pin_side(location, die):
+    x, y = location
+    if abs(x - die[0]) <= EDGE_TOLERANCE:
+        return "west"
+    if abs(x - die[2]) <= EDGE_TOLERANCE:
+        return "east"
+    if abs(y - die[1]) <= EDGE_TOLERANCE:
+        return "south"
+    if abs(y - die[3]) <= EDGE_TOLERANCE:
+        return "north"
+    return "inside"
+
+
+def check_pins(design, library, limits, boxes, report):
+    die = design["die"]
+    top_layer = limits["routing"]["top_layer"]
+    layers = library["layers"]
+    misplaced = []
+    high = []
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            continue
+        if pin["location"] is None:
+            misplaced.append(f"{name} unplaced")
+            continue
+        if re.match(r"^sym_(valid|ready|data)", name):
+            wanted = "west"
+        elif name.startswith("vec_"):
+            wanted = "east"
+        else:
+            wanted = "south"
+        side = pin_side(pin["location"], die)
+        if side != wanted:
+            misplaced.append(f"{name} {side}")
+        if any(layers.index(layer) > layers.index(top_layer) for layer in pin["layers"]):
+            high.append(name)
+    report.item("pin sides by interface", not misplaced, ", ".join(misplaced[:5]) or f"{len(design['pins'])} pins")
+    report.item(f"signal pins up to {top_layer}", not high, ", ".join(high[:5]) or "met2, met3")
+
+    clock = design["pins"]["sym_clk"]["location"]
+    middle = (die[0] + die[2]) / 2.0
+    in_gap = boxes["u_coef0"][2] <= clock[0] <= boxes["u_coef1"][0]
+    near_middle = abs(clock[0] - middle) <= CLOCK_MIDDLE_SHARE * (die[2] - die[0])
+    report.item("sym_clk in the middle gap", in_gap and near_middle and pin_side(clock, die) == "south",
+                f"x {clock[0]:.2f} um, {clock[0] - middle:+.2f} um from the middle")
+
+
+def check_layers(design, library, settings, limits, report):
+    layers = library["layers"]
+    top_layer = limits["routing"]["top_layer"]
+    top_supply = limits["routing"]["top_supply_layer"]
+    ranges = {name: setting(settings, name).split("-") for name in ("signal_layers", "clock_layers")}
+    high = [f"{name} {'-'.join(value)}" for name, value in ranges.items()
+            if any(layer not in layers for layer in value) or layers.index(value[1]) > layers.index(top_layer)]
+    report.item(f"routing settings up to {top_layer}", not high, ", ".join(high) or
+                ", ".join(f"{name} {'-'.join(value)}" for name, value in ranges.items()))
+
+    supply_high = [layer for layer in design["special_layers"] if layer in layers and
+                   layers.index(layer) > layers.index(top_supply)]
+    report.item(f"grid up to {top_supply}", not supply_high,
+                ", ".join(supply_high) or " ".join(sorted(design["special_layers"])))
+
+    supply_pins = [pin for pin in design["pins"].values() if pin["special"]]
+    pin_layers = set().union(*(pin["layers"] for pin in supply_pins)) if supply_pins else set()
+    report.item(f"supply pins on {top_supply}", bool(supply_pins) and pin_layers == {top_supply},
+                " ".join(sorted(pin_layers)) or "none")
+
+    routed_high = [name for name, net in design["nets"].items()
+                   if any(layer in layers and layers.index(layer) > layers.index(top_layer) for layer in net["layers"])]
+    report.item(f"signal wires up to {top_layer}", not routed_high, ", ".join(routed_high[:5]) or "none above")
+
+
+# ======================================================================
+# Scan chains
+# ======================================================================
+
+class Netlist:
+    def __init__(self, design, library):
+        self.design = design
+        self.library = library
+        self.net_of = {}
+        for name, net in design["nets"].items():
+            for owner, pin in net["connections"]:
+                self.net_of[(owner, pin)] = name
+
+    def pins(self, component, direction):
+        master = self.library["macros"][self.design["components"][component]["master"]]
+        return [pin for pin, data in master["pins"].items() if data["direction"] == direction]
+
+    def driver(self, net):
+        for owner, pin in self.design["nets"][net]["connections"]:
+            if owner == "PIN":
+                if self.design["pins"][pin]["net"] == net and pin not in self.outputs():
+                    return ("PIN", pin)
+                continue
+            if pin in self.pins(owner, "OUTPUT"):
+                return (owner, pin)
+        return None
+
+    def outputs(self):
+        if not hasattr(self, "_outputs"):
+            self._outputs = {name for name in self.design["pins"]
+                             if re.match(r"^(sym_ready|vec_|hrdata|hreadyout|hresp|irq|scan_out)", name)}
+        return self._outputs
+
+    def through(self, component):
+        """The output of a buffer or inverter, for tracing through repair cells."""
+        inputs = self.pins(component, "INPUT")
+        outputs = self.pins(component, "OUTPUT")
+        if len(inputs) == 1 and len(outputs) == 1:
+            return outputs[0]
+        return None
+
+    def is_flop(self, component):
+        master = self.library["macros"][self.design["components"][component]["master"]]
+        return "CLK" in master["pins"] and "Q" in master["pins"]
+
+    def is_scan_flop(self, component):
+        master = self.library["macros"][self.design["components"][component]["master"]]
+        return "SCD" in master["pins"] and "SCE" in master["pins"]
+
+    def clock_port(self, component):
+        pin = "CLK"
+        for _ in range(32):
+            net = self.net_of.get((component, pin))
+            if net is None:
+                return None
+            source = self.driver(net)
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            component = source[0]
+            if "CLK" in self.pins(component, "INPUT"):
+                pin = "CLK"
+            else:
+                inputs = self.pins(component, "INPUT")
+                if len(inputs) != 1:
+                    return None
+                pin = inputs[0]
+        return None
+
+    def scan_loads(self, net, seen):
+        """Scan flops and ports that a net reaches through buffers."""
+        flops, ports = [], []
+        for owner, pin in self.design["nets"][net]["connections"]:
+            if owner == "PIN":
+                ports.append(pin)
+            elif pin == "SCD" and self.is_scan_flop(owner):
+                flops.append(owner)
+            elif owner not in seen and self.through(owner) and pin in self.pins(owner, "INPUT"):
+                seen.add(owner)
+                next_net = self.net_of.get((owner, self.through(owner)))
+                if next_net:
+                    more_flops, more_ports = self.scan_loads(next_net, seen)
+                    flops += more_flops
+                    ports += more_ports
+        return flops, ports
+
+
+def check_scan(design, library, settings, report):
+    netlist = Netlist(design, library)
+    components = design["components"]
+    maximum = setting(settings, "max_chain_length", int)
+    domains = {"sym_clk": [int(value) for value in setting(settings, "chains_sym_clk").split()],
+               "hclk": [int(value) for value in setting(settings, "chains_hclk").split()]}
+    sync_pattern = setting(settings, "sync_pattern")
+
+    flops = [name for name in components if netlist.is_flop(name)]
+    unscanned = [name for name in flops if not netlist.is_scan_flop(name)]
+    report.item("every flop a scan flop", not unscanned, ", ".join(unscanned[:5]) or f"{len(flops)} flops")
+
+    stitched = [name for name in flops if netlist.is_scan_flop(name) and (name, "SCD") in netlist.net_of]
+    if not stitched:
+        report.item("scan chains", True, "not stitched in this database")
+        return
+
+    domain_of = {name: netlist.clock_port(name) for name in flops}
+    in_chain = {}
+    faults = []
+    lengths = {}
+    for domain, chains in domains.items():
+        for chain in chains:
+            start = f"scan_in[{chain}]"
+            if start not in design["pins"]:
+                raise InputError(f"no port {start}")
+            net = design["pins"][start]["net"]
+            order = []
+            for _ in range(len(flops) + 1):
+                loads, ports = netlist.scan_loads(net, set())
+                if len(loads) > 1:
+                    faults.append(f"chain {chain} forks after {order[-1] if order else start}")
+                    break
+                if not loads:
+                    if f"scan_out[{chain}]" not in ports:
+                        faults.append(f"chain {chain} does not reach scan_out[{chain}]")
+                    break
+                flop = loads[0]
+                if flop in in_chain:
+                    faults.append(f"{flop} in chains {in_chain[flop]} and {chain}")
+                    break
+                in_chain[flop] = chain
+                order.append(flop)
+                if domain_of[flop] != domain:
+                    faults.append(f"chain {chain} ({domain}) holds {flop} of {domain_of[flop]}")
+                net = netlist.net_of.get((flop, "Q"))
+                if net is None:
+                    faults.append(f"{flop} has no Q net")
+                    break
+            lengths[chain] = len(order)
+            if order and is_first_sync_stage(order[-1], netlist, sync_pattern):
+                faults.append(f"chain {chain} ends on the synchronizer stage {order[-1]}")
+
+    report.item("chains per domain", not [c for c in lengths.values() if c == 0],
+                ", ".join(f"{domain} {len(chains)}" for domain, chains in domains.items()))
+    report.item(f"chains of at most {maximum}", max(lengths.values()) <= maximum,
+                " ".join(f"{chain}:{length}" for chain, length in sorted(lengths.items())))
+    missing = [name for name in flops if name not in in_chain]
+    report.item("every scan flop in a chain", not missing, ", ".join(missing[:5]) or f"{len(in_chain)} flops")
+    report.item("chains whole, by domain, ends", not faults, "; ".join(faults[:4]) or
+                f"no end on a first synchronizer stage ({sync_pattern})")
+
+
+def is_first_sync_stage(flop, netlist, pattern):
+    if not fnmatch.fnmatchcase(flop, pattern):
+        return False
+    prefix = flop.rsplit(".", 1)[0]
+    net = netlist.net_of.get((flop, "D"))
+    source = netlist.driver(net) if net else None
+    return not (source and source[0] != "PIN" and netlist.is_flop(source[0]) and
+                source[0].rsplit(".", 1)[0] == prefix and fnmatch.fnmatchcase(source[0], pattern))
+
+
+# ======================================================================
+# SRAM pin drivers
+# ======================================================================
+
+def check_drivers(design, library, settings, macros, report):
+    netlist = Netlist(design, library)
+    pattern = re.compile(setting(settings, "sram_driver_pins"))
+    reach = setting(settings, "sram_driver_reach", float)
+    tie = setting(settings, "tie_cells")
+    far = []
+    driven = 0
+    tied = 0
+    worst = 0.0
+    for unit, name in macros.items():
+        component = design["components"][name]
+        for pin in library["macros"][component["master"]]["pins"]:
+            if not pattern.search(pin):
+                continue
+            net = netlist.net_of.get((name, pin))
+            source = netlist.driver(net) if net else None
+            if source is None or source[0] == "PIN":
+                far.append(f"{unit}/{pin} undriven")
+                continue
+            if fnmatch.fnmatchcase(design["components"][source[0]]["master"], tie):
+                tied += 1
+                continue
+            px, py = macro_pin_location(component, library, pin)
+            dx, dy = centre(design["components"][source[0]], library)
+            distance = abs(px - dx) + abs(py - dy)
+            worst = max(worst, distance)
+            driven += 1
+            if distance > reach:
+                far.append(f"{unit}/{pin} {distance:.0f} um")
+    report.item(f"SRAM pin drivers within {reach:g} um", not far,
+                ", ".join(far[:5]) or f"{driven} pins, worst {worst:.1f} um, {tied} tied")
+
+
+# ======================================================================
+# Main
+# ======================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a placed sifnos_bhp DEF to its floorplan and scan targets.")
+    parser.add_argument("def_file", help="placed DEF")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--limits", default="signoff/sifnos_bhp.limits.toml")
+    parser.add_argument("--views", help="run-time SRAM LEFs; default the views folder beside the DEF")
+    arguments = parser.parse_args()
+
+    os.environ.setdefault("BUILD_DIR", os.path.dirname(os.path.abspath(arguments.def_file)))
+    report = Report()
+    try:
+        settings = read_settings(arguments.settings)
+        with open(arguments.limits, "rb") as handle:
+            limits = tomllib.load(handle)
+        if "routing" not in limits or "top_layer" not in limits["routing"]:
+            raise InputError(f"{arguments.limits} has no [routing] top_layer")
+
+        library = {"layers": [], "sites": {}, "macros": {}}
+        views = arguments.views or os.path.join(os.path.dirname(os.path.abspath(arguments.def_file)), "views")
+        read_lef(setting(settings, "tech_lef"), library)
+        read_lef(setting(settings, "cell_lef"), library)
+        for master in setting(settings, "sram_masters").split():
+            read_lef(os.path.join(views, master + ".lef"), library)
+
+        design = read_def(arguments.def_file)
+        macros = find_macros(design, library)
+        core = check_outline(design, library, settings, report)
+        boxes = check_macros(design, library, settings, macros, core, report)
+        check_channels(design, library, settings, boxes, core, report)
+        check_pins(design, library, limits, boxes, report)
+        check_layers(design, library, settings, limits, report)
+        check_scan(design, library, settings, report)
+        check_drivers(design, library, settings, macros, report)
+    except (InputError, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
+        print(f"ERROR {error}")
+        return 2
+
+    print(f"{report.failures} failed" if report.failures else "all passed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
