@@ -31,3 +31,52 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# ----------------------------------------------------------------------
+# Timing cases
+# ----------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["u_*.u_sram/addr0", "u_*.u_sram/addr1", "u_*.u_sram/wmask0"]
+reason = "the SRAMs' typical view limits these pins to 0.04 ns, which no kit cell meets at ss; they are held to the SDC's transition limit and each has a strong driver beside it"
+
+# ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["sym_rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["sym_rst_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizer, so the pin reaches every sym_clk register directly while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.request", "u_regs.acknowledge", "u_regs.unready", "u_regs.interrupt_level"]
+reason = "four-phase request and acknowledge, the sym_clk reset state and the interrupt level, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.hold_*", "u_regs.response_*"]
+reason = "held still while the request (into sym_clk) or the acknowledge (into hclk) is high, and read only behind that synchronized level"
+
+# ----------------------------------------------------------------------
+# Scan and structure
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after a first global placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "a single-word slave treats SEQ like NONSEQ and BUSY like IDLE, so only htrans[1] is read"
