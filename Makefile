@@ -143,7 +143,7 @@ equiv: $(EQUIV_DIR)/equivalent.log
 # ======================================================================
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,goals
 
 sim:
 	$(run_simulation)

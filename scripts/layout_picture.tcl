@@ -32,4 +32,8 @@ foreach control $hidden {
 }
 lappend options -display_option [list Misc/Instances/Names true]
 
-save_image -width 1600 {*}$options $::env(LAYOUT_PNG)
+# Width in pixels, 800 for the README
+set picture_width 800
+if {[info exists ::env(LAYOUT_WIDTH)]} { set picture_width $::env(LAYOUT_WIDTH) }
+
+save_image -width $picture_width {*}$options $::env(LAYOUT_PNG)

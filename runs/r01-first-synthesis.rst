@@ -1,0 +1,49 @@
+.. ----------------------------------------------------------------------
+.. r01-first-synthesis.rst  First synthesis and the planned size
+.. ----------------------------------------------------------------------
+
+===========================================
+r01, r02: first synthesis and planned size
+===========================================
+
+The first synthesis of the full design at eight lanes, at ss_100C_1v60 with
+registers kept by name, gave 16,954 cells (r01). The specification planned
+about 37,000. After the accumulators were widened back to 28 bits (commit
+149c95e), the same script gave 17,263 cells and 1,568 flops (r02).
+
+The table below gives the two runs' figures, as the synthesis log states them.
+
+========================  ===========  ===========
+Figure                    r01          r02
+========================  ===========  ===========
+Cells                     16,954       17,263
+Flops                     1,552        1,568
+Clock gates               9            9
+Standard-cell area um2    159,801      161,081
+Predicted setup slack     +1.41 ns     +1.27 ns
+Latest path               lane MAC     lane MAC
+========================  ===========  ===========
+
+Log lines of r02::
+
+  [FLOW-040] 17263 cells, 1568 of them registers, area 2065146.8; the clock
+  of 12.50 ns is met with 1.27 ns to spare, by an estimate of the layout
+  [FLOW-046] the latest path runs from u_lane[1].coefficient[12]$_DFF_P_/Q
+  to u_lane[1].accumulator_real[18]$_DFF_P_/D
+
+Decision
+--------
+
+NUM_LANES stays at 8. It is the only value that meets the specification's
+throughput (8 cycles a vector) and latency (19 cycles), and every smaller lane
+count gives fewer cells, so none comes nearer to 37,000. The difference from
+the plan is in the estimate, not the design: eight 12 x 12 complex
+multiply-accumulates built as one carry-save tree each, with registers kept,
+are about 1,500 cells a lane, and the rest of the block about 5,000. The
+planned size is corrected to the synthesized count, nothing is padded, and
+the floorplan is sized from the netlist (r03). Note that the size check of
+the sign-off command uses the locked figure of 74,000 cells, twice the
+requirements' 37,000, as its upper bound, so it passes either way.
+
+A trial synthesis built for speed gave 35,675 cells and a 7.1 ns period, which
+shows that the count follows the area/speed trade and not the function.

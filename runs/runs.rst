@@ -1,0 +1,27 @@
+.. ----------------------------------------------------------------------
+.. runs.rst  Table of the runs that decided something
+.. ----------------------------------------------------------------------
+
+=================
+Sifnos-BHP runs
+=================
+
+Each row below is one flow run that decided something, with its record. The
+commit is the one the run was made from. A commit in parentheses is the first
+commit that holds the files of a run made before they were committed, and the
+record says what differed. Slack is at ss_100C_1v60 with 5% OCV and
+0.4 ns uncertainty. Placement rows use placement parasitics and ideal clocks.
+Area is standard-cell area with taps, SRAMs excluded.
+
+=====  =========  ===========  ========  =======  ========  ========  =====  =========  ======================================
+Run    Commit     Stage        WNS (ns)  TNS      Hold      Overflow  DRC    Area um2   Record
+=====  =========  ===========  ========  =======  ========  ========  =====  =========  ======================================
+r01    (ece7f21)  synthesis    +1.41     0        \-        \-        \-     159,801    `r01-first-synthesis.rst`_
+r02    40d39c7    synthesis    +1.27     0        \-        \-        \-     161,081    `r01-first-synthesis.rst`_
+r03    (16193ba)  placement    \-        \-       \-        514       \-     \-         `r03-placement-channels.rst`_
+r04    (16193ba)  placement    +0.455    0        -0.447    3         \-     205,912    `r03-placement-channels.rst`_
+r05    40d39c7    placement    +0.679    0        -0.062    5         \-     213,577    `r03-placement-channels.rst`_
+=====  =========  ===========  ========  =======  ========  ========  =====  =========  ======================================
+
+.. _r01-first-synthesis.rst: r01-first-synthesis.rst
+.. _r03-placement-channels.rst: r03-placement-channels.rst
