@@ -1751,6 +1751,44 @@ module bhp_tb;
   // Run: host
   // ====================================================================
 
+  // No host access may come between the refused write and the flip, so
+  // that the refused word is still the last one offered to the shadow bank
+  // when the banks change over.
+  task automatic check_refused_write_at_flip();
+    logic [12:0] address;
+    logic [31:0] data;
+    logic        old_bank;
+
+    // pattern 1 with its own words in each bank
+    load_pattern(1, COEF_RANDOM);
+    swap_banks();
+    load_pattern(1, COEF_RANDOM);
+    write_entry(0, 8'hFF, 4'd1, 16'd0);
+    write_ok(TABLE_LAST, 32'd0);
+    stream_start(8'hFF, 100, DATA_RANDOM);
+    start_walk(5);
+    wait_running();
+
+    // one word of each memory, refused while the swap waits
+    for (int m = 0; m < 6; m++) begin
+      address  = COEF_BASE + 13'(4 * (128 * m + 8 + (m + 3) % 8));
+      old_bank = model.bank;
+      request_swap();
+      expect_error(1'b1, address);
+      strobe_in_phase(random_range(0, 6));
+      while (model.bank == old_bank)
+        @(posedge sym_clk);
+
+      // steps from the new active bank, then the word of the new shadow bank
+      wait_periods(3);
+      read_ok(address, data);
+      wait_periods(2);
+    end
+
+    stream_stop();
+    stop_walk();
+  endtask
+
   task automatic test_host();
     logic [31:0] data, old_value;
     logic [12:0] bad_addresses [$];
@@ -1934,6 +1972,9 @@ module bhp_tb;
     expect_read(DROP, 32'hFFFF);
     write_ok(DROP, 32'h0);
     expect_read(DROP, 32'h0);
+
+    // refused coefficient writes across a bank flip
+    check_refused_write_at_flip();
     report_meetings();
   endtask
 
