@@ -375,7 +375,10 @@ A dwell entry holds the length in vector periods in bits [15:0] (0 means
 The scheduler keeps a copy of entry 0, because a superframe switch must
 select entry 0 within the decision cycle. While CTRL.EN is 0 the copy is
 reloaded from the dwell table in every cycle, so it is current after any
-reset and after any host write. While CTRL.EN is 1 the table cannot change.
+reset and after any host write. A reload that meets a host write to entry 0
+in the same cycle may read an undefined word, which the next cycle's reload
+replaces, and CTRL.EN cannot be set in between. While CTRL.EN is 1 the table
+cannot change.
 
 7.3 Coefficients
 ----------------
