@@ -28,8 +28,11 @@ module bhp_input (
     end
   end
 
+  // Loaded only on a transfer to keep an idle link off the FIFO write pins
   always_ff @(posedge clock) begin
-    link_data <= sym_data;
+    if (sym_valid && sym_ready) begin
+      link_data <= sym_data;
+    end
   end
 
   // Slots 8 to 15 are dropped

@@ -30,6 +30,7 @@ module bhp_scheduler #(
   // Step
   output logic [2:0]           phase,
   output logic                 decision,
+  output logic                 step_possible,
   output logic [7:0]           consume,
   output logic [7:0]           step_mask,
   output logic [7:0]           previous_mask,
@@ -61,6 +62,7 @@ module bhp_scheduler #(
   logic [15:0] next_length;
   logic        entry0_loading;
   logic        next_loading;
+  logic        switched;
 
   // Current entry
   logic [7:0]  current_lit;
@@ -89,6 +91,8 @@ module bhp_scheduler #(
   logic        selected_ready;
   logic        bank_next;
   logic [7:0]  index_next;
+  logic        stepping;
+  logic [2:0]  column;
 
   // Period timer
   always_ff @(posedge clock or negedge reset_n) begin
@@ -132,6 +136,11 @@ module bhp_scheduler #(
   assign consume = step ? selected_lit : '0;
   assign underflow_event = runs && selected_lit != '0 && !selected_ready;
 
+  // Every step needs one of the ready terms. The FIFO gate takes these
+  // registers instead of the step itself, because its enable is timed
+  // against the early clock at the root.
+  assign step_possible = decision && (ready_entry0 || ready_next || ready_current);
+
   assign bank_next = bank ^ (superframe_switch && swap_pending);
   assign index_next = take_entry0 ? 8'd0 : index + 8'(take_next);
 
@@ -149,9 +158,11 @@ module bhp_scheduler #(
       bank <= 1'b0;
       swap_pending <= 1'b0;
       sf_pending <= 1'b0;
+      switched <= 1'b0;
     end else begin
       if (decision) begin
         running <= runs;
+        switched <= take_entry0 || take_next;
         table_end <= walk_end || (table_end && enable && !sf_pending);
       end
       index <= index_next;
@@ -186,13 +197,16 @@ module bhp_scheduler #(
     ready_current <= current_lit != '0 && (current_lit & ~slot_filled) == '0;
   end
 
-  // Dwell reads, entry 0 while disabled, else the next entry at D+1
-  assign dwell_read_enable = !enable || (phase == 3'd0 && running);
+  // Dwell reads, entry 0 while disabled, else the next entry at D+1 after
+  // each switch. The table cannot change while CTRL.EN is 1, and a clear
+  // of CTRL.EN stops the walk before it can be set again, so one read per
+  // switch is enough.
+  assign dwell_read_enable = !enable || (phase == 3'd0 && switched);
   assign dwell_read_address = enable ? index + 8'd1 : 8'd0;
 
   always_ff @(posedge clock) begin
     entry0_loading <= !enable;
-    next_loading <= enable && phase == 3'd0 && running;
+    next_loading <= enable && phase == 3'd0 && switched;
     if (entry0_loading) begin
       entry0_lit <= dwell_read_data[27:20];
       entry0_pattern <= dwell_read_data[19:16];
@@ -205,9 +219,12 @@ module bhp_scheduler #(
     end
   end
 
-  // Coefficient column k is read at D+k, column 0 from the decision
-  assign coefficient_read_enable = decision ? step : (step_mask != '0);
-  assign coefficient_read_address = {bank_next, selected_pattern, phase + 3'd1};
+  // Coefficient column k is read at D+k, column 0 from the decision. The
+  // column is held at 0 outside a step so that the address stays still.
+  assign stepping = (step_mask != '0);
+  assign column = (phase + 3'd1) & {3{stepping}};
+  assign coefficient_read_enable = decision ? step : stepping;
+  assign coefficient_read_address = {bank_next, selected_pattern, column};
 
   // Step window
   always_ff @(posedge clock or negedge reset_n) begin
@@ -220,8 +237,9 @@ module bhp_scheduler #(
     end
   end
 
+  // Held low between steps, because it switches the adders of every lane
   always_ff @(posedge clock) begin
-    first_column <= (phase == 3'd0);
+    first_column <= (phase == 3'd0) && stepping;
   end
 
   // Lane b runs from D+1 to D+9 of every step that lights it

@@ -63,6 +63,8 @@ module sifnos_bhp #(
   logic [7:0]                                  slot_nonempty;
   logic [7:0]                                  slot_filled;
   logic [7:0][7:0]                             occupancy;
+  logic                                        fifo_gate_enable;
+  logic                                        fifo_clock;
 
   // Scheduler
   logic                                        dwell_read_enable;
@@ -73,6 +75,7 @@ module sifnos_bhp #(
   logic [5:0][31:0]                            coefficient_read_data;
   logic [2:0]                                  phase;
   logic                                        decision;
+  logic                                        step_possible;
   logic [7:0]                                  consume;
   logic [7:0]                                  step_mask;
   logic [7:0]                                  previous_mask;
@@ -144,6 +147,13 @@ module sifnos_bhp #(
     .gated_clock (output_clock)
   );
 
+  bhp_clock_gate u_fifo_gate (
+    .clock       (sym_clk),
+    .enable      (fifo_gate_enable),
+    .scan_enable (scan_en),
+    .gated_clock (fifo_clock)
+  );
+
   // Symbol input and slot FIFOs
 
   bhp_input u_input (
@@ -160,7 +170,9 @@ module sifnos_bhp #(
 
   bhp_fifo_ctrl u_fifo_ctrl (
     .clock              (sym_clk),
+    .fifo_clock         (fifo_clock),
     .reset_n            (reset_n),
+    .fifo_gate_enable   (fifo_gate_enable),
     .write_enable       (write_enable),
     .write_slot         (write_slot),
     .write_symbol       (write_symbol),
@@ -168,6 +180,7 @@ module sifnos_bhp #(
     .decision           (decision),
     .consume            (consume),
     .step_mask          (step_mask),
+    .step_possible      (step_possible),
     .symbol             (symbol),
     .fifo_write_enable  (fifo_write_enable),
     .fifo_write_address (fifo_write_address),
@@ -222,6 +235,7 @@ module sifnos_bhp #(
     .coefficient_read_address (coefficient_read_address),
     .phase                    (phase),
     .decision                 (decision),
+    .step_possible            (step_possible),
     .consume                  (consume),
     .step_mask                (step_mask),
     .previous_mask            (previous_mask),
