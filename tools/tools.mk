@@ -89,3 +89,22 @@ cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml > equivalent.log 2>
     || { tail -n 20 equivalent.log; exit 1; }
 grep 'Verdict' $(EQUIV_DIR)/equivalent.log
 endef
+
+# ======================================================================
+# Own checks
+# ======================================================================
+
+# Reports and netlist export of the own checks take OpenROAD's commands,
+# so the place-and-route tool runs them.
+REPORT_TOOL  := $(PNR)
+OPENROAD_EXE := $(REPORT_TOOL)
+export OPENROAD_EXE
+
+# Gate-level and four-state runs of the own checks, both in four states
+# from X. The scripts fill in @TOP@, @FILES@ and @ARGS@.
+SIM_THREADS ?= 2
+
+GATE_SIM := $(SIM) sim --top @TOP@ --seed 1 --timescale 1ns/1ps --threads $(SIM_THREADS) \
+    -DFUNCTIONAL -DUNIT_DELAY= $(KIT_MODELS:%=-v %) @FILES@ @ARGS@
+FOUR_STATE_SIM := $(GATE_SIM)
+export GATE_SIM FOUR_STATE_SIM

@@ -1,0 +1,31 @@
+# ----------------------------------------------------------------------
+# layout_hooks.tcl  Router commands beyond OpenROAD's, by layout stage
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+# The tree builder would spend skew on timing unless it is bounded.
+proc build_clock_tree {} {
+  global max_skew
+  clock_tree_synthesis -max_skew $max_skew
+}
+
+# ======================================================================
+# Finish
+# ======================================================================
+
+# Checks the routed design against the router's rules and returns the
+# marker count from the report.
+proc count_route_violations {report} {
+  file delete -force $report
+  detailed_route -check_only -output_drc $report
+  if {![file exists $report]} {
+    error "the route check wrote no report $report"
+  }
+  set channel [open $report r]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
