@@ -34,6 +34,7 @@ KIT_LIBS    := $(PDK_ROOT)/sky130A/libs.ref
 SLOW_LIB    := $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIBS   := $(SRAM_MACROS:%=$(BUILD_DIR)/lib/%_TT_1p8V_25C.lib)
+SHIFT_SDC   := constraints/$(DESIGN)_shift.sdc
 
 # A stage script with the flow files that it sources, followed down
 flow_files = $(foreach file,$(1),$(file) $(call flow_files,$(addprefix flow/,$(shell \
@@ -51,12 +52,15 @@ PDN           := $(BUILD_DIR)/pdn
 PLACE         := $(BUILD_DIR)/place
 EQUIV_DIR     := $(BUILD_DIR)/equivalence
 EQUIV_NETLIST := $(EQUIV_DIR)/$(DESIGN)_place.v
-FINAL_DEF     := $(BUILD_DIR)/final/$(DESIGN).def
-FINAL_GDS     := $(BUILD_DIR)/final/$(DESIGN).gds
+CTS           := $(BUILD_DIR)/cts
+ROUTE         := $(BUILD_DIR)/route
+FINAL         := $(BUILD_DIR)/final
+FINAL_DEF     := $(FINAL).def
+FINAL_GDS     := $(FINAL).gds
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn place equiv bench sim early check-floorplan ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route final equiv bench sim early check-floorplan ci signoff signoff-run power-sources clean FORCE
 all: place
 
 # ======================================================================
@@ -118,9 +122,54 @@ $(PLACE).sha256: $(PDN).odb FORCE
 $(PLACE).odb: $(PLACE).sha256
 	$(call run_layout,flow/place.tcl,$(PDN),$(PLACE))
 
+# The router's result depends on the thread count, so the stages from
+# the clock tree on run on a fixed one.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+$(CTS).odb $(ROUTE).odb $(FINAL).odb: override THREADS := 8
+
+$(CTS).sha256: $(PLACE).odb FORCE
+	$(call stamp,$(PLACE).odb $(wildcard $(BUILD_DIR)/views/*.lib) $(FUNC_SDC) $(SDC_HELPER) $(LAYOUT_HOOKS) $(call stage_files,cts))
+
+$(CTS).odb: $(CTS).sha256
+	$(call run_layout,flow/cts.tcl,$(PLACE),$(CTS))
+
+$(ROUTE).sha256: $(CTS).odb FORCE
+	$(call stamp,$(CTS).odb $(FUNC_SDC) $(SDC_HELPER) $(LAYOUT_HOOKS) $(call stage_files,route))
+
+$(ROUTE).odb: $(ROUTE).sha256
+	$(call run_layout,flow/route.tcl,$(CTS),$(ROUTE))
+
+$(FINAL).sha256: $(ROUTE).odb FORCE
+	$(call stamp,$(ROUTE).odb $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER) $(LAYOUT_HOOKS) $(call stage_files,finish))
+
+$(FINAL).odb: $(FINAL).sha256
+	$(call run_layout,flow/finish.tcl,$(ROUTE),$(FINAL))
+
+$(FINAL_DEF): $(FINAL).odb ;
+
 floorplan: $(FLOORPLAN).odb
 pdn: $(PDN).odb
 place: $(PLACE).odb
+cts: $(CTS).odb
+route: $(ROUTE).odb
+final: $(FINAL_DEF) $(FINAL_GDS)
+
+# ======================================================================
+# GDS
+# ======================================================================
+
+PYTHON_EXE   ?= python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+KIT_LEFS     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SRAM_LEFS    := $(SRAM_MACROS:%=$(BUILD_DIR)/views/%.lef)
+KIT_GDS      := $(KIT_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+                $(SRAM_MACROS:%=$(KIT_LIBS)/sky130_sram_macros/gds/%.gds)
+
+# The DEF is streamed with the SRAM LEF copies that the layout was made
+# with, and the cells and macros take their layouts from the kit's GDS.
+$(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	    $(KIT_LEFS:%=--lef %) $(SRAM_LEFS:%=--lef %) $(KIT_GDS:%=--gds %) --out $@
 
 # ======================================================================
 # Equivalence of the placed netlist
@@ -158,8 +207,88 @@ check-floorplan: $(PLACE).odb
 ci:
 	$(MAKE) --keep-going bench check-floorplan early equiv
 
-signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(CONFIG)
+# ======================================================================
+# Own checks of the targets that sign-off does not measure
+# ======================================================================
+
+CHECK_DIR     := $(BUILD_DIR)/checks
+SCAN_REPORT   := $(BUILD_DIR)/reports/scan_chains.rpt
+FINAL_NETLIST := $(FINAL).v
+FINAL_SPEF_SS := $(FINAL)_ss.spef
+FINAL_SPEF_FF := $(FINAL)_ff.spef
+CELL_LIB_DIR  := $(KIT_LIBS)/sky130_fd_sc_hd/lib
+SRAM_TT_LIBS  := $(SRAM_MACROS:%=$(KIT_LIBS)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib)
+RCX_RULES     := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+
+# Scan flush and idle power take the final views once they exist, and the
+# placed design before. The flow writes no typical SPEF, so idle power
+# extracts the final layout with the nominal rules itself.
+ifneq ($(wildcard $(FINAL_DEF)),)
+CHECK_STAGE   ?= final
+else
+CHECK_STAGE   ?= placed
+endif
+ifeq ($(CHECK_STAGE),final)
+CHECK_DEF     := $(FINAL_DEF)
+CHECK_NETLIST := $(FINAL_NETLIST)
+CHECK_INPUTS  := $(FINAL_DEF)
+else
+CHECK_DEF     := $(PLACE).def
+CHECK_NETLIST := $(CHECK_DIR)/place.v
+CHECK_INPUTS  := $(CHECK_NETLIST)
+endif
+
+.PHONY: scan-flush four-state idle-power clock-tree-report checks picture
+
+# Netlist of the placed design with its scan ports
+$(CHECK_DIR)/place.v: $(PLACE).odb scripts/scan_flush.tcl
+	@mkdir -p $(@D)
+	env LEFS="$(KIT_LEFS) $(SRAM_LEFS)" DEF=$(PLACE).def NETLIST_OUT=$@ \
+	    $(REPORT_TOOL) -exit -no_init -no_splash scripts/scan_flush.tcl > $(@:.v=.log) 2>&1 \
+	    || { tail -n 5 $(@:.v=.log); exit 1; }
+
+scan-flush: $(CHECK_INPUTS)
+	python3 scripts/scan_flush.py --netlist $(CHECK_NETLIST) --chains $(SCAN_REPORT) \
+	    --work $(CHECK_DIR)/scan_flush
+
+four-state:
+	python3 scripts/four_state.py --design design.json --work $(CHECK_DIR)/four_state
+
+idle-power: $(CHECK_INPUTS)
+	python3 scripts/idle_power.py --stage $(CHECK_STAGE) --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) \
+	    --lefs "$(KIT_LEFS) $(SRAM_LEFS)" --libs "$(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_TT_LIBS)" \
+	    --sdc $(FUNC_SDC) --rc-script $(PLATFORM_DIR)/setRC.tcl --rcx-rules $(RCX_RULES).nom.calibre \
+	    --work $(CHECK_DIR)/idle_power
+
+clock-tree-report: $(FINAL_DEF)
+	python3 scripts/clock_tree_report.py --def $(FINAL_DEF) --lefs "$(KIT_LEFS) $(SRAM_LEFS)" --sdc $(FUNC_SDC) \
+	    --ss-libs "$(SLOW_LIB) $(SRAM_TT_LIBS)" --ss-spef $(FINAL_SPEF_SS) \
+	    --ff-libs "$(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_TT_LIBS)" --ff-spef $(FINAL_SPEF_FF) \
+	    --work $(CHECK_DIR)/clock_tree
+
+# Feed points of the assumed chip grid, compared with the committed copy
+$(BUILD_DIR)/power.toml: $(FINAL_DEF) scripts/power_sources.py
+	python3 scripts/power_sources.py $(FINAL_DEF) $@
+
+power-sources: $(BUILD_DIR)/power.toml
+	cmp $< signoff/$(DESIGN).power.toml
+
+picture: $(FINAL_DEF)
+	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PNG=$(BUILD_DIR)/reports/final.png \
+	    BUILD_DIR=$(BUILD_DIR) openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD_DIR)/reports/picture.log 2>&1
+	test -s $(BUILD_DIR)/reports/final.png
+
+# Every check runs, whatever fails first
+checks:
+	$(MAKE) --keep-going scan-flush four-state idle-power clock-tree-report power-sources check-floorplan
+
+# The whole sign-off from a clean checkout: every stage, the command and
+# the own checks
+signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(BUILD_DIR)/power.toml
+	$(MAKE) --keep-going signoff-run checks
+
+signoff-run:
+	signoff run $(CONFIG) -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD_DIR)

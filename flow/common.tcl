@@ -41,3 +41,84 @@ proc write_stage {} {
   write_db  $::env(STAGE_OUT).odb
   write_def $::env(STAGE_OUT).def
 }
+
+# Both corners, each with the typical SRAM view
+proc read_corner_views {} {
+  global cell_lib fast_cell_lib view_dir sram_masters corners
+  define_corners {*}$corners
+  foreach corner $corners library [list $cell_lib $fast_cell_lib] {
+    read_liberty -corner $corner $library
+    foreach master $sram_masters {
+      read_liberty -corner $corner $view_dir/${master}_TT_1p8V_25C.lib
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
+# Clock root
+# ----------------------------------------------------------------------
+
+# The root lies above the clock gap, halfway between the macro rows.
+proc clock_root {block} {
+  set west  [[[find_macro $block u_coef0] getBBox] xMax]
+  set east  [[[find_macro $block u_coef1] getBBox] xMin]
+  set south [[[find_macro $block u_coef0] getBBox] yMax]
+  set north [[[find_macro $block u_coef3] getBBox] yMin]
+  return [list [microns [expr {($west + $east) / 2}]] [microns [expr {($south + $north) / 2}]]]
+}
+
+proc root_gates {block} {
+  global clock_gate_cells
+  set gates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    foreach pattern $clock_gate_cells {
+      if {[string match $pattern $master]} { lappend gates $inst }
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+}
+
+# Puts the clock gates in a block of rows around the root. The caller
+# legalizes them and then locks them.
+proc place_root_gates {block} {
+  global gate_columns gate_pitch
+  lassign [clock_root $block] root_x root_y
+  set gates [root_gates $block]
+  set rows  [expr {int(ceil(double([llength $gates]) / $gate_columns))}]
+  set row_height [microns [[[lindex $gates 0] getMaster] getHeight]]
+  set index 0
+  foreach gate $gates {
+    set x [expr {$root_x + ($index % $gate_columns - ($gate_columns - 1) / 2.0) * $gate_pitch}]
+    set y [expr {$root_y + ($index / $gate_columns - ($rows - 1) / 2.0) * $row_height}]
+    $gate setLocation [dbu $x] [dbu $y]
+    $gate setPlacementStatus PLACED
+    incr index
+  }
+  return $gates
+}
+
+# ----------------------------------------------------------------------
+# Timing summary
+# ----------------------------------------------------------------------
+
+# Slack of each scene and the limit violations, into one report
+proc report_corner_timing {path {scenes ""}} {
+  global corners
+  if {$scenes eq ""} { set scenes $corners }
+  set report [open $path w]
+  puts $report [format "%-10s %10s %10s %10s %10s" scene "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+  foreach name $scenes {
+    set scene [sta::find_scene $name]
+    puts $report [format "%-10s %10.3f %10.3f %10.3f %10.3f" $name \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+  puts $report ""
+  puts $report [format "slew violations        %d" [sta::max_slew_violation_count]]
+  puts $report [format "capacitance violations %d" [sta::max_capacitance_violation_count]]
+  puts $report [format "fanout violations      %d" [sta::max_fanout_violation_count]]
+  close $report
+}

@@ -83,6 +83,20 @@ proc snap_down {value} {
   return [expr {$macro_track_period * floor(($value - $macro_track_offset) / $macro_track_period) + $macro_track_offset}]
 }
 
+# The north row mirrors the south row. Its pins meet the horizontal
+# tracks as the south row's do only where its bottom edge mirrors the
+# south row's top edge about the track grid, so its top moves down by up
+# to one met3 pitch. Off that position the router cannot reach some of
+# the SRAM pins on met3 without a spacing violation.
+proc mirror_top {top height south_top} {
+  global pin_hor_layer
+  set layer [[[ord::get_db] getTech] findLayer $pin_hor_layer]
+  lassign [[[ord::get_db_block] findTrackGrid $layer] getGridPatternY 0] origin count step
+  set bottom [expr {[dbu $top] - [dbu $height]}]
+  set shift  [expr {($bottom + [dbu $south_top] - 2 * $origin) % $step}]
+  return [microns [expr {[dbu $top] - $shift}]]
+}
+
 proc place_macro {inst x top orient} {
   set master [$inst getMaster]
   $inst setOrient $orient
@@ -119,7 +133,7 @@ foreach row [list $south_row $north_row] orient {R0 MX} {
     if {$orient eq "R0"} {
       set top $south_top
     } else {
-      set top [snap_down [expr {$north_bottom + $height}]]
+      set top [mirror_top [snap_down [expr {$north_bottom + $height}]] $height $south_top]
     }
     place_macro $inst $x $top $orient
     set gap [expr {$name in $clock_gap_after ? $clock_gap : $macro_gap}]

@@ -136,6 +136,82 @@ foreach inst [$block getInsts] {
 }
 puts "removed $inner_vias vias inside SRAMs"
 
+# Strap ends that stand over a connected SRAM pin at the macro's edge
+# are cut back, so that the pin can be left on met4 outward.
+set trims {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  set reach [dbu $strap_pin_clearance]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} { continue }
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer rect
+      if {[$layer getName] eq $strap_layer} {
+        lappend pins [list [$rect xMin] [$rect xMax]]
+      }
+    }
+  }
+  foreach net [list $power $ground] {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $strap_layer} { continue }
+        set x0 [$sbox xMin]
+        set x1 [$sbox xMax]
+        set y0 [$sbox yMin]
+        set y1 [$sbox yMax]
+        if {$x1 <= [$box xMin] || $x0 >= [$box xMax]} { continue }
+        set covered 0
+        foreach pin $pins {
+          if {[lindex $pin 0] < $x1 + $reach && [lindex $pin 1] > $x0 - $reach} { set covered 1 }
+        }
+        if {!$covered} { continue }
+        if {$y0 >= [$box yMax] - $reach && $y0 < [$box yMax] + $reach && $y1 > [$box yMax] + 2 * $reach} {
+          set y0 [expr {[$box yMax] + $reach}]
+        } elseif {$y1 <= [$box yMin] + $reach && $y1 > [$box yMin] - $reach && $y0 < [$box yMin] - 2 * $reach} {
+          set y1 [expr {[$box yMin] - $reach}]
+        } else {
+          continue
+        }
+        set layer [$sbox getTechLayer]
+        set shape [$sbox getWireShapeType]
+        lappend trims [list $x0 [$sbox yMin] $x1 [$sbox yMax] $y0 $y1]
+        odb::dbSBox_destroy $sbox
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $shape
+      }
+    }
+  }
+}
+
+# The block pins on those straps follow them. A pin's boxes cannot be
+# changed in place, so each supply pin is made anew.
+foreach net [list $power $ground] {
+  foreach bterm [$net getBTerms] {
+    set boxes {}
+    set status FIRM
+    foreach bpin [$bterm getBPins] {
+      set status [$bpin getPlacementStatus]
+      foreach pin_box [$bpin getBoxes] {
+        set rect [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+        foreach trim $trims {
+          if {[lrange $trim 0 3] eq $rect} {
+            set rect [list [lindex $trim 0] [lindex $trim 4] [lindex $trim 2] [lindex $trim 5]]
+          }
+        }
+        lappend boxes [$pin_box getTechLayer] $rect
+      }
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach {layer rect} $boxes {
+      odb::dbBox_create $bpin $layer {*}$rect
+    }
+    $bpin setPlacementStatus $status
+  }
+}
+puts "cut back [llength $trims] strap ends over SRAM pins"
+
 # ----------------------------------------------------------------------
 # Checks and checkpoint
 # ----------------------------------------------------------------------

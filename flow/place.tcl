@@ -23,6 +23,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # then move to it along their edges, and the timed pass starts afresh.
 global_placement -skip_io -density $place_density
 source [file dirname [info script]]/pins.tcl
+
+# The clock gates stand at the root before the timed pass, so that their
+# enable logic is placed beside them. Legalizing needs every cell placed,
+# hence after the first pass.
+set root_gates [place_root_gates $block]
+detailed_placement
+foreach gate $root_gates { $gate setPlacementStatus LOCKED }
+
 global_placement -timing_driven -density $place_density
 
 # ----------------------------------------------------------------------
@@ -84,6 +92,9 @@ set_placement_padding -masters $tie_cells -left 1 -right 1
 # places, and a second legalization takes in its own buffers.
 detailed_placement
 estimate_parasitics -placement
+
+# Sign-off wants a buffer between every switching port and the logic.
+buffer_ports
 repair_design
 
 # Repair may buffer the nets into the SRAM drivers, so they are held only

@@ -6,6 +6,7 @@ set design            sifnos_bhp
 set build_dir         $::env(BUILD_DIR)
 set report_dir        $build_dir/reports
 set view_dir          $build_dir/views
+set layout_hooks      [file normalize [file dirname [info script]]/../tools/layout_hooks.tcl]
 
 # ----------------------------------------------------------------------
 # Kit
@@ -16,12 +17,22 @@ set tech_lef          $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef          $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set rc_script         $platform_dir/setRC.tcl
 set cell_lib          $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_cell_lib     $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set rc_rules_max      $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rc_rules_min      $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 set sram_dir          $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set sram_masters      {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 
 set site              unithd
 set tap_master        sky130_fd_sc_hd__tapvpwrvgnd_1
-set dont_use          {*__probe_p_* *__probec_p_* *__lpflow_*}
+# The kit lists cells whose layouts break its rules beside some
+# neighbours (libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells), and
+# repair placed and2_0 where it broke npc.2. Repairs use none of them.
+# buf_16 from that list stays for the SRAM drivers, which are placed
+# apart.
+set dont_use          {*__probe_p_* *__probec_p_* *__lpflow_* *__a2111oi_0 *__a21boi_0 *__and2_0
+                       *__o21ai_0 *__o311ai_0 *__or2_0 *__fa_4 *__mux4_4 *__xor3_* *__xnor3_*
+                       *__clkdlybuf4s15_1 *__clkdlybuf4s18_1}
 
 # Input pins of the SRAMs get a gate area, because the kit's LEF has none
 # and check_antennas would pass nets that break the rule in the GDS.
@@ -76,6 +87,10 @@ set strap_spacing     1.6
 set strap_pitch       44.16
 set strap_offset      15.0
 
+# A strap that ends just beyond an SRAM edge covers the pins below its
+# end, which the router then can only reach from inside the macro.
+set strap_pin_clearance 2.0
+
 # SRAM feeds: a met3 bus beside each macro edge, met4 stubs from the
 # macro's supply bars into it. The first 4 um beside the edge stay free
 # for the macro's pins to reach met3. A 2 um bus carries 13 mA, four
@@ -106,3 +121,34 @@ set sync_pattern      {*sync*}
 # Capacity kept back from the global route: more on the layers that hold
 # the cells' pins, little on met3 and met4, which hold none.
 set layer_adjustment  {met1 0.45 met2 0.30 met3 0.10 met4 0.10}
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The slow corner sets up and the fast corner holds. The SRAMs have a
+# typical view only, which both corners read.
+set corners           {ss ff}
+set clock_gate_cells  {*__sdlclkp_* *__dlclkp_*}
+set root_buffer       sky130_fd_sc_hd__clkbuf_16
+set gate_columns      3
+set gate_pitch        10.0
+
+set max_skew          0.15
+set hold_margin       0.05
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+set antenna_diode     sky130_fd_sc_hd__diode_2
+set antenna_margin    30
+set antenna_rounds    5
+
+# ----------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------
+
+set decap_cells       {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+                       sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+set fill_cells        {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -130,6 +130,11 @@ def read_def(path):
     scale = float(units.group(1))
     design["die"] = tuple(int(value) / scale for value in die.groups())
 
+    tracks = re.search(r"^TRACKS\s+Y\s+(-?\d+)\s+DO\s+\d+\s+STEP\s+(\d+)\s+LAYER\s+met3\s*;", text, re.M)
+    if not tracks:
+        raise InputError("DEF has no horizontal met3 tracks")
+    design["met3_tracks"] = (int(tracks.group(1)) / scale, int(tracks.group(2)) / scale)
+
     rows = re.findall(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M)
     if not rows:
         raise InputError("DEF has no rows")
@@ -311,10 +316,22 @@ def check_macros(design, library, settings, macros, core, report):
     crossing = [f"{a}/{b}" for i, a in enumerate(units) for b in units[i + 1:] if overlaps(boxes[a], boxes[b])]
     report.item("no overlap", not crossing, ", ".join(crossing) or "9 macros")
 
-    misaligned = [unit for unit, box in boxes.items()
-                  if abs((box[3] - offset) / period - round((box[3] - offset) / period)) * period > 0.006]
-    report.item("top edges on the track period", not misaligned,
+    misaligned = [unit for unit in SOUTH_ROW + [DWELL]
+                  if abs((boxes[unit][3] - offset) / period - round((boxes[unit][3] - offset) / period)) * period > 0.006]
+    report.item("south and dwell tops on the track period", not misaligned,
                 ", ".join(misaligned) or f"{period} k + {offset} um")
+
+    # The north row's bottom edge mirrors the south row's top edge about
+    # the met3 track grid, so its pins meet the tracks alike.
+    origin, step = design["met3_tracks"]
+    south_top = boxes[SOUTH_ROW[0]][3]
+    unmirrored = []
+    for unit in NORTH_ROW:
+        residue = (boxes[unit][1] + south_top - 2 * origin) % step
+        if min(residue, step - residue) > 0.003:
+            unmirrored.append(f"{unit} off by {residue:.3f} um")
+    report.item("north bottoms mirror the south tops on met3", not unmirrored,
+                ", ".join(unmirrored) or f"met3 tracks {origin} + {step} k um")
 
     south_tops = {round(boxes[unit][3], 3) for unit in SOUTH_ROW}
     north_bottoms = [boxes[unit][1] for unit in NORTH_ROW]

@@ -2,13 +2,13 @@
 # sifnos_bhp.toml  Sign-off configuration of the base revision
 # ----------------------------------------------------------------------
 
-include = "signoff/sifnos_bhp.limits.toml"
+include = ["signoff/sifnos_bhp.limits.toml", "signoff/sifnos_bhp.power.toml"]
 design  = "design.json"
 
 [files]
 synth = "build/sifnos_bhp/synth/sifnos_bhp.v"
-def   = "build/sifnos_bhp/final/sifnos_bhp.def"
-gds   = "build/sifnos_bhp/final/sifnos_bhp.gds"
+def   = "build/sifnos_bhp/final.def"
+gds   = "build/sifnos_bhp/final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -26,11 +26,21 @@ sdc  = ["constraints/sifnos_bhp_shift.sdc"]
 # Memories
 # ----------------------------------------------------------------------
 
+# Run-time copies of the kit's LEFs with antenna gate areas on the inputs
+# and the obstruction opened over the ends of the supply bars, which the
+# met4 feeds reach. The layout is made with them.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/sifnos_bhp/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/sifnos_bhp/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# The committed feed points equal those made from the final DEF.
+[[rebuilt]]
+committed = "signoff/sifnos_bhp.power.toml"
+built     = "build/sifnos_bhp/power.toml"
 
 # ----------------------------------------------------------------------
 # Timing cases
