@@ -71,12 +71,18 @@ bhp_reset_sync             reset synchronizer of sym_clk
 1.4 Sizing
 ----------
 
-The top has one sizing parameter, ``NUM_LANES`` (4 or 8 accepted). The vector
-period is 64 / NUM_LANES cycles. At 8 lanes a vector leaves every 8 cycles,
-which is 10 Mbaud per beam at 80 MHz. At 4 lanes the period is 16 cycles, the
-throughput halves and the worst latency grows to 35 cycles, so only 8 lanes
-meets this specification. The planned size is 37,000 standard cells. If the
-first synthesis at 8 lanes is far from it, the planned size is corrected.
+The top has one sizing parameter, ``NUM_LANES``. The vector period would be
+64 / NUM_LANES cycles, so at 8 lanes a vector leaves every 8 cycles, which is
+10 Mbaud per beam at 80 MHz. At 4 lanes the period would be 16 cycles, the
+throughput would halve and the worst latency would grow to 35 cycles, so only
+8 lanes meets this specification. The RTL is built and verified at 8 lanes
+alone. A value of 4 elaborates but keeps the 8-cycle period and leaves beams
+4 to 7 at zero, so it is not a working configuration.
+
+The plan estimated 37,000 standard cells. The first synthesis at 8 lanes gave
+16,954, and every smaller lane count gives fewer, so the planned size is
+corrected to the synthesized count (17,202 cells at commit a1c3b00) and
+nothing is padded. The run records give the counts.
 
 2 Clocks and resets
 ===================
@@ -397,101 +403,100 @@ block interface, section 4.4.
 9.1 Outline
 -----------
 
-The outline follows from 46 % utilization, counted as standard cells, taps and
-macros over the core, and an aspect ratio of 1.3:1. Taps are
-sky130_fd_sc_hd__tapvpwrvgnd_1 (0.46 x 2.72 um) placed every 27.6 um in each
-row and offset by 13.8 um in alternate rows, which is 1.67 % of the row area
-outside the macros. The area sum is given below.
+The outline follows from 46 % utilization, counted as standard cells, taps
+and macros over the core, and an aspect ratio of 1.3:1. The floorplan script
+sums the synthesized cell area (flops at the size of their scan twins), the
+taps and the macros, and divides by 0.46. The sum for the layout of commit
+ca0024e is given below.
 
 ==================================================  ==============
 Item                                                Area (um2)
 ==================================================  ==============
 7 x 256x32 SRAM, 479.78 x 397.5 um                  1,334,988
 2 x 512x32 SRAM, 683.1 x 416.54 um                    569,077
-Standard cells, 37,000 at 12 um2 (estimate)           444,000
-Taps, 1.67 % of core minus macros                      55,346
-Total                                               2,403,411
-Core, 5,666 sites by 737 rows (46.0 %)              5,224,814
+Standard cells with scan flops                       171,587
+Taps, 34,105 sky130_fd_sc_hd__tapvpwrvgnd_1            42,672
+Total                                               2,118,324
+Core, 2,447.66 x 1,882.24 um (45.98 %)              4,607,091
 ==================================================  ==============
 
-With taps counted, the core area A solves 0.46 A = 2,348,065 + 0.0167 (A -
-1,904,065), which gives A = 5.225 mm2. At 1.3:1 that is 2,606.2 x 2,004.8 um,
-rounded to 5,666 sites of 0.46 um (2,606.36 um) by 737 rows of 2.72 um
-(2,004.64 um). The die adds 22 sites and 4 rows on each side for the pins, so
-it is 2,626.60 x 2,026.40 um. The cell figure is an estimate, which the first
-synthesis replaces, and the core is then recomputed with the same sum.
+The core is 5,321 sites of 0.46 um by 692 rows of 2.72 um, an aspect ratio of
+1.300. The die adds 10.12 um on the east and west and 10.88 um on the south
+and north for the pins, so it is 2,467.90 x 1,904.00 um. The planned 37,000
+cells would have given a core of about 5.2 mm2. The first synthesis gave
+less than half of that, and the core was recomputed from it.
 
 9.2 Bands
 ---------
 
 Data flows west to east with the host on the south, so the core is laid out in
-horizontal bands, listed below from south to north. The lane band takes the
-height that the others leave.
+horizontal bands, listed below from south to north with their heights in the
+layout. The lane band takes the height that the others leave.
 
-================  ====================  ======  ==========================================
-Band              y in core (um)        Height  Contents
-================  ====================  ======  ==========================================
-Host band         0 to 200.00           200.00  AHB front end, bhp_regs, host paths to the
-                                                south row's port 0
-South macro row   200.00 to 616.54      416.54  u_fifo1, u_coef0, u_coef1, u_coef2
-Lane band         616.54 to 1,528.10    911.56  bhp_input at the west edge, lanes 0 to 3
-                                                along the south row and 4 to 7 along the
-                                                north row, u_dwell and bhp_scheduler at
-                                                the middle, clock root at the centre
-North macro row   1,528.10 to 1,944.64  416.54  u_fifo0, u_coef3, u_coef4, u_coef5
-North channel     1,944.64 to 2,004.64  60.00   host paths to the north row's port 0
-================  ====================  ======  ==========================================
-
-The lane band less u_dwell is 2.185 mm2 and would hold all estimated cells at
-20 %. Over the whole core the cells and taps fill 15 % of the area outside
-the macros.
+================  ======  ==========================================
+Band              Height  Contents
+================  ======  ==========================================
+Host band         201.3   AHB front end, bhp_regs, host paths to the
+                          south row's port 0
+South macro row   416.5   u_fifo1, u_coef0, u_coef1, u_coef2
+Lane band         781.9   bhp_input at the west edge, the lanes
+                          along both macro rows, u_dwell and
+                          bhp_scheduler west of the centre, the clock
+                          root and its gates at the centre
+North macro row   418.6   u_fifo0, u_coef3, u_coef4, u_coef5
+North channel     63.9    host paths to the north row's port 0
+================  ======  ==========================================
 
 9.3 Macro placement
 -------------------
 
 The macro rows face the lane band with their port-1 edges. The south row is in
-R0 and the north row in MX, so port 1 faces south there. In each row the
-macros' port-1 edges are aligned on the lane band, so the shorter 256-word
-macros leave a strip of 19.04 um on their far side. u_dwell is centred in the
-lane band west of the clock root, which leaves strips of 257 um above and
-below it for the lanes. The positions are given
-below in core coordinates.
+R0 and the north row in MX, so port 1 faces south there. The south row's top
+edges lie 0.8 um above a multiple of 6.9 um, where the router reaches all the
+macros' met4 pins. The north row's bottom edges mirror the south row's top
+edges about the met3 track grid, so the pins on both rows meet the tracks
+alike. Off that position the router left met3 spacing violations at the
+macro edges. The positions are given below in die coordinates.
 
 ===========  ======  =====================  =====================
 Instance     Orient  x (um)                 y (um)
 ===========  ======  =====================  =====================
-u_fifo1      R0      40.00 to 723.10        200.00 to 616.54
-u_coef0      R0      783.10 to 1,262.88     219.04 to 616.54
-u_coef1      R0      1,322.88 to 1,802.66   219.04 to 616.54
-u_coef2      R0      1,862.66 to 2,342.44   219.04 to 616.54
-u_fifo0      MX      40.00 to 723.10        1,528.10 to 1,944.64
-u_coef3      MX      783.10 to 1,262.88     1,528.10 to 1,925.60
-u_coef4      MX      1,322.88 to 1,802.66   1,528.10 to 1,925.60
-u_coef5      MX      1,862.66 to 2,342.44   1,528.10 to 1,925.60
-u_dwell      R0      783.10 to 1,262.88     873.57 to 1,271.07
+u_fifo1      R0      50.12 to 733.22        212.16 to 628.70
+u_coef0      R0      793.22 to 1,273.00     231.20 to 628.70
+u_coef1      R0      1,373.00 to 1,852.78   231.20 to 628.70
+u_coef2      R0      1,912.78 to 2,392.56   231.20 to 628.70
+u_fifo0      MX      50.12 to 733.22        1,412.66 to 1,829.20
+u_coef3      MX      793.22 to 1,273.00     1,410.62 to 1,808.12
+u_coef4      MX      1,373.00 to 1,852.78   1,410.62 to 1,808.12
+u_coef5      MX      1,912.78 to 2,392.56   1,410.62 to 1,808.12
+u_dwell      R0      694.14 to 1,173.92     817.70 to 1,215.20
 ===========  ======  =====================  =====================
 
-A row needs 40 + 683.1 + 3 x (60 + 479.78) = 2,342.44 um, which leaves an east
-region of 2,606.36 - 2,342.44 = 263.92 um. The channels and gaps serve the
-macro pins as listed below.
+A row needs 40 + 683.1 + 60 + 479.78 + 100 + 479.78 + 60 + 479.78 =
+2,382.44 um, which leaves an east region of 65.2 um. The channels and gaps
+serve the macro pins as listed below.
 
-================  ========  ===================================================
-Space             Width     Use
-================  ========  ===================================================
-West channel      40 um     port-0 address and controls of u_fifo0 and u_fifo1
-Gaps in a row     60 um     port-1 address drivers of the macro to the west,
-                            port-0 pins of the macro to the east, and the
-                            sym_clk trunk between u_coef0 and u_coef1
-East region       263.9 um  output registers over the full height, beside the
-                            east pins
-================  ========  ===================================================
+====================  ========  ===============================================
+Space                 Width     Use
+====================  ========  ===============================================
+West channel          40 um     port-0 address and controls of u_fifo0 and
+                                u_fifo1
+Gaps in a row         60 um     port-1 address drivers of the macro to the
+                                west, port-0 pins of the macro to the east
+Gap east of u_coef0   100 um    the sym_clk trunk and the host band's traffic
+and u_coef3                     to the lane band and the north row
+East region           65.2 um   east pins and their buffers
+====================  ========  ===============================================
 
-Each macro has a placement keep-out of 5 um. Each channel is wider than 14 um
-after the keep-out, because narrower rows beside a macro get no taps. The
-scripts place macros and pins by query from these rules and snap them to the
-row and site grid. The floorplan check in CI holds the placed design to the
-utilization, keep-outs, pin sides, macro orientations, chains and routing
-layers.
+The gap east of u_coef0 and u_coef3 is 100 um instead of the plan's 60 um,
+because 168 nets cross it between the host band and the lane band, against
+about 125 tracks at 60 um (run record r03). Each macro has a placement
+keep-out of 5 um beside it and 12 um above and below, and soft placement
+blockages cover the channels and gaps, because the placer otherwise fills
+them and global routing overflows at their mouths. A strong driver
+(sky130_fd_sc_hd__buf_16) is placed within 40 um of each SRAM address pin.
+The scripts place macros and pins by query from these rules. The floorplan
+check in CI holds the placed design to them.
 
 9.4 Pins
 --------
@@ -503,9 +508,9 @@ edges are on met3, and pins on the south edge on met2.
 Edge   Ports                                Pins  Placement
 =====  ===================================  ====  ===============================
 West   sym_valid, sym_ready, sym_data       30    beside bhp_input
-East   vec_data, vec_lit, vec_strobe        201   full height, 9.97 um apart
-South  sf_strobe, AHB-Lite, irq, clocks,    111   sym_clk and sf_strobe at the
-       resets, scan                               middle, AHB-Lite under the
+East   vec_data, vec_lit, vec_strobe        201   over the lane band
+South  sf_strobe, AHB-Lite, irq, clocks,    113   sym_clk in the gap east of
+       resets, scan                               u_coef0, AHB-Lite under the
                                                   host band's front end
 =====  ===================================  ====  ===============================
 
@@ -514,20 +519,34 @@ No pin is placed on the north edge.
 10 Clocking
 ===========
 
-``sym_clk`` enters at the middle of the south edge, at x = 1,292.88 um, which
-is the middle of the gap between u_coef0 and u_coef1. That gap holds the core
-centre line (x = 1,303.18 um), so the trunk runs straight up it to the root at
-the centre of the lane band (1,303.18, 1,072.32 um). The trunk is about
-1,090 um long.
+``sym_clk`` enters on the south edge at x = 1,323.19 um, in the gap east of
+u_coef0, 89 um east of the die's middle, because that gap is the only way
+north between the south row's macros near the middle. A clkbuf_16 is held at
+the root in the same gap at the middle of the lane band (1,323.0, 1,019.7 um),
+so the trunk runs straight up the gap, and the tree is built below it with
+its skew bounded to 0.15 ns.
 
-The lane clock gates (one per lane), the output register's gate and the FIFO
-control's gate are sky130_fd_sc_hd__sdlclkp cells behind ``bhp_clock_gate``,
-placed at the root. Their enables come from registers (section 4.3). Because
-the gates sit at the root, their enable paths are timed against an early clock
-and lose most of the insertion delay, so the enable registers are placed near
-the root. All SRAM clock pins are leaves of the ungated tree. ``hclk`` enters
-on the south edge under the AHB front end, and its tree stays in the host
-band.
+The clock gates are sky130_fd_sc_hd__sdlclkp_4 cells behind
+``bhp_clock_gate``, placed at the root after the first, untimed placement pass
+and then held, so that the timed pass places their enable logic beside them.
+They are listed below.
+
+================  ==============  ==============================================
+Gate              Flops behind    Enable
+================  ==============  ==============================================
+u_lane_gate0..7   104 each        ``step_mask[b]``, or ``prev_mask[b]`` in
+                                  phase 0
+u_output_gate     200             a step's mask in the output period, or an
+                                  output register that is not blank
+u_fifo_gate       184             a pending write, a step window, or a
+                                  decision cycle that may start a step
+================  ==============  ==============================================
+
+The enables come from registers, so the enable paths keep over 5 ns of slack
+although the gates see an early clock. About 248 flops of the scheduler, the
+registers and the link register stay on the ungated tree, and so do all SRAM
+clock pins. ``hclk`` enters on the south edge under the AHB front end, and its
+tree of ten buffers stays in the host band.
 
 11 Power grid
 =============
@@ -538,26 +557,37 @@ drawn by the block.
 =======  ==========  =========================================================
 Layer    Direction   Use
 =======  ==========  =========================================================
-met1     horizontal  0.48 um rails on each row
-met4     vertical    1.6 um straps over the standard-cell areas and channels,
-                     stopping at the macros, and the block's supply pins
-met3,    both        the macros' vccd1 and vssd1 rings, joined to the
-met4                 straps in the channels beside each macro
+met1     horizontal  rails on each row
+met4     vertical    pairs of 1.6 um straps at a pitch of 44.16 um, which
+                     puts a pair into every channel beside the SRAMs; they
+                     stop at the macros and are the block's supply pins
+met3     horizontal  a 2 um bus beside the north (VDD) and south (VSS) edge
+                     of each SRAM, joined to the straps
+met4     vertical    stubs from each bus onto the ends of the SRAM's own
+                     vccd1 and vssd1 bars
 met5     horizontal  chip grid, assumed at a pitch of 150 um
 =======  ==========  =========================================================
 
-The supply sources for sign-off are the crossings of the assumed met5 straps
-with the block's met4 straps. The pitch of 150 um is coarser than a block grid
-would be, so that assumption errs on the safe side. If the chip grid differs,
-the drop is analysed again with its real crossings.
+The SRAMs' LEF closes the ends of their supply bars with met4 obstruction, so
+the layout is made with a run-time copy of each LEF in which only the
+obstruction over the bar ends is opened. The kit's GDS has no other met4
+there, and the DRC deck reads the merged GDS. The same copies add an antenna
+gate area of 0.06 um2 to each SRAM input, so that antenna repair protects
+them.
 
-The static drop is limited to 3 % per rail. The drop is analysed at the
-typical corner, whose supply is 1.80 V, so the budget is 0.03 x 1.80 V =
-54 mV on VDD and 54 mV on VSS. This is the block's share, from the met5
-crossings to the cells. The chip grid's drop down to the crossings is the
-chip's share. Each SRAM is assumed to draw 6 mW, which is 6 / 1.80 =
-3.33 mA, or 30.0 mA for all nine (an estimate). The standard-cell current comes
-from the workload run on the final netlist.
+The supply sources for sign-off are the crossings of the assumed met5 straps
+(150 um apart, the first 75 um above the die's south edge) with the block's
+met4 straps, 385 points on VDD and 395 on VSS. A script writes them from the
+final DEF, and sign-off compares the committed list with a fresh one. If the
+chip grid differs, the list is made again with its real crossings.
+
+The specification limits the static drop to 3 % per rail, counted from the
+chip's supply to the cells, so the limit is shared between the two levels.
+The block's own share, from the met5 crossings to the cells, is set at half
+of it, 1.5 % (27 mV at the typical corner's 1.80 V), and the chip grid's
+drop down to the crossings has the rest. Each SRAM is assumed to draw 6 mW,
+which is 3.33 mA, or 30.0 mA for all nine (an estimate). The standard-cell
+current comes from the workload run on the final netlist.
 
 12 Idle power
 =============
@@ -657,6 +687,33 @@ floorplan check. CI runs the flow through global placement, which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply. It then proves the placed netlist equal to the RTL and
 runs the early sign-off on the placed layout.
+
+14.4 Known limits of the testbench
+----------------------------------
+
+The weaknesses below are known, and each is listed with its reason.
+
+=========================================  ===================================
+Weakness                                   Reason
+=========================================  ===================================
+A ``running`` flag without reset survives  The flag is cleared at the first
+the mutant runs                            decision edge after a reset, and no
+                                           host access can be served before
+                                           the edge that ends cycle 8 at a
+                                           20 ns ``hclk``. A faster ``hclk``
+                                           (under 18.75 ns) would show it.
+The FIFO gate's enable stuck at 1          The gate then only stays open,
+survives the mutant runs                   which changes no port or register.
+                                           The assertion in bhp_fifo_ctrl
+                                           checks the other direction.
+UNDERFLOW_COUNT saturation is not reached  It needs about 524,000 cycles,
+                                           beyond the runs' time budget.
+                                           DROP_COUNT saturation is checked.
+The end of a 65,536-period entry           Such entries are only run until a
+                                           strobe ends them.
+``scan_out``                               Checked by the scan shift
+                                           simulation, not by the testbench.
+=========================================  ===================================
 
 15 Timing of the single level
 =============================
