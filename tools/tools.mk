@@ -100,6 +100,10 @@ REPORT_TOOL  := $(PNR)
 OPENROAD_EXE := $(REPORT_TOOL)
 export OPENROAD_EXE
 
+# The power report reads its windows with tcllib's json package, which the
+# router's Tcl lacks ("can't find package json"), so OpenROAD runs it.
+POWER_TOOL := openroad
+
 # Gate-level and four-state runs of the own checks, both in four states
 # from X. The scripts fill in @TOP@, @FILES@ and @ARGS@.
 SIM_THREADS ?= 2
