@@ -255,7 +255,7 @@ four-state:
 	python3 scripts/four_state.py --design design.json --work $(CHECK_DIR)/four_state
 
 idle-power: $(CHECK_INPUTS)
-	python3 scripts/idle_power.py --stage $(CHECK_STAGE) --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) \
+	env OPENROAD_EXE=$(POWER_TOOL) python3 scripts/idle_power.py --stage $(CHECK_STAGE) --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) \
 	    --lefs "$(KIT_LEFS) $(SRAM_LEFS)" --libs "$(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_TT_LIBS)" \
 	    --sdc $(FUNC_SDC) --rc-script $(PLATFORM_DIR)/setRC.tcl --rcx-rules $(RCX_RULES).nom.calibre \
 	    --work $(CHECK_DIR)/idle_power
