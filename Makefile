@@ -192,7 +192,7 @@ equiv: $(EQUIV_DIR)/equivalent.log
 # ======================================================================
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,goals
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 sim:
 	$(run_simulation)

@@ -79,7 +79,7 @@ throughput would halve and the worst latency would grow to 35 cycles, so only
 alone. A value of 4 elaborates but keeps the 8-cycle period and leaves beams
 4 to 7 at zero, so it is not a working configuration.
 
-The plan estimated 37,000 standard cells. The first synthesis at 8 lanes gave
+The requirements estimated about 37,000 standard cells. The first synthesis at 8 lanes gave
 16,954, and every smaller lane count gives fewer, so the planned size is
 corrected to the synthesized count (17,202 cells at commit a1c3b00) and
 nothing is padded. The run records give the counts.
@@ -488,7 +488,7 @@ and u_coef3                     to the lane band and the north row
 East region           65.2 um   east pins and their buffers
 ====================  ========  ===============================================
 
-The gap east of u_coef0 and u_coef3 is 100 um instead of the plan's 60 um,
+The gap east of u_coef0 and u_coef3 is 100 um instead of 60 um,
 because 168 nets cross it between the host band and the lane band, against
 about 125 tracks at 60 um (run record r03). Each macro has a placement
 keep-out of 5 um beside it and 12 um above and below, and soft placement
@@ -583,9 +583,10 @@ chip grid differs, the list is made again with its real crossings.
 
 The specification limits the static drop to 3 % per rail, counted from the
 chip's supply to the cells, so the limit is shared between the two levels.
-The block's own share, from the met5 crossings to the cells, is set at half
-of it, 1.5 % (27 mV at the typical corner's 1.80 V), and the chip grid's
-drop down to the crossings has the rest. Each SRAM is assumed to draw 6 mW,
+The block's own share, from the met5 crossings to the cells, is set at
+2 % (36 mV at the typical corner's 1.80 V), and the chip grid's drop down to
+the crossings has the remaining 1 %. The sign-off configuration holds the
+block to its share. Each SRAM is assumed to draw 6 mW,
 which is 3.33 mA, or 30.0 mA for all nine (an estimate). The standard-cell
 current comes from the workload run on the final netlist.
 

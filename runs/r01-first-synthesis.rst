@@ -36,11 +36,10 @@ Decision
 
 NUM_LANES stays at 8. It is the only value that meets the specification's
 throughput (8 cycles a vector) and latency (19 cycles), and every smaller lane
-count gives fewer cells, so none comes nearer to 37,000. The difference from
-the plan is in the estimate, not the design: eight 12 x 12 complex
-multiply-accumulates built as one carry-save tree each, with registers kept,
-are about 1,500 cells a lane, and the rest of the block about 5,000. The
-planned size is corrected to the synthesized count, nothing is padded, and
+count gives fewer cells, so none comes nearer to 37,000. The difference is in
+the estimate, not the design: the function needs 1,568 flops and eight
+complex multiply-accumulates, which synthesis builds as one carry-save tree a
+part, and the cell count follows from them. The planned size is corrected to the synthesized count, nothing is padded, and
 the floorplan is sized from the netlist (r03). Note that the size check of
 the sign-off command uses the locked figure of 74,000 cells, twice the
 requirements' 37,000, as its upper bound, so it passes either way.

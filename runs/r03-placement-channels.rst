@@ -6,7 +6,7 @@
 r03 to r05: placement and the macro channels
 ==============================================
 
-The floorplan of the plan (60 um between macros, rows 40 um inside the west
+The floorplan as first specified (60 um between macros, rows 40 um inside the west
 edge) was built from the first netlist at 45.95% utilization and 1.299:1.
 Timing after placement was met, but the global route estimate overflowed by
 514 tracks (r03), nearly all in the gap between u_coef0 and u_coef1.
@@ -38,8 +38,8 @@ Placement density 0.40                                          2         +0.70
 With SRAM address drivers, newer netlist (r04)                  3         +0.455
 ==============================================================  ========  =========
 
-The 100 um gap leaves 64 um at the east end of the rows instead of the plan's
-234 um, because the smaller netlist shrank the core as well. The density and
+The 100 um gap leaves 64 um at the east end of the rows instead of the
+first estimate of 234 um, because the smaller netlist shrank the core as well. The density and
 reserve steps are near the point of tuning, so no further step was taken at
 placement.
 

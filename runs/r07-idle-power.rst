@@ -23,8 +23,8 @@ Cause
 Three causes were found in the idle window's activity:
 
 * 431 sym_clk flops sat on the ungated tree, among them the whole FIFO
-  control (185 flops). The plan's FIFO-control gate at the root had not been
-  built.
+  control (185 flops). The specified FIFO-control gate at the root had not
+  been built.
 * The link register loaded ``sym_data`` in every cycle. The testbench drives
   random data with ``sym_valid`` low, so the register and the FIFO SRAMs'
   write-data drivers toggled. Without that noise the ratio was still 17.58%.

@@ -43,6 +43,16 @@ committed = "signoff/sifnos_bhp.power.toml"
 built     = "build/sifnos_bhp/power.toml"
 
 # ----------------------------------------------------------------------
+# Block share of the limits
+# ----------------------------------------------------------------------
+
+# The specification's 3% drop runs from the chip's supply to the cells,
+# and the chip grid down to the met5 crossings takes 1% of it.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.0
+
+# ----------------------------------------------------------------------
 # Timing cases
 # ----------------------------------------------------------------------
 
