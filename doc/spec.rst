@@ -716,6 +716,14 @@ The end of a 65,536-period entry           Such entries are only run until a
                                            simulation, not by the testbench.
 =========================================  ===================================
 
+14.5 RTL freeze
+---------------
+
+The RTL is frozen at commit a1c3b00, the last RTL change, after the first
+whole sign-off run on its layout passed every check but the figure record.
+A later change to rtl/ needs a reason from a report, a review finding or a
+failing test, and is named with it in its commit.
+
 15 Timing of the single level
 =============================
 
