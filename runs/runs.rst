@@ -11,8 +11,9 @@ commit is the one the run was made from. A commit in parentheses is the first
 commit that holds the files of a run made before they were committed, and the
 record says what differed. Setup slack is at ss_100C_1v60 with 5% OCV and
 0.4 ns uncertainty. Placement rows use placement parasitics and ideal clocks
-and give hold at ss. The routed row uses extracted parasitics and gives hold
-at ff_n40C_1v95; its DRC column counts router markers. The idle-power rows
+and give hold at ss. The routed and sign-off rows use extracted parasitics and give
+hold at ff_n40C_1v95. The DRC column counts router markers on the routed row
+and the DRC deck's markers on sign-off rows. The idle-power rows
 give their ratio in the record (r07 19.99%, r08 9.80%).
 Area is standard-cell area with taps, SRAMs excluded.
 
@@ -27,9 +28,11 @@ r05    40d39c7    placement    +0.679    0        -0.062    5         \-     213
 r06    ca0024e    routed       +1.526    0        +0.085    0         0      229,740    `r06-clock-tree-and-route.rst`_
 r07    (149c95e)  idle power   \-        \-       \-        \-        \-     \-         `r07-idle-power.rst`_
 r08    ca0024e    idle power   \-        \-       \-        \-        \-     \-         `r07-idle-power.rst`_
+r09    ca0024e    sign-off     +1.687    0        +0.082    \-        0      229,740    `r09-whole-signoff.rst`_
 =====  =========  ===========  ========  =======  ========  ========  =====  =========  ======================================
 
 .. _r01-first-synthesis.rst: r01-first-synthesis.rst
 .. _r03-placement-channels.rst: r03-placement-channels.rst
 .. _r06-clock-tree-and-route.rst: r06-clock-tree-and-route.rst
 .. _r07-idle-power.rst: r07-idle-power.rst
+.. _r09-whole-signoff.rst: r09-whole-signoff.rst
