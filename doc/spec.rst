@@ -217,7 +217,7 @@ the phase is that of the cycle which the edge ends.
 =============  =====  ======================================================
 Edge           Phase  Action
 =============  =====  ======================================================
-D              7      decision, pointers and counters updated, read-pending
+D              7      decision, occupancy and counters updated, read-pending
                       flags set, ``prev_mask`` takes the old ``step_mask``,
                       reads of FIFO slot 0 and coefficient column 0 issued
 D+k, k=1..7    k-1    reads of FIFO slot k and coefficient column k issued
@@ -258,8 +258,8 @@ gate closed. ``vec_strobe`` is an ungated flop.
 4.4 FIFO read pending
 ---------------------
 
-The read pointers and the decision's occupancy move at D, but slot k is read
-only at D+k. The free space that drives ``sym_ready`` therefore counts a
+The decision's occupancy moves at D, but slot k is read only at D+k, when
+its read pointer advances. The free space that drives ``sym_ready`` therefore counts a
 started step's word as occupied until its read is issued, through
 ``pend[k]``, set at D and cleared at D+k+1. Without it a full slot would take
 a new symbol into the word about to be read. The rule is in the block
