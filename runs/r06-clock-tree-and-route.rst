@@ -79,7 +79,7 @@ Result
 
 R5 is the layout of commit ca0024e. With extracted parasitics and 5% OCV the
 flow's own timing gives, and the sign-off command's slack, electrical and
-clocks checks agree within 0.16 ns:
+clocks checks agree within 0.17 ns:
 
 ==============  =========  ========  =========================
 Mode, corner    Setup WNS  Hold WNS  Sign-off setup / hold
