@@ -59,7 +59,16 @@ on VSS, so the block's share of the 3 % limit was set at 2 %, which the
 configuration now holds as a goal (commit 4c5a420). SRAM power and the drop
 rest on the SRAMs' assumed 6 mW and are estimates.
 
-The run was then repeated with ``--record`` to write the figures (r10).
+The run was then repeated with ``--record`` on the same layout (r10, 39
+minutes). Its figures equal r09's, the new drop goal of 2 % passed with the
+locked goals, and the verdict was::
+
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS sifnos_bhp: 30 passed; not applicable: frozen, levels, faults, record
+
+The figures are committed in ``runs/signoff.csv`` (commit 38b6e03), against
+which later runs are compared.
 
 What was not checked
 --------------------

@@ -29,6 +29,7 @@ r06    ca0024e    routed       +1.526    0        +0.085    0         0      229
 r07    (149c95e)  idle power   \-        \-       \-        \-        \-     \-         `r07-idle-power.rst`_
 r08    ca0024e    idle power   \-        \-       \-        \-        \-     \-         `r07-idle-power.rst`_
 r09    ca0024e    sign-off     +1.687    0        +0.082    \-        0      229,740    `r09-whole-signoff.rst`_
+r10    ca0024e    sign-off     +1.687    0        +0.082    \-        0      229,740    `r09-whole-signoff.rst`_
 =====  =========  ===========  ========  =======  ========  ========  =====  =========  ======================================
 
 .. _r01-first-synthesis.rst: r01-first-synthesis.rst
