@@ -12,6 +12,8 @@ import subprocess
 import sys
 import time
 
+from simulator import CheckError, simulator_command
+
 BENCH_TOP = "four_state_tb"
 BENCH_FILE = "tb/four_state_tb.sv"
 TIMEOUT_S = 600
@@ -29,30 +31,6 @@ MINIMUM = {
     "lit vectors":      1,
     "irq rises":        1,
 }
-
-
-class CheckError(Exception):
-    pass
-
-
-def simulator_command(top, files, arguments):
-    template = os.environ.get("FOUR_STATE_SIM", "").strip()
-    if not template:
-        raise CheckError("FOUR_STATE_SIM is not set: the make include gives the four-state simulator command")
-    for placeholder in ("@TOP@", "@FILES@", "@ARGS@"):
-        if placeholder not in template:
-            raise CheckError(f"FOUR_STATE_SIM has no {placeholder}")
-    command = []
-    for word in shlex.split(template):
-        if word == "@TOP@":
-            command.append(top)
-        elif word == "@FILES@":
-            command.extend(files)
-        elif word == "@ARGS@":
-            command.extend(arguments)
-        else:
-            command.append(word)
-    return command
 
 
 def rtl_files(design_path):
@@ -101,7 +79,7 @@ def main():
 
     try:
         os.makedirs(options.work, exist_ok=True)
-        command = simulator_command(BENCH_TOP, rtl_files(options.design) + [BENCH_FILE], [])
+        command = simulator_command("FOUR_STATE_SIM", BENCH_TOP, rtl_files(options.design) + [BENCH_FILE], [])
         log_path = os.path.join(options.work, "four_state.log")
         with open(os.path.join(options.work, "four_state.cmd"), "w") as handle:
             handle.write(shlex.join(command) + "\n")

@@ -12,6 +12,8 @@ import subprocess
 import sys
 import time
 
+from simulator import CheckError, simulator_command
+
 LIMIT = 0.15
 UNANNOTATED_SHARE = 0.01
 WINDOWS = ("full", "idle")
@@ -20,30 +22,6 @@ WRAPPER_FILE = "tb/idle_power_tb.sv"
 SCOPE = "idle_power_tb/bench/dut"
 SIM_TIMEOUT_S = 1800
 POWER_TIMEOUT_S = 1800
-
-
-class CheckError(Exception):
-    pass
-
-
-def simulator_command(top, files, arguments):
-    template = os.environ.get("GATE_SIM", "").strip()
-    if not template:
-        raise CheckError("GATE_SIM is not set: the make include gives the gate-level simulator command")
-    for placeholder in ("@TOP@", "@FILES@", "@ARGS@"):
-        if placeholder not in template:
-            raise CheckError(f"GATE_SIM has no {placeholder}")
-    command = []
-    for word in shlex.split(template):
-        if word == "@TOP@":
-            command.append(top)
-        elif word == "@FILES@":
-            command.extend(files)
-        elif word == "@ARGS@":
-            command.extend(arguments)
-        else:
-            command.append(word)
-    return command
 
 
 def start(command, log_path, environment=None):
@@ -112,7 +90,7 @@ def main():
 
         # Workload run for its windows
         log_path = os.path.join(options.work, "workload.log")
-        process, log = start(simulator_command(bench["top"], files, ["+test=workload"]), log_path)
+        process, log = start(simulator_command("GATE_SIM", bench["top"], files, ["+test=workload"]), log_path)
         code, lines = finish(process, log, SIM_TIMEOUT_S, log_path)
         faults = bench_faults(lines, "workload")
         if code != 0 or "BENCH PASS" not in lines:
@@ -135,7 +113,7 @@ def main():
                          f"+window_from_ns={figures[window + '_start']}",
                          f"+window_to_ns={figures[window + '_end']}",
                          f"+window_dump={os.path.join(options.work, window + '.vcd')}"]
-            command = simulator_command(WRAPPER_TOP, files + [WRAPPER_FILE], arguments)
+            command = simulator_command("GATE_SIM", WRAPPER_TOP, files + [WRAPPER_FILE], arguments)
             log_path = os.path.join(options.work, f"dump_{window}.log")
             runs[window] = start(command, log_path) + (log_path,)
         for window, (process, log, log_path) in runs.items():

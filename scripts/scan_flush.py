@@ -11,6 +11,8 @@ import subprocess
 import sys
 import time
 
+from simulator import CheckError, simulator_command
+
 CHAINS = 8
 EXTRA_BITS = 16
 BENCH_TOP = "scan_flush_tb"
@@ -20,10 +22,6 @@ TIMEOUT_S = 900
 # Cells that pass the scan data on unchanged or inverted
 BUFFER_CELL = re.compile(r"__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 INVERTER_CELL = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
-
-
-class CheckError(Exception):
-    pass
 
 
 # ======================================================================
@@ -263,32 +261,12 @@ def read_report(path):
 # Simulation
 # ======================================================================
 
-def simulator_command(top, files, arguments):
-    template = os.environ.get("GATE_SIM", "").strip()
-    if not template:
-        raise CheckError("GATE_SIM is not set: the make include gives the gate-level simulator command")
-    for placeholder in ("@TOP@", "@FILES@", "@ARGS@"):
-        if placeholder not in template:
-            raise CheckError(f"GATE_SIM has no {placeholder}")
-    command = []
-    for word in shlex.split(template):
-        if word == "@TOP@":
-            command.append(top)
-        elif word == "@FILES@":
-            command.extend(files)
-        elif word == "@ARGS@":
-            command.extend(arguments)
-        else:
-            command.append(word)
-    return command
-
-
 def simulate(netlist_path, lengths, inversions, work):
     arguments = [f"+extra_bits={EXTRA_BITS}"]
     for chain in range(CHAINS):
         arguments.append(f"+chain{chain}_length={lengths[chain]}")
         arguments.append(f"+chain{chain}_inverted={int(inversions[chain])}")
-    command = simulator_command(BENCH_TOP, [netlist_path, BENCH_FILE], arguments)
+    command = simulator_command("GATE_SIM", BENCH_TOP, [netlist_path, BENCH_FILE], arguments)
     log_path = os.path.join(work, "scan_flush.log")
     with open(os.path.join(work, "scan_flush.cmd"), "w") as handle:
         handle.write(shlex.join(command) + "\n")
