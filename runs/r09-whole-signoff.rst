@@ -2,9 +2,9 @@
 .. r09-whole-signoff.rst  First whole sign-off run of the routed block
 .. ----------------------------------------------------------------------
 
-=====================================
-r09, r10: first whole sign-off runs
-=====================================
+==========================================
+r09 to r11: the whole sign-off runs
+==========================================
 
 ``make signoff`` was run on commit ca0024e, whose build was up to date, so it
 went straight to the sign-off command and the project's own checks (r09). It
@@ -69,6 +69,23 @@ locked goals, and the verdict was::
 
 The figures are committed in ``runs/signoff.csv`` (commit 38b6e03), against
 which later runs are compared.
+
+Finally ``make signoff`` was run from a clean checkout of commit 38b6e03 with
+an empty HOME (r11). It rebuilt every stage, gave the same layout, and took
+48 minutes at 8 threads. Every check passed, the figures matched the record,
+and every own check passed::
+
+  PASS  drc          3 of 3 items passed, 2638 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS sifnos_bhp: 30 passed; not applicable: lock, frozen, levels, faults
+  scan flush PASS (4 s)
+  four-state PASS (0 s)
+  idle / full    9.80 %  (limit 15 %)
+  clock tree report PASS (5 s)
+
+The lock check had nothing to compare in that checkout, which lies outside
+the project's usual folder. It passed in r09 and r10.
 
 What was not checked
 --------------------

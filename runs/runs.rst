@@ -30,6 +30,7 @@ r07    (149c95e)  idle power   \-        \-       \-        \-        \-     \- 
 r08    ca0024e    idle power   \-        \-       \-        \-        \-     \-         `r07-idle-power.rst`_
 r09    ca0024e    sign-off     +1.687    0        +0.082    \-        0      229,740    `r09-whole-signoff.rst`_
 r10    ca0024e    sign-off     +1.687    0        +0.082    \-        0      229,740    `r09-whole-signoff.rst`_
+r11    38b6e03    sign-off     +1.687    0        +0.082    \-        0      229,740    `r09-whole-signoff.rst`_
 =====  =========  ===========  ========  =======  ========  ========  =====  =========  ======================================
 
 .. _r01-first-synthesis.rst: r01-first-synthesis.rst
