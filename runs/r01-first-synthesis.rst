@@ -24,12 +24,12 @@ Predicted setup slack     +1.41 ns     +1.27 ns
 Latest path               lane MAC     lane MAC
 ========================  ===========  ===========
 
-Log lines of r02::
-
-  [FLOW-040] 17263 cells, 1568 of them registers, area 2065146.8; the clock
-  of 12.50 ns is met with 1.27 ns to spare, by an estimate of the layout
-  [FLOW-046] the latest path runs from u_lane[1].coefficient[12]$_DFF_P_/Q
-  to u_lane[1].accumulator_real[18]$_DFF_P_/D
+In r02 synthesis estimated that the 12.5 ns clock is met with 1.27 ns to
+spare once wires, the clock tree and port buffers are counted. Its latest path
+runs from a coefficient register of lane 1 to bit 18 of the same lane's real
+accumulator, through the multiply-accumulate. The log lines are kept with the
+synthesis tool's other log excerpts (First synthesis and equivalence runs,
+section 1).
 
 Decision
 --------
@@ -40,9 +40,9 @@ count gives fewer cells, so none comes nearer to 37,000. The difference is in
 the estimate, not the design: the function needs 1,568 flops and eight
 complex multiply-accumulates, which synthesis builds as one carry-save tree a
 part, and the cell count follows from them. The planned size is corrected to the synthesized count, nothing is padded, and
-the floorplan is sized from the netlist (r03). Note that the size check of
-the sign-off command uses the locked figure of 74,000 cells, twice the
-requirements' 37,000, as its upper bound, so it passes either way.
+the floorplan is sized from the netlist (r03). Note that the size check
+of the sign-off command now plans 35,000 cells, twice the 17,500 planned from
+the first synthesis with the switching guard, and allows 1.5 times that.
 
 A trial synthesis built for speed gave 35,675 cells and a 7.1 ns period, which
 shows that the count follows the area/speed trade and not the function.
