@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "sky130hd"
-cells = 74000                    # twice the planned 37,000
+cells = 35000                    # twice the 17,500 cells planned from the first synthesis
 
 [limits]
 ir_drop_pct = 3.0                # static drop per rail
@@ -102,3 +102,13 @@ max    = 8.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 19.0
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# 46% utilization at 1.3:1 over the frozen netlist, macros and taps
+[[goal]]
+figure = "die_area_um2"
+min    = 4.65e6
+max    = 4.75e6
