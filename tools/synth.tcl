@@ -20,8 +20,17 @@ read_lef -tech $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 read_lef -library $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 read_lef -library {*}[glob $kit/sky130_sram_macros/lef/sky130_sram_*kbyte_1rw1r_32x*_8.lef]
 
-# Scan flops are swapped in by the layout, and delay cells are left to
-# hold repair.
+# The kit's list of cells that break its rules beside some neighbours is
+# read from the kit. Scan flops are swapped in by the layout, and delay
+# cells are left to hold repair.
+set kit_exclude_list $env(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells
+set channel [open $kit_exclude_list]
+set kit_excluded [split [string trim [read $channel]]]
+close $channel
+if {[llength $kit_excluded] == 0} {
+    error "$kit_exclude_list lists no cells"
+}
+set_dont_use $kit_excluded
 set_dont_use {
     sky130_fd_sc_hd__probe_p_*
     sky130_fd_sc_hd__probec_p_*
