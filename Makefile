@@ -35,6 +35,7 @@ SLOW_LIB    := $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIBS   := $(SRAM_MACROS:%=$(BUILD_DIR)/lib/%_TT_1p8V_25C.lib)
 SHIFT_SDC   := constraints/$(DESIGN)_shift.sdc
+KIT_EXCLUDE := $(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells
 
 # A stage script with the flow files that it sources, followed down
 flow_files = $(foreach file,$(1),$(file) $(call flow_files,$(addprefix flow/,$(shell \
@@ -93,7 +94,7 @@ $(BUILD_DIR)/lib/%.lib: $(KIT_LIBS)/sky130_sram_macros/lib/%.lib
 # ======================================================================
 
 $(SYNTH_DIR)/inputs.sha256: $(SRAM_LIBS) FORCE
-	$(call stamp,$(RTL) $(FUNC_SDC) $(SDC_HELPER) $(SYNTH_SCRIPT) $(SLOW_LIB) $(SRAM_LIBS),effort=$(SYNTH_EFFORT))
+	$(call stamp,$(RTL) $(FUNC_SDC) $(SDC_HELPER) $(SYNTH_SCRIPT) $(SLOW_LIB) $(SRAM_LIBS) $(KIT_EXCLUDE),effort=$(SYNTH_EFFORT))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(run_synthesis)
@@ -117,7 +118,7 @@ $(PDN).odb: $(PDN).sha256
 	$(call run_layout,flow/pdn.tcl,$(FLOORPLAN),$(PDN))
 
 $(PLACE).sha256: $(PDN).odb FORCE
-	$(call stamp,$(PDN).odb $(wildcard $(BUILD_DIR)/views/*.lib) $(FUNC_SDC) $(SDC_HELPER) $(call stage_files,place))
+	$(call stamp,$(PDN).odb $(wildcard $(BUILD_DIR)/views/*.lib) $(FUNC_SDC) $(SDC_HELPER) $(KIT_EXCLUDE) $(call stage_files,place))
 
 $(PLACE).odb: $(PLACE).sha256
 	$(call run_layout,flow/place.tcl,$(PDN),$(PLACE))

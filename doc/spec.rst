@@ -494,7 +494,10 @@ about 125 tracks at 60 um (run record r03). Each macro has a placement
 keep-out of 5 um beside it and 12 um above and below, and soft placement
 blockages cover the channels and gaps, because the placer otherwise fills
 them and global routing overflows at their mouths. A strong driver
-(sky130_fd_sc_hd__buf_16) is placed within 40 um of each SRAM address pin.
+(sky130_fd_sc_hd__buf_12) is placed within 40 um of each SRAM address pin.
+Neither synthesis nor the layout uses a cell of the kit's list of cells that
+break its rules beside some neighbours (buf_16 among them). Both read the list
+from the kit when they run.
 The scripts place macros and pins by query from these rules. The floorplan
 check in CI holds the placed design to them.
 

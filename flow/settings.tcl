@@ -26,13 +26,15 @@ set sram_masters      {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1
 set site              unithd
 set tap_master        sky130_fd_sc_hd__tapvpwrvgnd_1
 # The kit lists cells whose layouts break its rules beside some
-# neighbours (libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells), and
-# repair placed and2_0 where it broke npc.2. Repairs use none of them.
-# buf_16 from that list stays for the SRAM drivers, which are placed
-# apart.
-set dont_use          {*__probe_p_* *__probec_p_* *__lpflow_* *__a2111oi_0 *__a21boi_0 *__and2_0
-                       *__o21ai_0 *__o311ai_0 *__or2_0 *__fa_4 *__mux4_4 *__xor3_* *__xnor3_*
-                       *__clkdlybuf4s15_1 *__clkdlybuf4s18_1}
+# neighbours. Repairs and the tree use none of them, and the list is read
+# from the kit at run time.
+set kit_exclude_list  $::env(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells
+set channel           [open $kit_exclude_list]
+set dont_use          [split [string trim [read $channel]]]
+close $channel
+if {[llength $dont_use] == 0} {
+  error "$kit_exclude_list lists no cells"
+}
 
 # Input pins of the SRAMs get a gate area, because the kit's LEF has none
 # and check_antennas would pass nets that break the rule in the GDS.
@@ -106,7 +108,7 @@ set feed_notch_margin 0.6
 # ----------------------------------------------------------------------
 
 set sram_driver_pins  {^(addr[01]|wmask0)\[}
-set sram_driver_cell  sky130_fd_sc_hd__buf_16
+set sram_driver_cell  sky130_fd_sc_hd__buf_12
 set sram_driver_reach 40.0
 set tie_cells         {*__conb_*}
 
