@@ -585,13 +585,32 @@ final DEF, and sign-off compares the committed list with a fresh one. If the
 chip grid differs, the list is made again with its real crossings.
 
 The specification limits the static drop to 3 % per rail, counted from the
-chip's supply to the cells, so the limit is shared between the two levels.
-The block's own share, from the met5 crossings to the cells, is set at
-2 % (36 mV at the typical corner's 1.80 V), and the chip grid's drop down to
-the crossings has the remaining 1 %. The sign-off configuration holds the
-block to its share. Each SRAM is assumed to draw 6 mW,
-which is 3.33 mA, or 30.0 mA for all nine (an estimate). The standard-cell
-current comes from the workload run on the final netlist.
+chip's supply (its core ring) to the cells, so the chip grid's drop down to
+the met5 crossings and the block's own drop add. The block's share is what
+the chip grid leaves. The chip grid is assumed as listed below, loaded
+everywhere at the block's own full-load current density.
+
+=====================================  ==========================================
+Item                                   Value
+=====================================  ==========================================
+met5 straps of each rail               10 um wide, 150 um apart (the crossings)
+met5 sheet resistance                  0.0285 ohm per square
+Core width along the straps            6.0 mm, fed by the core ring at both ends
+Block at full load                     35.3 mW standard cells (r08) and
+                                       9 x 6 mW SRAMs, 49.6 mA at 1.80 V
+Current density                        49.6 mA over 4.699 mm2, 10.6 mA/mm2
+Current drawn from one strap           1.58 uA per um of its length
+Strap resistance                       2.85 mohm per um
+Drop at the middle of the core         i r L^2 / 8 = 20.3 mV, 1.13 %
+=====================================  ==========================================
+
+The block therefore has 3 - 1.13 = 1.87 % of the drop, from the met5
+crossings to the cells, and the sign-off configuration holds it to 1.8 %
+(32.4 mV). The SRAMs' 6 mW each (3.33 mA) is an estimate, and the
+standard-cell current in the sign-off drop comes from the workload run on the
+final netlist. A block placed off the middle of the core, or a wider core,
+changes the chip's part, and the share is then derived again from the real
+grid.
 
 12 Idle power
 =============

@@ -46,11 +46,12 @@ built     = "build/sifnos_bhp/power.toml"
 # Block share of the limits
 # ----------------------------------------------------------------------
 
-# The specification's 3% drop runs from the chip's supply to the cells,
-# and the chip grid down to the met5 crossings takes 1% of it.
+# The specification's 3% drop runs from the chip's supply to the cells.
+# The assumed chip grid drops 1.13% down to the met5 crossings, which
+# leaves the block 1.87%, held here to 1.8%.
 [[goal]]
 figure = "ir_drop_pct"
-max    = 2.0
+max    = 1.8
 
 # ----------------------------------------------------------------------
 # Timing cases
