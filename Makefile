@@ -295,3 +295,88 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# ======================================================================
+# Hand-off views
+# ======================================================================
+
+# The views of a routed revision go to handoff/ in its build folder, and
+# the session logs with the run-time SDC to handoff_work/. The stand-alone
+# SDC can be written elsewhere, as into a committed folder.
+VIEW_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES    := func shift
+VIEW_THREADS  ?= 2
+VIEW_SCRIPTS  := $(call stage_files,views)
+VIEWS_BUILD   ?= $(BUILD_DIR)
+VIEWS_SDC_DIR ?= $(VIEWS_BUILD)/handoff
+
+view_mode   = $(firstword $(subst _, ,$(1)))
+view_corner = $(patsubst $(call view_mode,$(1))_%,%,$(1))
+
+# $(call run_views,BUILD,VIEW,LOG,SETTINGS)
+define run_views
+env BUILD_DIR=$(1) HANDOFF_DIR=$(1)/handoff WORK_DIR=$(1)/handoff_work VIEW=$(2) THREADS=$(VIEW_THREADS) $(4) \
+    $(PNR) -exit -no_init -no_splash -threads $(VIEW_THREADS) -log $(3) flow/views.tcl > /dev/null \
+    || { tail -n 20 $(3); exit 1; }
+endef
+
+# $(call handoff_views,TARGET,BUILD,SDC_DIR)
+define handoff_views
+$(1)_files := $(2)/handoff/$(DESIGN).gds $(2)/handoff/$(DESIGN).lef $(2)/handoff/$(DESIGN).v \
+    $(2)/handoff/$(DESIGN).pg.v $(VIEW_CORNERS:%=$(2)/handoff/$(DESIGN)_%.spef) \
+    $(VIEW_CORNERS:%=$(2)/handoff/$(DESIGN)_%.lib) \
+    $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(3)/$(DESIGN)_$(mode)_%.sdc))
+
+$(2)/handoff/$(DESIGN).gds: $(2)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(2)/handoff/$(DESIGN).lef $(2)/handoff/$(DESIGN).v $(2)/handoff/$(DESIGN).pg.v \
+    $(VIEW_CORNERS:%=$(2)/handoff/$(DESIGN)_%.spef) &: $(2)/final.odb $(VIEW_SCRIPTS)
+	@mkdir -p $(2)/handoff $(2)/handoff_work
+	$(call run_views,$(2),layout,$(2)/handoff_work/layout.log)
+
+# Run-time copy of the functional SDC without its driving cells, which
+# the timing model would count into every arc
+$(2)/handoff_work/$(DESIGN)_func_model.sdc: $(FUNC_SDC)
+	@mkdir -p $$(@D)
+	test $$$$(grep -c '^ *set_driving_cell' $$<) -eq 1
+	sed '/^ *set_driving_cell/d' $$< > $$@
+
+$(2)/handoff/$(DESIGN)_%.lib: $(2)/handoff/$(DESIGN)_%.spef $(2)/handoff_work/$(DESIGN)_func_model.sdc \
+    $(2)/final.odb $(SDC_HELPER) $(VIEW_SCRIPTS)
+	$(call run_views,$(2),model,$(2)/handoff_work/model_$$*.log,CORNER=$$* SDC=$(2)/handoff_work/$(DESIGN)_func_model.sdc)
+	test -s $$@
+
+# The stem is MODE_CORNER
+$(3)/$(DESIGN)_%.sdc: $(VIEW_CORNERS:%=$(2)/handoff/$(DESIGN)_%.spef) $(FUNC_SDC) $(SHIFT_SDC) \
+    $(2)/final.odb $(SDC_HELPER) $(VIEW_SCRIPTS)
+	@mkdir -p $$(@D) $(2)/handoff_work
+	$(call run_views,$(2),constraints,$(2)/handoff_work/constraints_$$*.log,CORNER=$$(call view_corner,$$*) \
+	    SDC=constraints/$(DESIGN)_$$(call view_mode,$$*).sdc SDC_OUT=$$@)
+	test -s $$@
+
+$(1): $$($(1)_files)
+
+# Every check runs, whatever fails first
+check-$(1): $$($(1)_files) $(2)/final.def
+	@mkdir -p $(2)/checks/views
+	status=0; \
+	$(PYTHON_EXE) scripts/check_views_lef.py --lef $(2)/handoff/$(DESIGN).lef --gds $(2)/handoff/$(DESIGN).gds \
+	    | tee $(2)/checks/views/abstract.rpt || status=1; \
+	python3 scripts/check_views_arcs.py --def $(2)/final.def \
+	    --lefs "$(KIT_LEFS) $(SRAM_MACROS:%=$(2)/views/%.lef)" --cell-lib-dir $(CELL_LIB_DIR) \
+	    --sram-libs "$(SRAM_MACROS:%=$(2)/views/%_TT_1p8V_25C.lib)" \
+	    --sdc $(2)/handoff_work/$(DESIGN)_func_model.sdc --handoff $(2)/handoff --work $(2)/checks/views/arcs \
+	    | tee $(2)/checks/views/arcs.rpt || status=1; \
+	python3 scripts/check_views_constraints.py --def $(2)/final.def \
+	    --lefs "$(KIT_LEFS) $(SRAM_MACROS:%=$(2)/views/%.lef)" --cell-lib-dir $(CELL_LIB_DIR) \
+	    --sram-libs "$(SRAM_MACROS:%=$(2)/views/%_TT_1p8V_25C.lib)" \
+	    --constraints constraints --handoff $(2)/handoff --standalone $(3) --work $(2)/checks/views/constraints \
+	    | tee $(2)/checks/views/constraints.rpt || status=1; \
+	exit $$$$status
+
+.PHONY: $(1) check-$(1)
+endef
+
+$(eval $(call handoff_views,views,$(VIEWS_BUILD),$(VIEWS_SDC_DIR)))
