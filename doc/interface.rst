@@ -308,7 +308,7 @@ Offset   Name             Bits    Reset  Function
 =======  ===============  ======  =====  ===================================================
 0x000    CTRL             [0]     0      EN: scheduler enable
 \        \                [1]     0      SWAP: write 1 to request a bank swap, reads pending
-\        \                [11:8]  0      reserved for the switching guard
+\        \                [11:8]  0      reserved, GUARD in the guard revision (section 8)
 0x004    STATUS           [0]     0      RUNNING
 \        \                [1]     0      BANK: active coefficient bank
 \        \                [2]     0      SWAP_PENDING
@@ -388,3 +388,202 @@ columns, addressed {bank, pattern[3:0], column[2:0]}. The column of 192 bits
 is {coef5, ..., coef0}, and beam b takes bits [24b+23:24b]. Host word w of the
 coefficient range (byte address 0x1000 + 4w, w = 0 to 767) is word w mod 128
 of memory w / 128 in the shadow bank, which is the bank that is not active.
+
+8 Guard revision
+================
+
+This section applies to the guard revision only. Sections 1 to 7 hold for
+it as well, except where a rule below extends them. With GUARD = 0 the guard
+revision behaves exactly as the base revision, cycle for cycle at every port.
+
+8.1 Guard field
+---------------
+
+At each dwell switch the scheduler holds for a programmed number of vector
+periods, the guard. In a guard period no step starts and the lit flags are
+cleared, while the lanes of the new entry stay clocked. The length is set in
+CTRL, whose bits in the guard revision are listed below.
+
+=======  ====  ======  =====  ===================================================
+Offset   Name  Bits    Reset  Function
+=======  ====  ======  =====  ===================================================
+0x000    CTRL  [0]     0      EN: scheduler enable
+\        \     [1]     0      SWAP: write 1 to request a bank swap, reads pending
+\        \     [11:8]  0      GUARD: guard periods at each dwell switch, 0 to 15
+=======  ====  ======  =====  ===================================================
+
+GUARD reads back the value written. Bits [7:2] and [31:12] stay reserved. A
+write to CTRL sets EN and GUARD together, so a host that changes GUARD while
+the walk runs writes EN = 1 with it. CTRL is not a table target, so GUARD can
+be written while CTRL.EN is 1.
+
+8.2 Dwell switches
+------------------
+
+A dwell switch is a decision edge at which the scheduler selects an entry.
+There are two kinds:
+
+* a superframe switch with CTRL.EN = 1 (section 4.3, rule 1), whether the
+  scheduler was running, stopped or past TABLE_LAST, and also when it
+  restarts the entry already in use;
+* the step to entry i+1 at the end of a dwell (section 4.3, rule 3).
+
+The walk end past TABLE_LAST is not a dwell switch, and the blank periods
+that follow it are not guard periods. A stop (rule 2, or rule 1 with
+CTRL.EN = 0) is not a dwell switch either. The lit masks play no part, so a
+switch into or out of an entry whose lit mask is 0 is a dwell switch like any
+other, and so is a switch between two entries with the same contents.
+
+8.3 Guard periods
+-----------------
+
+Let D0 be a dwell switch edge and G the value of GUARD before D0. A host write
+of GUARD that takes effect at D0 is not seen by that switch. When G is 1 or
+more, the G periods that begin at edges D0, D0+8, ..., D0+8(G-1) are guard
+periods, unless a stop or a superframe switch ends the guard first (section
+8.5). The decision edge D0+8G ends the guard. When G is 0 no period is a
+guard period and the switch is that of the base revision.
+
+At the decision edge D that begins a guard period:
+
+* no step starts, nothing is consumed and no read-pending flag is set, so
+  ``occ[k]`` changes only by FIFO writes;
+* no underflow is counted and IRQ_STATUS.UNDERFLOW is not set, even when a
+  lit slot is empty;
+* the dwell count does not advance, and the walk neither moves to the next
+  entry nor ends.
+
+A guard period leaves ``vec_lit = 0`` and ``vec_data = 0`` at its D+10, as a
+blank period does. ``vec_strobe`` keeps its timing of section 4.5 in every
+period. ``sym_ready`` follows the rule of section 4.1, so it falls when a
+FIFO fills during a long guard.
+
+An entry of length L lasts exactly L periods, counted from the decision edge
+that ends its guard. Guard periods therefore do not count against the new
+entry's dwell, and the entry holds the walk for G + L periods. Its first
+period is decided at D0+8G as a step, an underflow or a blank by the rules of
+section 4.3, and its dwell ends at D0+8(G+L). At G = 0 the guard ends at D0
+itself, which is the rule of section 4.3.
+
+The events of one switch with a guard of G periods, G at least 1, and an
+entry of length L are listed below.
+
+==================  ========================================================
+Edge                Event
+==================  ========================================================
+D0                  the entry's index, lit mask and pattern are selected,
+                    STATUS.INDEX changes, a superframe switch flips a
+                    pending bank and sets its interrupts, and no step starts
+D0+2                ``vec_lit`` and ``vec_data`` of the period decided at
+                    D0-8, as in the base revision
+D0+8j, j=1..G-1     guard goes on, no step, dwell count held
+D0+8j+10, j=0..G-1  ``vec_lit = 0`` and ``vec_data = 0``, G vectors in all
+D0+8G               guard ends, the entry's first period is decided
+D0+8G+10            the entry's first vector, or a blank vector
+D0+8(G+L)           the entry's dwell ends with the next switch or the walk
+                    end
+==================  ========================================================
+
+8.4 Step decision
+-----------------
+
+In the guard revision the decision at each decision edge D takes these
+actions, in this order of priority, using the state before the edge. Rules
+1, 2, 4 and 5 are those of section 4.3.
+
+1. Superframe switch, as rule 1 of section 4.3. A guard in progress ends.
+   With CTRL.EN = 1 the edge is a dwell switch, and a new guard of GUARD
+   periods starts for entry 0.
+2. Otherwise, if CTRL.EN is 0, the scheduler stops, and a guard in progress
+   ends.
+3. Otherwise, if the scheduler runs and the period that ends at D is a guard
+   period, the scheduler stays in its entry and does not count the period.
+   The coming period is a guard period when fewer than G guard periods have
+   begun since the switch, G being the length the guard began with, and the
+   first period of the entry otherwise.
+4. Otherwise, if the scheduler runs and its dwell count has reached the last
+   period of the entry, the next entry is taken, which is a dwell switch, or
+   the walk ends.
+5. Otherwise the scheduler stays in its entry and counts one more period.
+
+8.5 Events during a guard
+-------------------------
+
+The outcome of each event that can meet a guard is listed below.
+
+=============================================  ======================================
+Case                                           Outcome
+=============================================  ======================================
+Superframe strobe during a guard               acted on at the next decision edge as
+                                               in section 4.3, and with CTRL.EN = 1
+                                               the guard restarts there for entry 0
+CTRL.EN cleared during a guard                 the first decision edge that sees 0
+                                               stops the scheduler and ends the guard
+Write of GUARD while the scheduler runs        applies from the next dwell switch
+Write of GUARD during a guard                  the guard keeps the length it began
+                                               with
+Write of GUARD at a dwell switch edge          the switch takes the old value
+``sym_rst_n`` during a guard                   the guard ends, GUARD returns to 0 and
+                                               the scheduler stops (section 3.1)
+Guard into an entry with lit mask 0            its guard periods look like its other
+                                               periods, but delay its dwell
+Host write to the dwell table or TABLE_LAST    ERROR, as while CTRL.EN is 1
+=============================================  ======================================
+
+A superframe switch with CTRL.EN = 1 that ends a guard starts the next one at
+the same edge, so the guard for entry 0 lasts G periods from that edge,
+whatever was left of the old one. When CTRL.EN is set again after a stop, the
+walk starts at the next superframe switch with a guard, as any dwell switch.
+
+8.6 Status and interrupts
+-------------------------
+
+A guard adds no status bit and no interrupt. Throughout a guard STATUS.RUNNING
+is 1, STATUS.INDEX is the new entry from D0 on, and STATUS.TABLE_END is 0.
+IRQ_STATUS.SUPERFRAME and IRQ_STATUS.SWAP are set at a superframe switch as in
+section 4.3, whether or not a guard follows. IRQ_STATUS.UNDERFLOW is never set
+by a guard period, and IRQ_STATUS.TABLE_END cannot be set in a guard.
+
+8.7 Lane clocks
+---------------
+
+The lane clocks are not visible at the ports. Their rule is given here because
+the guard runs check the lane gate enables. In every cycle of a guard period
+the gate of lane b is enabled when bit b of the lit mask of the guard's entry
+is 1, in addition to the enable of the base revision (specification, section
+4.3). A guard that begins at D0 and ends at the decision edge De (D0+8G, or
+an earlier stop or superframe switch) therefore clocks the lanes of its
+entry's lit mask at every edge from D0+1 to De, both included. The cases at
+the ends of the guard are listed below.
+
+================================  ===============================================
+Edge                              Lanes clocked
+================================  ===============================================
+D0+1, first guard period          the guard's entry's lanes, and the lanes of the
+                                  step decided at D0-8 for its last accumulation
+D0+2 to D0+8                      the guard's entry's lanes
+De-7 to De, last guard period     the guard's entry's lanes
+De+1 to De+9, step decided at De  that step's lanes, as in the base revision
+De+1, superframe switch at De     entry 0's lanes when a new guard begins
+================================  ===============================================
+
+A lane lit both in the guard's entry and in the step decided at De is clocked
+without a gap from D0+1 to De+9. A lane that is dark in the guard's entry is
+not clocked in the guard after D0+1. A guard into an entry with lit mask 0
+clocks no lane. No coefficient or FIFO memory is read in a guard period, and
+the lanes' accumulators are not seen at the ports before the next step
+reloads them.
+
+The output gate and the FIFO gate keep their base rules. The output register
+loads zeros at the D+10 of the first guard period when it held a lit vector,
+and its gate stays closed through the rest of the guard. The FIFO gate can
+open in the decision cycle of a guard period, as in a blank period, and no
+FIFO state changes there.
+
+8.8 Limits
+----------
+
+The guard is a programmed hold, so the limits of section 4.6 count unguarded
+periods only. A symbol that waits through a guard of G periods leaves up to
+8G cycles later than section 4.6 gives. The latency and idle-power figures of
+the guard revision are measured with GUARD = 0.

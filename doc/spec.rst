@@ -758,15 +758,154 @@ abstract boundary on the two most critical paths.
 16 Switching guard revision
 ===========================
 
-After netlist freeze one functional ECO adds a switching guard. At each dwell
-switch the scheduler holds for a programmed 0 to 15 vector periods (CTRL bits
-[11:8]), with the lit flags cleared and the lanes still clocked. The change
-touches the scheduler's advance term and the lane clock enables, which are
-kept as named signals in ``bhp_scheduler`` for that reason, and the placement
-leaves free room beside it. SRAM placement, the clock tree and the power grid
-stay frozen, and at most 300 cells are added or moved.
+16.1 Function
+-------------
 
-The guard is a programmed hold, so the latency limit counts unguarded periods
-only. The guard revision's latency and idle runs program a guard of 0, and
-the guard is tested by runs of its own at 0, 1 and 15 periods. Both revisions
-are delivered.
+After netlist freeze one functional ECO adds a switching guard. At each dwell
+switch the scheduler holds for GUARD vector periods (0 to 15, CTRL bits
+[11:8]). In these guard periods no step starts and the lit flags are cleared,
+while the lanes lit in the new entry stay clocked. Guard periods are placed
+ahead of the new entry's dwell and do not count against it, so every entry
+keeps its full length of steps. Superframe strobes keep their timing, so a
+walk with guards reaches fewer entries in one superframe. At GUARD = 0 the
+guard revision is the base revision cycle for cycle at every port. The block
+interface, section 8, gives every rule seen at the ports and in the
+registers.
+
+A dwell switch is a superframe switch with CTRL.EN = 1 or the step to the
+next entry. The walk end past TABLE_LAST and a stop start no guard, and the
+lit masks of the entries play no part. A superframe switch or a stop that
+meets a guard ends it, and a superframe switch then starts a new guard for
+entry 0.
+
+16.2 Register field
+-------------------
+
+GUARD is four flops with reset in ``bhp_regs``, placed beside CTRL.EN and
+written by the same CTRL write. CTRL reads it back in bits [11:8], which the
+base revision reads as 0. The field leaves ``bhp_regs`` as ``guard`` and is
+sampled by the scheduler only at a dwell switch, so a write never changes a
+guard in progress.
+
+16.3 Scheduler
+--------------
+
+The guard is kept in ``bhp_scheduler`` by the signals listed below. All of
+them are on the ungated sym_clk tree.
+
+================  ========  ================================================
+Signal            Kind      Function
+================  ========  ================================================
+``guard``         input     GUARD from ``bhp_regs``
+``guard_count``   4 flops   guard periods left, the current one included
+``guard_active``  flop      the current period is a guard period
+``guard_set``     decode    ``guard != 0``
+``guard_more``    decode    ``guard_count`` is 2 or more
+``hold``          decision  the scheduler runs and the period ending at D is
+                            a guard period
+``guard_next``    decision  the coming period is a guard period
+================  ========  ================================================
+
+The new decision terms are given below. The other signals are those of the
+base revision.
+
+``hold = decision & !sf_pending & enable & running & guard_active``
+
+``guard_next = ((take_entry0 | take_next) & guard_set) | (hold & guard_more)``
+
+The existing terms gain the inputs listed below.
+
+=====================  ================================================
+Term                   Added input
+=====================  ================================================
+``advance``            ``!guard_active``
+``count_period``       ``!guard_active``
+``runs``               ``| hold``
+``step``               ``!guard_next``
+``underflow_event``    ``!guard_next``
+``lane_enable[b]``     ``| (guard_active & current_lit[b])``
+=====================  ================================================
+
+At each decision edge ``guard_active`` takes ``guard_next``, and
+``guard_count`` takes ``guard`` at a switch, ``guard_count - 1`` in a hold
+and 0 otherwise. ``guard_active`` is therefore a registered copy of
+``guard_count != 0``, so the advance term gains one input from a flop instead
+of a compare. ``guard_more`` is decoded from flops and is used only with
+``hold``, which does not depend on the table walk. In a hold the selection
+keeps the current entry, which is the last branch of the existing selection,
+and the dwell count and index do not move.
+
+The rest of the step pipeline keeps its base structure. The decision stays at
+phase 7 in one cycle. ``step_mask`` and ``previous_mask`` take ``consume``
+and ``step_mask`` at D as before, so both are 0 through a guard, and the
+output gate closes after the first guard period as after a blank period.
+``step_possible`` and the FIFO gate are unchanged, so the gate can open in a
+guard's decision cycle without effect. ``switched`` is still set at each
+switch, so the next entry is read from u_dwell at D0+1 as before, and the
+guard adds no SRAM access.
+
+16.4 Lane clocks
+----------------
+
+In a guard the lanes lit in the new entry are clocked at every edge, the
+decision edges included. ``current_lit`` is the only register that holds a
+mask through the whole guard, and these are the lanes that run after it, so a
+lane lit on both sides of the guard is clocked without a gap. The enable is
+still formed from registers alone, so no path runs from the decision to the
+lane gates, although in a guard a lane register does act at D.
+
+With ``step_mask`` at 0 the lanes' symbol inputs are 0 and ``first_column``
+is 0. No column is read in a guard, so the coefficient inputs carry no valid
+data, and a lane that was idle before the guard may still hold a symbol from
+the D+9 edge of its last step. The guard's lanes therefore accumulate values
+of no use, which go unknown in four-state simulation. They are never seen,
+because a lane loads at D+2 of its next step and the output register takes
+only the lanes in ``previous_mask``.
+
+16.5 Size and layout
+--------------------
+
+The change is estimated below in sky130hd cells before buffering.
+
+============================================  =====  ===========
+Logic                                         Flops  Logic cells
+============================================  =====  ===========
+GUARD, CTRL write and read-back               4      10
+``guard_count`` and ``guard_active``          5      15
+Decision terms                                0      10
+Lane enables                                  0      8
+Total                                         9      43
+============================================  =====  ===========
+
+This is one flop more than the requirements' estimate of eight, for the
+registered ``guard_active``. The layout ECO copies only the logic whose
+function changed: the CTRL write and read-back of ``bhp_regs``, the
+scheduler's decision terms and the lane enables. The new flops join the
+existing sym_clk scan chains beside the scheduler and the registers, and every
+chain stays within 300 flops. The placement leaves free room beside the
+scheduler for them. SRAM placement, the clock tree and the power grid stay
+frozen, and at most 300 cells are added or moved.
+
+16.6 Limits
+-----------
+
+The guard is a programmed hold, so the latency limit of section 7.2 and the
+throughput of section 7.1 count unguarded periods only. A symbol that waits
+through a guard of G periods leaves up to 8G cycles later. The guard
+revision's latency and idle-power runs program a guard of 0. At that value
+``guard_active`` stays 0 from reset, every new term is inactive and the lane
+enables are those of the base revision, so the idle condition of section 12
+is unchanged. The decision path gains at most one gate on the step term and
+one input on the advance term, which is an estimate until the ECO layout is
+timed.
+
+16.7 Verification
+-----------------
+
+The reference model takes the guard as the block interface, section 8, gives
+it. The base testbench runs on the guard revision at GUARD = 0. Its host run
+checks that CTRL bits [11:8] read 0 after writes of 1s to them, which the
+guard revision reads back as GUARD, so that check applies to the base
+revision only. The guard has runs of its own at 0, 1 and 15 periods that
+cover the cases of the block interface, section 8.5, and check the lane gate
+enables of section 8.7. Both revisions are delivered.
