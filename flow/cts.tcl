@@ -28,6 +28,22 @@ lassign [clock_root $block] root_x root_y
 set root [insert_buffer -buffer_cell $root_buffer -net [get_nets sym_clk] \
   -location [list $root_x [expr {$root_y + 8.0}]] -buffer_name clock_root -net_name clock_root]
 set_dont_touch $root
+
+# The root drives the root gates itself and every other sink through a
+# second held buffer beside it. Left to itself, the tree builder took the
+# gates through its top levels, round a branch point 300 um north-west of
+# the root, and the whole tree was balanced to that 1.1 ns detour.
+set gate_pins [lmap gate [root_gates $block] {get_full_name [get_pins [$gate getName]/CLK]}]
+set ungated_loads {}
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $root]/X]]] {
+  if {[get_property $pin direction] eq "input" && [get_full_name $pin] ni $gate_pins} {
+    lappend ungated_loads $pin
+  }
+}
+set ungated [insert_buffer -buffer_cell $root_buffer -load_pins $ungated_loads \
+  -location [list [expr {$root_x + $ungated_offset}] [expr {$root_y + 8.0}]] \
+  -buffer_name clock_ungated -net_name clock_ungated]
+set_dont_touch $ungated
 detailed_placement
 
 # ----------------------------------------------------------------------

@@ -133,6 +133,7 @@ set layer_adjustment  {met1 0.45 met2 0.30 met3 0.10 met4 0.10}
 set corners           {ss ff}
 set clock_gate_cells  {*__sdlclkp_* *__dlclkp_*}
 set root_buffer       sky130_fd_sc_hd__clkbuf_16
+set ungated_offset    20.0
 set gate_columns      3
 set gate_pitch        10.0
 
