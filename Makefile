@@ -206,7 +206,7 @@ check-floorplan: $(PLACE).odb
 
 # Every check runs, whatever fails first
 ci:
-	$(MAKE) --keep-going bench check-floorplan early equiv
+	$(MAKE) --keep-going bench gate-enables check-floorplan early equiv
 
 # ======================================================================
 # Own checks of the targets that sign-off does not measure
@@ -239,7 +239,7 @@ CHECK_NETLIST := $(CHECK_DIR)/place.v
 CHECK_INPUTS  := $(CHECK_NETLIST)
 endif
 
-.PHONY: scan-flush four-state idle-power clock-tree-report checks picture
+.PHONY: scan-flush four-state gate-enables idle-power clock-tree-report checks picture
 
 # Netlist of the placed design with its scan ports
 $(CHECK_DIR)/place.v: $(PLACE).odb scripts/scan_flush.tcl
@@ -254,6 +254,11 @@ scan-flush: $(CHECK_INPUTS)
 
 four-state:
 	python3 scripts/four_state.py --design design.json --work $(CHECK_DIR)/four_state
+
+# The testbench runs again under a top that reads the root gate enables
+# inside the design, which the testbench itself may not do.
+gate-enables:
+	python3 scripts/gate_enables.py --design design.json --work $(CHECK_DIR)/gate_enables
 
 idle-power: $(CHECK_INPUTS)
 	env OPENROAD_EXE=$(POWER_TOOL) python3 scripts/idle_power.py --stage $(CHECK_STAGE) --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) \
@@ -281,7 +286,7 @@ picture: $(FINAL_DEF)
 
 # Every check runs, whatever fails first
 checks:
-	$(MAKE) --keep-going scan-flush four-state idle-power clock-tree-report power-sources check-floorplan
+	$(MAKE) --keep-going scan-flush four-state gate-enables idle-power clock-tree-report power-sources check-floorplan
 
 # The whole sign-off from a clean checkout: every stage, the command and
 # the own checks

@@ -705,14 +705,30 @@ random        random traffic, tables, strobes and host accesses
 
 The project's scripts cover what sign-off does not measure: a scan shift
 simulation through each chain, a short four-state simulation in which no
-control output is unknown after reset, the idle-power script and the
-floorplan check. CI runs the flow through global placement, which fails on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro or
-an unconnected supply. It then proves the placed netlist equal to the RTL and
-runs the early sign-off on the placed layout.
+control output is unknown after reset, a four-state repeat of the testbench
+runs that checks the root clock gate enables inside the design, the
+idle-power script and the floorplan check. CI runs the flow through global
+placement, which fails on an unconstrained endpoint, a constraint that
+matches nothing, an illegal macro or an unconnected supply. It then proves the
+placed netlist equal to the RTL and runs the early sign-off on the placed
+layout.
 
 14.4 Known limits of the testbench
 ----------------------------------
+
+The testbench sees only the ports, as sign-off requires, and sign-off's
+mutant runs build it on a flattened copy of the RTL. A root clock gate that
+opens more often than sections 4.3 and 10 allow therefore changes nothing
+that the testbench or the mutant runs can see, although it raises idle power.
+The gate-enable check of section 14.3 repeats all twelve runs under a top
+that holds the testbench as a child, and compares the enables of u_fifo_gate,
+u_output_gate and u_lane_gate0..7, the step read selects and STATUS.RUNNING
+with the model in every sym_clk cycle. The FIFO gate must be closed in every
+cycle without a pending symbol write or an open step window, and in a
+decision cycle while every slot is empty. The lane and output enables must
+equal the expressions of section 4.3, and the step read selects must be low
+outside a step window. With the FIFO gate's enable tied to 1 every run of the
+check fails.
 
 The weaknesses below are known, and each is listed with its reason.
 
@@ -724,11 +740,21 @@ the mutant runs                            decision edge after a reset, and no
                                            host access can be served before
                                            the edge that ends cycle 8 at a
                                            20 ns ``hclk``. A faster ``hclk``
-                                           (under 18.75 ns) would show it.
+                                           (under 18.75 ns) would show it. The
+                                           gate-enable check catches it,
+                                           because it compares STATUS.RUNNING
+                                           during the reset.
 The FIFO gate's enable stuck at 1          The gate then only stays open,
-survives the mutant runs                   which changes no port or register.
-                                           The assertion in bhp_fifo_ctrl
-                                           checks the other direction.
+survives the mutant runs                   which changes no port or register,
+                                           and the testbench may not read
+                                           inside the design. The gate-enable
+                                           check catches it in every run.
+The FIFO gate may open in any decision     A step needs one filled slot, so
+cycle while a slot holds a symbol          the model allows no tighter rule.
+                                           Four-state runs also accept an
+                                           unknown enable there, because the
+                                           ready terms are formed from entry
+                                           registers that hold X until loaded.
 UNDERFLOW_COUNT saturation is not reached  It needs about 524,000 cycles,
                                            beyond the runs' time budget.
                                            DROP_COUNT saturation is checked.
