@@ -26,10 +26,12 @@ LOAD_PF = 0.035
 # are compared at the same derates.
 DERATES = {"setup": 1.0, "hold": 1.0, "late": 1.05, "early": 0.95}
 
-# Setup and hold agree to the rounding of the model. The output arcs
-# came out up to 11 ps below flat timing on the base revision, at a load
-# on the table's grid too, so that is no error of the interpolation.
-TOLERANCES_NS = {"setup": 0.002, "hold": 0.002, "late": 0.015, "early": 0.015}
+# Setup and hold agree to the rounding of the model. The output arcs come
+# out up to 1% below flat timing, at a load on the table's grid too, so
+# that is no error of the interpolation. They are held to 1% as sign-off
+# holds a rebuilt Liberty figure, on top of the rounding.
+ROUNDING_NS = 0.002
+OUTPUT_TOLERANCE = 0.01
 TIMEOUT_S = 900
 
 
@@ -329,11 +331,14 @@ def main():
                         difference = model - value
                         print(f"{corner:<13} {port:<12} {clock:<8} {kind:<6} {edge:<5} "
                               f"{value:9.4f} {model:9.4f} {difference:+8.4f}")
-                        if abs(difference) > TOLERANCES_NS[kind]:
+                        tolerance = ROUNDING_NS
+                        if kind in ("late", "early"):
+                            tolerance += OUTPUT_TOLERANCE * abs(value)
+                        if abs(difference) > tolerance:
                             faults.append(f"{corner} {port} {kind} {edge}: model {model:.4f} ns, "
                                           f"flat {value:.4f} ns")
-        print(f"setup and hold are the times seen at the port, within {TOLERANCES_NS['setup']} ns; late and early "
-              f"the delay from the clock edge at {LOAD_PF} pF, within {TOLERANCES_NS['late']} ns")
+        print(f"setup and hold are the times seen at the port, within {ROUNDING_NS} ns; late and early "
+              f"the delay from the clock edge at {LOAD_PF} pF, within {OUTPUT_TOLERANCE:.0%} of it and {ROUNDING_NS} ns")
         print(f"model delays are scaled by the cell derates {DERATES['late']} and {DERATES['early']}")
         if faults:
             raise CheckError("\n".join(faults))
