@@ -177,3 +177,191 @@ tightest path at ss, with a slack between -0.5 and +1.9 ns depending on the
 multiplier structure that synthesis builds. It is not a fault of the plan,
 because the latency chain leaves no cycle for a second stage. It is watched at
 the first synthesis and placement.
+
+Switching guard revision
+========================
+
+The plan of the switching guard (specification, section 16, and block
+interface, section 8) was reviewed against the requirements by a reader who
+had no part in it, by working concrete cases through it, before its RTL was
+final.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 33 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G-1
+     - Entry A (lit mask 0xFF) steps up to D0-8 and entry B (0x0F) follows
+       a switch at D0 with GUARD = 1. Lanes 4 to 7 are clocked last at D0+1
+       and stay dark for the rest of the guard, and a guard into an entry
+       with lit mask 0 clocks no lane. The requirements hold the guard with
+       the lanes still clocked.
+     - high
+     - Every lane is clocked in a guard through one shared term,
+       ``lane_enable[b] = step_mask[b] | (phase == 0 & prev_mask[b]) |
+       guard_active``, with no lit mask in it. Idle power at GUARD = 0 is
+       unchanged. The output register still takes only the lanes in
+       ``prev_mask``, and the next step loads its lanes at D+2.
+     - white-box gate bench (lane gates in a guard), guard (GUARD = 1 and
+       15, blank entries)
+   * - G-2
+     - The block interface kept the dwell count and the walk still at the
+       edges that begin guard periods. At D0 the walk moves, and De, which
+       ends the last guard period, was left to the base rules, so with
+       GUARD = 1 and a length-1 entry the section contradicted rule 3 of
+       its step decision.
+     - medium
+     - The list is split. Edges that begin a guard period start no step,
+       consume nothing and count no underflow. Edges D0+8 to De hold the
+       dwell count and the walk unless a superframe switch or a stop acts.
+     - guard (back-to-back switches, GUARD = 1)
+   * - G-3
+     - The block interface said that the accumulators do not change in a
+       guard. At D0+1 the lanes of the step decided at D0-8 add column 7,
+       and a lane idle before the guard adds its stale product, so a check
+       written from that sentence fails at D0+1.
+     - medium
+     - The interface says that the accumulators have no defined value from
+       D0+1 until the next step loads them, and the specification gives the
+       reasons why none of it reaches the ports.
+     - guard, guard_random (every vector after a guard against the model)
+   * - G-4
+     - ``sym_rst_n`` inside a guard. The plan gave no reset for
+       ``guard_count`` and ``guard_active``. Without one the flag holds
+       through the reset and clocks the lanes after it.
+     - medium
+     - Both flops have an asynchronous reset to 0 in the RTL, and the
+       documents now say so. A sym_clk reset ends the guard at once, and no
+       lane is clocked by it during or after the reset.
+     - guard (resets mid-guard), white-box gate bench (lane gates in and
+       after a reset)
+   * - G-5
+     - GUARD = 1, entry B of length 1 and lit mask 0xFF, then entry C with
+       lit mask 0, symbols waiting. At De the hold keeps B and steps while
+       the dwell count already stands at B's last period. A term that
+       anticipates from the dwell count expects C there and closes the FIFO
+       gate while a step starts.
+     - medium
+     - Every term that the decision takes registered ahead holds through a
+       guard or is gated by ``guard_active``. ``step_possible`` is the OR of
+       the three ready terms, so the step at De is covered by
+       ``ready_current``. The RTL already met this. An assertion that every
+       step has ``step_possible`` was added to the scheduler.
+     - guard (length-1 entry before a blank entry), white-box gate bench
+       (FIFO gate at De)
+   * - G-6
+     - GUARD = 15, a symbol taken at D0-9 and a strobe in the last guard
+       period, which restarts the guard at De. The symbol leaves 259 cycles
+       later (19 + 16 x 15), not within 8G cycles.
+     - low
+     - Each guard that a symbol waits through adds 8G cycles, and a guard
+       restarted by a strobe counts again.
+     - guard (superframe restart, GUARD = 15)
+   * - G-7
+     - The base host run writes 1s to CTRL bits [11:8] and expects 0, which
+       the guard revision reads back as 15.
+     - low
+     - The documents give CTRL[11:8] as 0 in the base revision and GUARD in
+       the guard revision. The guard revision's testbench expects GUARD in
+       those two reads. The run writes CTRL to 0 before any strobe, so no
+       guard starts.
+     - host on the guard revision's testbench, base runs at GUARD = 0
+   * - G-8
+     - "At every port" includes ``scan_out``. In shift mode the chains are
+       longer by the new flops, so the guard revision differs from the base
+       at GUARD = 0.
+     - low
+     - The claim covers every functional port in functional mode. The
+       specification gives the chains with the nine new flops, at most 219
+       of 300.
+     - base runs at GUARD = 0, scan shift simulation of the guard layout
+   * - G-9
+     - The register of the previous step's mask had two names,
+       ``previous_mask`` in the guard sections and ``prev_mask`` elsewhere
+       in the specification.
+     - low
+     - The guard sections use ``prev_mask`` and name the RTL signal once.
+     - none (document)
+   * - G-10
+     - The block interface said that four of its five guard decision rules
+       are those of the base step decision, which has only four rules, and
+       whose rules 3 and 4 are the guard's 4 and 5.
+     - low
+     - Rules 1 and 2 extend the base rules 1 and 2, rule 3 is new, and rules
+       4 and 5 are the base rules 3 and 4.
+     - none (document)
+   * - G-11
+     - ``hold`` was given as "the scheduler runs and the period ending at D
+       is a guard period", without ``!sf_pending & enable``, and the base
+       terms it builds on were defined in neither document.
+     - low
+     - The specification gives every decision term in full. ``hold`` takes
+       the same ``sf_pending`` as ``take_entry0``.
+     - guard (strobe inside a guard, EN cleared mid-guard), guard_random
+   * - GN-1
+     - GUARD = 1 and 15: the blank vectors, the old vector at D0+2, the
+       entry's first step at D0+8G and its dwell end at D0+8(G+L).
+     - no fault
+     - none needed
+     - guard (GUARD = 0, 1 and 15)
+   * - GN-2
+     - Strobes at phases 0, 3 and 6 of the first and a later guard period,
+       with and without a swap, a strobe sampled at a decision edge, a
+       strobe in the last guard period, and GUARD written to 0 in a guard
+       before a strobe.
+     - no fault
+     - none needed
+     - guard (strobe inside a guard with and without a swap, superframe
+       restart)
+   * - GN-3
+     - Length-1 entries at GUARD = 1 and 15: guard and step alternate, and
+       the next entry is read at D0+1.
+     - no fault
+     - none needed
+     - guard (back-to-back switches)
+   * - GN-4
+     - GUARD written during a guard and between guards.
+     - no fault
+     - none needed
+     - guard (GUARD written mid-guard), guard_random
+   * - GN-5
+     - ``hresetn`` in a guard, and the port values through a ``sym_rst_n``
+       in a guard.
+     - no fault
+     - none needed
+     - guard (resets mid-guard)
+   * - GN-6
+     - The last step before a guard gets column 7 at D0+1 and leaves at
+       D0+2, and the first step after it gets column 0 at De+1 and loads at
+       De+2.
+     - no fault
+     - none needed
+     - guard, white-box gate bench (lane gates)
+   * - GN-7
+     - Table end, lit mask 0 on either side of a switch, CTRL.EN cleared in
+       a guard, underflow at De, and the status bits in a guard.
+     - no fault
+     - none needed
+     - guard (table end, blank entries, EN cleared mid-guard, underflow
+       after a guard), guard_random
+   * - GN-8
+     - GUARD = 0: ``guard_active`` stays 0, latency 12 to 19 cycles, idle
+       lane gates closed.
+     - no fault
+     - none needed
+     - base runs at GUARD = 0, white-box gate bench
+   * - GN-9
+     - The output gate around a guard, and FIFOs filling during a long
+       guard (``sym_ready`` falls and no symbol is dropped).
+     - no fault
+     - none needed
+     - white-box gate bench (output gate), guard (GUARD = 15)
+
+Rows GN-1 to GN-9 are the cases that found no fault. The runs guard and
+guard_random belong to the guard revision's testbench (specification,
+section 16.7), and the white-box gate bench is its second testbench.

@@ -308,7 +308,7 @@ Offset   Name             Bits    Reset  Function
 =======  ===============  ======  =====  ===================================================
 0x000    CTRL             [0]     0      EN: scheduler enable
 \        \                [1]     0      SWAP: write 1 to request a bank swap, reads pending
-\        \                [11:8]  0      reserved, GUARD in the guard revision (section 8)
+\        \                [11:8]  0      reserved, GUARD in the guard revision (section 8.1)
 0x004    STATUS           [0]     0      RUNNING
 \        \                [1]     0      BANK: active coefficient bank
 \        \                [2]     0      SWAP_PENDING
@@ -394,15 +394,17 @@ of memory w / 128 in the shadow bank, which is the bank that is not active.
 
 This section applies to the guard revision only. Sections 1 to 7 hold for
 it as well, except where a rule below extends them. With GUARD = 0 the guard
-revision behaves exactly as the base revision, cycle for cycle at every port.
+revision behaves exactly as the base revision, cycle for cycle at every
+functional port in functional mode. In shift mode its sym_clk scan chains
+are longer by the guard's flops.
 
 8.1 Guard field
 ---------------
 
 At each dwell switch the scheduler holds for a programmed number of vector
 periods, the guard. In a guard period no step starts and the lit flags are
-cleared, while the lanes of the new entry stay clocked. The length is set in
-CTRL, whose bits in the guard revision are listed below.
+cleared, while every lane stays clocked. The length is set in CTRL, whose
+bits in the guard revision are listed below.
 
 =======  ====  ======  =====  ===================================================
 Offset   Name  Bits    Reset  Function
@@ -412,10 +414,11 @@ Offset   Name  Bits    Reset  Function
 \        \     [11:8]  0      GUARD: guard periods at each dwell switch, 0 to 15
 =======  ====  ======  =====  ===================================================
 
-GUARD reads back the value written. Bits [7:2] and [31:12] stay reserved. A
-write to CTRL sets EN and GUARD together, so a host that changes GUARD while
-the walk runs writes EN = 1 with it. CTRL is not a table target, so GUARD can
-be written while CTRL.EN is 1.
+In the guard revision CTRL[11:8] reads back the GUARD value last written. In
+the base revision these bits are reserved and read 0 whatever is written.
+Bits [7:2] and [31:12] stay reserved. A write to CTRL sets EN and GUARD
+together, so a host that changes GUARD while the walk runs writes EN = 1 with
+it. CTRL is not a table target, so GUARD can be written while CTRL.EN is 1.
 
 8.2 Dwell switches
 ------------------
@@ -440,18 +443,21 @@ other, and so is a switch between two entries with the same contents.
 Let D0 be a dwell switch edge and G the value of GUARD before D0. A host write
 of GUARD that takes effect at D0 is not seen by that switch. When G is 1 or
 more, the G periods that begin at edges D0, D0+8, ..., D0+8(G-1) are guard
-periods, unless a stop or a superframe switch ends the guard first (section
-8.5). The decision edge D0+8G ends the guard. When G is 0 no period is a
-guard period and the switch is that of the base revision.
+periods, unless a stop, a superframe switch or a sym_clk reset ends the guard
+first (section 8.5). The decision edge De = D0+8G ends the guard. When G is 0
+no period is a guard period and the switch is that of the base revision.
 
-At the decision edge D that begins a guard period:
+At each decision edge that begins a guard period (D0 to D0+8(G-1)):
 
 * no step starts, nothing is consumed and no read-pending flag is set, so
   ``occ[k]`` changes only by FIFO writes;
 * no underflow is counted and IRQ_STATUS.UNDERFLOW is not set, even when a
-  lit slot is empty;
-* the dwell count does not advance, and the walk neither moves to the next
-  entry nor ends.
+  lit slot is empty.
+
+At each decision edge that ends a guard period (D0+8 to De), the dwell count
+does not advance, and the walk neither moves to the next entry nor ends,
+unless a superframe switch or a stop acts there by rules 1 and 2 of section
+8.4. D0 itself moves the walk, because it is the switch.
 
 A guard period leaves ``vec_lit = 0`` and ``vec_data = 0`` at its D+10, as a
 blank period does. ``vec_strobe`` keeps its timing of section 4.5 in every
@@ -461,7 +467,7 @@ FIFO fills during a long guard.
 An entry of length L lasts exactly L periods, counted from the decision edge
 that ends its guard. Guard periods therefore do not count against the new
 entry's dwell, and the entry holds the walk for G + L periods. Its first
-period is decided at D0+8G as a step, an underflow or a blank by the rules of
+period is decided at De as a step, an underflow or a blank by the rules of
 section 4.3, and its dwell ends at D0+8(G+L). At G = 0 the guard ends at D0
 itself, which is the rule of section 4.3.
 
@@ -478,8 +484,9 @@ D0+2                ``vec_lit`` and ``vec_data`` of the period decided at
                     D0-8, as in the base revision
 D0+8j, j=1..G-1     guard goes on, no step, dwell count held
 D0+8j+10, j=0..G-1  ``vec_lit = 0`` and ``vec_data = 0``, G vectors in all
-D0+8G               guard ends, the entry's first period is decided
-D0+8G+10            the entry's first vector, or a blank vector
+De = D0+8G          guard ends with the dwell count held, and the entry's
+                    first period is decided
+De+10               the entry's first vector, or a blank vector
 D0+8(G+L)           the entry's dwell ends with the next switch or the walk
                     end
 ==================  ========================================================
@@ -488,8 +495,9 @@ D0+8(G+L)           the entry's dwell ends with the next switch or the walk
 -----------------
 
 In the guard revision the decision at each decision edge D takes these
-actions, in this order of priority, using the state before the edge. Rules
-1, 2, 4 and 5 are those of section 4.3.
+actions, in this order of priority, using the state before the edge. Rules 1
+and 2 extend rules 1 and 2 of section 4.3, rule 3 is new, and rules 4 and 5
+are rules 3 and 4 of section 4.3.
 
 1. Superframe switch, as rule 1 of section 4.3. A guard in progress ends.
    With CTRL.EN = 1 the edge is a dwell switch, and a new guard of GUARD
@@ -505,6 +513,9 @@ actions, in this order of priority, using the state before the edge. Rules
    period of the entry, the next entry is taken, which is a dwell switch, or
    the walk ends.
 5. Otherwise the scheduler stays in its entry and counts one more period.
+
+Rule 3 comes before rule 4, so an entry of length 1 takes its one period
+after the guard although its dwell count already stands at its last period.
 
 8.5 Events during a guard
 -------------------------
@@ -523,8 +534,10 @@ Write of GUARD while the scheduler runs        applies from the next dwell switc
 Write of GUARD during a guard                  the guard keeps the length it began
                                                with
 Write of GUARD at a dwell switch edge          the switch takes the old value
-``sym_rst_n`` during a guard                   the guard ends, GUARD returns to 0 and
-                                               the scheduler stops (section 3.1)
+``sym_rst_n`` during a guard                   the guard ends at once, GUARD returns
+                                               to 0 and the scheduler stops
+                                               (section 3.1)
+``hresetn`` during a guard                     no effect on the guard
 Guard into an entry with lit mask 0            its guard periods look like its other
                                                periods, but delay its dwell
 Host write to the dwell table or TABLE_LAST    ERROR, as while CTRL.EN is 1
@@ -548,42 +561,43 @@ by a guard period, and IRQ_STATUS.TABLE_END cannot be set in a guard.
 ---------------
 
 The lane clocks are not visible at the ports. Their rule is given here because
-the guard runs check the lane gate enables. In every cycle of a guard period
-the gate of lane b is enabled when bit b of the lit mask of the guard's entry
-is 1, in addition to the enable of the base revision (specification, section
-4.3). A guard that begins at D0 and ends at the decision edge De (D0+8G, or
-an earlier stop or superframe switch) therefore clocks the lanes of its
-entry's lit mask at every edge from D0+1 to De, both included. The cases at
-the ends of the guard are listed below.
+the guard's white-box testbench checks the lane gate enables. In every cycle
+of a guard period the gates of all eight lanes are enabled, in addition to
+the enable of the base revision (specification, section 4.3). A guard that
+begins at D0 and ends at the decision edge De (D0+8G, or an earlier stop or
+superframe switch) therefore clocks every lane at every edge from D0+1 to De,
+both included, whatever the lit masks before, in and after the guard. The
+cases at the ends of the guard are listed below.
 
-================================  ===============================================
-Edge                              Lanes clocked
-================================  ===============================================
-D0+1, first guard period          the guard's entry's lanes, and the lanes of the
-                                  step decided at D0-8 for its last accumulation
-D0+2 to D0+8                      the guard's entry's lanes
-De-7 to De, last guard period     the guard's entry's lanes
-De+1 to De+9, step decided at De  that step's lanes, as in the base revision
-De+1, superframe switch at De     entry 0's lanes when a new guard begins
-================================  ===============================================
+===================================  =============================================
+Edge                                 Lanes clocked
+===================================  =============================================
+D0+1                                 every lane, and the lanes of the step
+                                     decided at D0-8 do their last accumulation
+D0+2 to De                           every lane
+De+1 to De+9, step decided at De     that step's lanes, as in the base revision
+De+1, new guard started at De        every lane, on to the end of the new guard
+De+1, blank or stop decided at De    none
+===================================  =============================================
 
-A lane lit both in the guard's entry and in the step decided at De is clocked
-without a gap from D0+1 to De+9. A lane that is dark in the guard's entry is
-not clocked in the guard after D0+1. A guard into an entry with lit mask 0
-clocks no lane. No coefficient or FIFO memory is read in a guard period, and
-the lanes' accumulators are not seen at the ports before the next step
-reloads them.
+A sym_clk reset ends the guard at once, and no lane is clocked by it during
+or after the reset. After D0+1 the accumulators of a lane have no defined
+value until its next step loads column 0 at that step's D+2, so a check must
+not expect them to hold. No coefficient or FIFO memory is read in a guard
+period.
 
 The output gate and the FIFO gate keep their base rules. The output register
 loads zeros at the D+10 of the first guard period when it held a lit vector,
 and its gate stays closed through the rest of the guard. The FIFO gate can
-open in the decision cycle of a guard period, as in a blank period, and no
-FIFO state changes there.
+open in the decision cycle of a guard period without effect, and it is open
+in the decision cycle that ends the guard whenever a step starts at De.
 
 8.8 Limits
 ----------
 
 The guard is a programmed hold, so the limits of section 4.6 count unguarded
-periods only. A symbol that waits through a guard of G periods leaves up to
-8G cycles later than section 4.6 gives. The latency and idle-power figures of
-the guard revision are measured with GUARD = 0.
+periods only. Each guard that a symbol waits through adds 8G cycles to its
+latency, and a guard restarted by a superframe strobe counts again. A symbol
+taken at D0-9 that waits through a guard of 15 periods and its restart
+leaves 19 + 16 x 15 = 259 cycles after it was taken. The latency and
+idle-power figures of the guard revision are measured with GUARD = 0.

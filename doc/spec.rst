@@ -790,28 +790,28 @@ abstract boundary on the two most critical paths.
 After netlist freeze one functional ECO adds a switching guard. At each dwell
 switch the scheduler holds for GUARD vector periods (0 to 15, CTRL bits
 [11:8]). In these guard periods no step starts and the lit flags are cleared,
-while the lanes lit in the new entry stay clocked. Guard periods are placed
-ahead of the new entry's dwell and do not count against it, so every entry
-keeps its full length of steps. Superframe strobes keep their timing, so a
-walk with guards reaches fewer entries in one superframe. At GUARD = 0 the
-guard revision is the base revision cycle for cycle at every port. The block
-interface, section 8, gives every rule seen at the ports and in the
-registers.
+while every lane stays clocked. Guard periods are placed ahead of the new
+entry's dwell and do not count against it, so every entry keeps its full
+length of steps. Superframe strobes keep their timing, so a walk with guards
+reaches fewer entries in one superframe. At GUARD = 0 the guard revision is
+the base revision cycle for cycle at every functional port in functional
+mode. The block interface, section 8, gives every rule seen at the ports and
+in the registers.
 
 A dwell switch is a superframe switch with CTRL.EN = 1 or the step to the
 next entry. The walk end past TABLE_LAST and a stop start no guard, and the
 lit masks of the entries play no part. A superframe switch or a stop that
 meets a guard ends it, and a superframe switch then starts a new guard for
-entry 0.
+entry 0. A sym_clk reset ends a guard at once.
 
 16.2 Register field
 -------------------
 
 GUARD is four flops with reset in ``bhp_regs``, placed beside CTRL.EN and
-written by the same CTRL write. CTRL reads it back in bits [11:8], which the
-base revision reads as 0. The field leaves ``bhp_regs`` as ``guard`` and is
-sampled by the scheduler only at a dwell switch, so a write never changes a
-guard in progress.
+written by the same CTRL write. CTRL reads it back in bits [11:8]. In the
+base revision these bits are reserved and read 0 whatever is written. The
+field leaves ``bhp_regs`` as ``guard`` and is sampled by the scheduler only
+at a dwell switch, so a write never changes a guard in progress.
 
 16.3 Scheduler
 --------------
@@ -827,66 +827,93 @@ Signal            Kind      Function
 ``guard_active``  flop      the current period is a guard period
 ``guard_set``     decode    ``guard != 0``
 ``guard_more``    decode    ``guard_count`` is 2 or more
-``hold``          decision  the scheduler runs and the period ending at D is
-                            a guard period
+``hold``          decision  a running guard period ends at D
 ``guard_next``    decision  the coming period is a guard period
 ================  ========  ================================================
 
-The new decision terms are given below. The other signals are those of the
-base revision.
+``guard_count`` and ``guard_active`` are reset to 0 asynchronously by the
+sym_clk reset, like the walk state. At each decision edge ``guard_active``
+takes ``guard_next``, and ``guard_count`` takes ``guard`` at a switch,
+``guard_count - 1`` in a hold and 0 otherwise. ``guard_active`` is therefore
+a registered copy of ``guard_count != 0``, so the advance term gains one
+input from a flop instead of a compare.
 
-``hold = decision & !sf_pending & enable & running & guard_active``
+The decision terms of the guard revision are listed below. ``sf_pending`` is
+a strobe pending since the previous decision edge, ``running`` is
+STATUS.RUNNING, ``dwell_last`` says that the current period is the entry's
+last and ``at_last`` that the index is TABLE_LAST. ``selected_lit`` and
+``selected_ready`` belong to the entry that the decision selects: entry 0 on
+``take_entry0``, the next entry on ``take_next`` and the current entry
+otherwise. Terms marked base are unchanged.
 
-``guard_next = ((take_entry0 | take_next) & guard_set) | (hold & guard_more)``
+=====================  ======================================================
+Term                   Definition
+=====================  ======================================================
+``take_entry0``        ``decision & sf_pending & enable`` (base)
+``hold``               ``decision & !sf_pending & enable & running &
+                       guard_active``
+``advance``            ``decision & !sf_pending & enable & running &
+                       dwell_last & !guard_active``
+``take_next``          ``advance & !at_last`` (base)
+``walk_end``           ``advance & at_last`` (base)
+``count_period``       ``decision & !sf_pending & enable & running &
+                       !dwell_last & !guard_active``
+``runs``               ``take_entry0 | take_next | count_period | hold``
+``guard_next``         ``((take_entry0 | take_next) & guard_set) |
+                       (hold & guard_more)``
+``step``               ``runs & selected_ready & !guard_next``
+``underflow_event``    ``runs & selected_lit != 0 & !selected_ready &
+                       !guard_next``
+``lane_enable[b]``     ``step_mask[b] | (phase == 0 & prev_mask[b]) |
+                       guard_active``
+=====================  ======================================================
 
-The existing terms gain the inputs listed below.
+``hold`` and ``take_entry0`` take the same ``sf_pending``, so a pending
+strobe ends a guard and starts the next one at the same edge. ``guard_more``
+is decoded from flops and is used only with ``hold``, which does not depend
+on the table walk. In a hold the selection keeps the current entry, which is
+the last branch of the existing selection, and the dwell count and index do
+not move.
 
-=====================  ================================================
-Term                   Added input
-=====================  ================================================
-``advance``            ``!guard_active``
-``count_period``       ``!guard_active``
-``runs``               ``| hold``
-``step``               ``!guard_next``
-``underflow_event``    ``!guard_next``
-``lane_enable[b]``     ``| (guard_active & current_lit[b])``
-=====================  ================================================
-
-At each decision edge ``guard_active`` takes ``guard_next``, and
-``guard_count`` takes ``guard`` at a switch, ``guard_count - 1`` in a hold
-and 0 otherwise. ``guard_active`` is therefore a registered copy of
-``guard_count != 0``, so the advance term gains one input from a flop instead
-of a compare. ``guard_more`` is decoded from flops and is used only with
-``hold``, which does not depend on the table walk. In a hold the selection
-keeps the current entry, which is the last branch of the existing selection,
-and the dwell count and index do not move.
+Every term that the decision takes registered ahead either holds through a
+guard or is gated by ``guard_active`` as ``advance`` is. The ready terms are
+formed in every cycle from lit masks that a hold does not change,
+``dwell_last`` and ``at_last`` hold because the dwell count and the index do
+not move, the next entry is read once after a switch and the copy of entry 0
+is refreshed only while CTRL.EN is 0. ``step_possible``, the FIFO gate's
+term, is the OR of the three ready terms in the decision cycle, so it covers
+every step. The step that starts at the edge ending a guard keeps the current
+entry and takes ``ready_current``, even when ``dwell_last`` is already 1.
 
 The rest of the step pipeline keeps its base structure. The decision stays at
-phase 7 in one cycle. ``step_mask`` and ``previous_mask`` take ``consume``
-and ``step_mask`` at D as before, so both are 0 through a guard, and the
-output gate closes after the first guard period as after a blank period.
-``step_possible`` and the FIFO gate are unchanged, so the gate can open in a
-guard's decision cycle without effect. ``switched`` is still set at each
-switch, so the next entry is read from u_dwell at D0+1 as before, and the
-guard adds no SRAM access.
+phase 7 in one cycle. ``step_mask`` and ``prev_mask`` (``previous_mask`` in
+the RTL) take ``consume`` and ``step_mask`` at D as before. ``step_mask`` is
+therefore 0 through a guard and ``prev_mask`` from its second period on, and
+the output gate closes after the first guard period as after a blank
+period. ``switched`` is still set at each switch, so the next entry is read
+from u_dwell at D0+1 as before, and the guard adds no SRAM access.
 
 16.4 Lane clocks
 ----------------
 
-In a guard the lanes lit in the new entry are clocked at every edge, the
-decision edges included. ``current_lit`` is the only register that holds a
-mask through the whole guard, and these are the lanes that run after it, so a
-lane lit on both sides of the guard is clocked without a gap. The enable is
-still formed from registers alone, so no path runs from the decision to the
-lane gates, although in a guard a lane register does act at D.
+In a guard every lane is clocked at every edge, the decision edges included.
+The term is one flop output, shared by the eight lane enables, so the masks
+on either side of the guard play no part and a lane lit on both sides is
+clocked without a gap. The enable is still formed from registers alone, so no
+path runs from the decision to the lane gates, although in a guard a lane
+register does act at D. At GUARD = 0 ``guard_active`` stays 0 and the lane
+enables are those of the base revision.
 
-With ``step_mask`` at 0 the lanes' symbol inputs are 0 and ``first_column``
-is 0. No column is read in a guard, so the coefficient inputs carry no valid
-data, and a lane that was idle before the guard may still hold a symbol from
-the D+9 edge of its last step. The guard's lanes therefore accumulate values
-of no use, which go unknown in four-state simulation. They are never seen,
-because a lane loads at D+2 of its next step and the output register takes
-only the lanes in ``previous_mask``.
+Nothing a lane does in a guard reaches the ports. At D0+1 the lanes of the
+step decided at D0-8 add column 7 as in the base revision, and every other
+lane adds once the product left in its operand registers. From D0+1 the
+operand registers take symbol 0, because ``step_mask`` is 0, so in hardware
+the accumulators keep their values from D0+2. No column is read in a guard,
+so the coefficient inputs carry no valid data and the accumulators go
+unknown in four-state simulation. The output register takes only the lanes
+in ``prev_mask``, which holds the step decided at D0-8 for the vector at D0+2
+and is 0 for the rest of the guard. The next step loads its lanes at its D+2
+with ``first_column``, so no value from the guard is added to it.
 
 16.5 Size and layout
 --------------------
@@ -906,32 +933,54 @@ Total                                         9      43
 This is one flop more than the requirements' estimate of eight, for the
 registered ``guard_active``. The layout ECO copies only the logic whose
 function changed: the CTRL write and read-back of ``bhp_regs``, the
-scheduler's decision terms and the lane enables. The new flops join the
-existing sym_clk scan chains beside the scheduler and the registers, and every
-chain stays within 300 flops. The placement leaves free room beside the
-scheduler for them. SRAM placement, the clock tree and the power grid stay
-frozen, and at most 300 cells are added or moved.
+scheduler's decision terms and the lane enables. The nine new flops join the
+sym_clk scan chains beside the scheduler and the registers. These chains hold
+204 to 210 flops each in the base layout, so none exceeds 219 wherever the
+flops join, against the limit of 300, and the hclk chain keeps its 105 flops.
+The longer chains are the only change at ``scan_out`` in shift mode. The
+placement leaves free room beside the scheduler for the new cells. SRAM
+placement, the clock tree and the power grid stay frozen, and at most 300
+cells are added or moved.
 
 16.6 Limits
 -----------
 
 The guard is a programmed hold, so the latency limit of section 7.2 and the
-throughput of section 7.1 count unguarded periods only. A symbol that waits
-through a guard of G periods leaves up to 8G cycles later. The guard
-revision's latency and idle-power runs program a guard of 0. At that value
-``guard_active`` stays 0 from reset, every new term is inactive and the lane
-enables are those of the base revision, so the idle condition of section 12
-is unchanged. The decision path gains at most one gate on the step term and
-one input on the advance term, which is an estimate until the ECO layout is
-timed.
+throughput of section 7.1 count unguarded periods only. Each guard that a
+symbol waits through adds 8G cycles, and a superframe strobe in the last
+guard period restarts the guard for entry 0, which then counts again. A
+symbol taken at D0-9 that waits through a guard of 15 and its restart leaves
+19 + 16 x 15 = 259 cycles later. The guard revision's latency and idle-power
+runs program a guard of 0. At that value ``guard_active`` stays 0 from reset,
+every new term is inactive and the lane enables are those of the base
+revision, so the idle condition of section 12 is unchanged. The decision path
+gains at most one gate on the step term and one input on the advance term,
+which is an estimate until the ECO layout is timed.
 
 16.7 Verification
 -----------------
 
 The reference model takes the guard as the block interface, section 8, gives
-it. The base testbench runs on the guard revision at GUARD = 0. Its host run
-checks that CTRL bits [11:8] read 0 after writes of 1s to them, which the
-guard revision reads back as GUARD, so that check applies to the base
-revision only. The guard has runs of its own at 0, 1 and 15 periods that
-cover the cases of the block interface, section 8.5, and check the lane gate
-enables of section 8.7. Both revisions are delivered.
+it. The guard revision's testbench runs every base run at GUARD = 0. The base
+host run writes 1s to CTRL bits [11:8] twice and expects them to read 0, and
+it writes CTRL to 0 a few accesses later, before any superframe strobe, so
+no guard starts. The guard revision's testbench expects GUARD (15) in those
+two reads. Two runs of its own cover the guard, listed below.
+
+================  ============================================================
+Run               Content
+================  ============================================================
+guard             GUARD of 0, 1 and 15, switches at strobes, back-to-back
+                  switches of length-1 entries, the table end, superframe
+                  restarts, strobes in a guard with and without a swap, GUARD
+                  written in a guard, both resets in a guard, CTRL.EN cleared
+                  in a guard, underflow after a guard, entries with lit mask 0
+guard_random      random tables, GUARD values, strobes, host accesses and
+                  resets (seed 4)
+================  ============================================================
+
+A second, white-box testbench of the RTL checks the enables of the root clock
+gates in every cycle against the rules of section 4.3 and the block
+interface, section 8.7: the lane gates in and around a guard, the FIFO gate
+in the decision cycle that ends a guard, and the output gate. Both revisions
+are delivered.

@@ -81,7 +81,7 @@ diff -ruN a/rtl/bhp_scheduler.sv b/rtl/bhp_scheduler.sv
  
    // Entry for the coming period
    always_comb begin
-@@ -132,9 +147,9 @@
+@@ -132,13 +147,14 @@
    end
  
    // Step or blank
@@ -93,7 +93,13 @@ diff -ruN a/rtl/bhp_scheduler.sv b/rtl/bhp_scheduler.sv
  
    // Every step needs one of the ready terms. The FIFO gate takes these
    // registers instead of the step itself, because its enable is timed
-@@ -172,6 +187,24 @@
+-  // against the early clock at the root.
++  // against the early clock at the root. A step at the edge that ends a
++  // guard keeps the current entry, so ready_current covers it.
+   assign step_possible = decision && (ready_entry0 || ready_next || ready_current);
+ 
+   assign bank_next = bank ^ (superframe_switch && swap_pending);
+@@ -172,6 +188,24 @@
      end
    end
  
@@ -118,24 +124,27 @@ diff -ruN a/rtl/bhp_scheduler.sv b/rtl/bhp_scheduler.sv
    // Current entry and dwell count
    always_ff @(posedge clock) begin
      current_lit <= selected_lit;
-@@ -242,9 +275,10 @@
+@@ -242,9 +276,10 @@
      first_column <= (phase == 3'd0) && stepping;
    end
  
 -  // Lane b runs from D+1 to D+9 of every step that lights it
-+  // Lane b runs from D+1 to D+9 of every step that lights it, and through
-+  // every guard period of an entry that lights it
++  // Lane b runs from D+1 to D+9 of every step that lights it. Every lane
++  // also runs through a guard, whatever the masks on either side of it.
    for (genvar b = 0; b < NUM_LANES; b++) begin : lane_window
 -    assign lane_enable[b] = step_mask[b] || (phase == 3'd0 && previous_mask[b]);
-+    assign lane_enable[b] = step_mask[b] || (phase == 3'd0 && previous_mask[b]) || (guard_active && current_lit[b]);
++    assign lane_enable[b] = step_mask[b] || (phase == 3'd0 && previous_mask[b]) || guard_active;
    end
  
    // Invariants
-@@ -255,6 +289,9 @@
+@@ -255,6 +290,12 @@
      advance |-> at_last == (index == table_last));
  
    assert property (@(posedge clock) disable iff (!reset_n)
 +    guard_active == (guard_count != '0));
++
++  assert property (@(posedge clock) disable iff (!reset_n)
++    step |-> step_possible);
 +
 +  assert property (@(posedge clock) disable iff (!reset_n)
      take_entry0 |-> ready_entry0 == (entry0_lit != '0 && (entry0_lit & ~slot_nonempty) == '0));
