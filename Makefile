@@ -279,10 +279,14 @@ $(BUILD_DIR)/power.toml: $(FINAL_DEF) scripts/power_sources.py
 power-sources: $(BUILD_DIR)/power.toml
 	cmp $< signoff/$(DESIGN).power.toml
 
+# Highlights need the GUI, which runs offscreen. Without -exit it would
+# wait for input after an error.
 picture: $(FINAL_DEF)
-	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PNG=$(BUILD_DIR)/reports/final.png \
-	    BUILD_DIR=$(BUILD_DIR) openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD_DIR)/reports/picture.log 2>&1
+	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) BUILD_DIR=$(BUILD_DIR) \
+	    LAYOUT_PNG=$(BUILD_DIR)/reports/final.png DENSITY_PNG=$(BUILD_DIR)/reports/final_density.png \
+	    openroad -gui -exit -no_init scripts/layout_picture.tcl > $(BUILD_DIR)/reports/picture.log 2>&1
 	test -s $(BUILD_DIR)/reports/final.png
+	test -s $(BUILD_DIR)/reports/final_density.png
 
 # Every check runs, whatever fails first
 checks:
