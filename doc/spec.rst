@@ -512,12 +512,34 @@ Edge   Ports                                Pins  Placement
 =====  ===================================  ====  ===============================
 West   sym_valid, sym_ready, sym_data       30    beside bhp_input
 East   vec_data, vec_lit, vec_strobe        201   over the lane band
-South  sf_strobe, AHB-Lite, irq, clocks,    113   sym_clk in the gap east of
+South  sf_strobe, AHB-Lite, irq, clocks,    111   sym_clk in the gap east of
        resets, scan                               u_coef0, AHB-Lite under the
                                                   host band's front end
 =====  ===================================  ====  ===============================
 
 No pin is placed on the north edge.
+
+9.5 Layout pictures
+-------------------
+
+Two pictures of the final layout are kept with the run records. The unit
+picture shows the placed standard cells coloured by unit, with each SRAM
+outlined and named and the data flow marked at the pins (sym_data on the
+west edge, vec_data on the east edge, AHB-Lite on the south edge). Lanes 0
+to 3 are bright green, lanes 4 to 7 dark green, bhp_input orange,
+bhp_scheduler magenta, the FIFO control cyan, the output registers yellow,
+bhp_regs with the AHB front end pink and the clock tree buffers red. The ten
+root clock gates sit inside the white ring at the clock root. Only the
+registers keep their hierarchical names in the flat netlist, so each logic
+cell is drawn in the unit of the cells that it drives, or else of those that
+drive it. Repair buffers, decaps, fill and taps are not drawn.
+
+The density picture shows the placement density in 30 um bins, the share of
+each bin covered by logic cells and SRAMs once decaps, fill and taps are left
+out, so the SRAMs read 100 %. The lane clusters read about 40 to 45 %, and
+the busiest bins, in the host band and at the edges of the lane clusters,
+reach about 55 %. The DEF holds no global-route data, so routing congestion
+is not pictured. The global route's overflow is given in the run records.
 
 10 Clocking
 ===========

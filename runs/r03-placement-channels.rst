@@ -62,4 +62,7 @@ Open
   It is an RTL change and was not made.
 * Hold with ideal clocks is repaired after the clock tree.
 
-The picture is ``place.png`` in this folder (r05).
+The placement picture of r05 showed the macros and straps but no cells, and
+is no longer kept. The unit and density pictures of the final layout
+(``final.png`` and ``final_density.png`` in this folder, run r12) show the
+cells by unit.
