@@ -406,18 +406,18 @@ block interface, section 4.4.
 The outline follows from 46 % utilization, counted as standard cells, taps
 and macros over the core, and an aspect ratio of 1.3:1. The floorplan script
 sums the synthesized cell area (flops at the size of their scan twins), the
-taps and the macros, and divides by 0.46. The sum for the layout of commit
-ca0024e is given below.
+taps and the macros, and divides by 0.46. The sum for the base revision's
+layout of run r12 is given below.
 
 ==================================================  ==============
 Item                                                Area (um2)
 ==================================================  ==============
 7 x 256x32 SRAM, 479.78 x 397.5 um                  1,334,988
 2 x 512x32 SRAM, 683.1 x 416.54 um                    569,077
-Standard cells with scan flops                       171,587
+Standard cells with scan flops                       171,127
 Taps, 34,105 sky130_fd_sc_hd__tapvpwrvgnd_1            42,672
-Total                                               2,118,324
-Core, 2,447.66 x 1,882.24 um (45.98 %)              4,607,091
+Total                                               2,117,864
+Core, 2,447.66 x 1,882.24 um (45.97 %)              4,607,091
 ==================================================  ==============
 
 The core is 5,321 sites of 0.46 um by 692 rows of 2.72 um, an aspect ratio of
@@ -549,7 +549,9 @@ u_coef0, 89 um east of the die's middle, because that gap is the only way
 north between the south row's macros near the middle. A clkbuf_16 is held at
 the root in the same gap at the middle of the lane band (1,323.0, 1,019.7 um),
 so the trunk runs straight up the gap, and the tree is built below it with
-its skew bounded to 0.15 ns.
+its skew bounded to 0.15 ns. The root buffer drives the root gates alone. A
+second held clkbuf_16, 20 um east of it, drives every ungated sink (the
+scheduler, the registers, the link register and all SRAM clock pins).
 
 The clock gates are sky130_fd_sc_hd__sdlclkp_4 cells behind
 ``bhp_clock_gate``, placed at the root after the first, untimed placement pass
@@ -572,6 +574,26 @@ although the gates see an early clock. About 248 flops of the scheduler, the
 registers and the link register stay on the ungated tree, and so do all SRAM
 clock pins. ``hclk`` enters on the south edge under the AHB front end, and its
 tree of ten buffers stays in the host band.
+
+The insertion delay of ``sym_clk`` is set by the root gates. Their flops lie
+up to 1,300 um from them across the lane band and the east region, so every
+gated path adds the gate's own 0.48 ns and a subtree of 1.0 to 1.5 ns at ss.
+Ahead of the root, the port's assumed driver and the met4 trunk of about
+1,020 um up the clock gap take 0.8 to 1.0 ns. With one root buffer for every
+sink, the tree builder reached the gates through its own top levels, round a
+branch point 300 um north-west of the root, so the first gate saw the clock
+1.1 ns after the root, and every other branch, the SRAM clock pins included,
+was padded to that latest branch (12 to 15 levels, 4.34 ns mean at ss with
+the kit's excluded cells barred). The split root removes that detour. The
+mean insertion delay is now 3.25 ns at ss and 1.20 ns at ff, with 0.28 ns
+between the earliest and the latest flop at ss (clock tree report of run
+r12). A shorter tree would need the lane gates placed nearer their flops,
+which would move them out of the root and was not tried.
+
+Port budgets are taken at the mean arrival of each tree, so the chip must
+treat the ``sym_clk`` pin as a clock sink with this insertion delay and bring
+its edge to the pin that much earlier than to its own flops that talk to the
+block. The integration notes give the figures by corner.
 
 11 Power grid
 =============
@@ -618,15 +640,15 @@ Item                                   Value
 met5 straps of each rail               10 um wide, 150 um apart (the crossings)
 met5 sheet resistance                  0.0285 ohm per square
 Core width along the straps            6.0 mm, fed by the core ring at both ends
-Block at full load                     35.3 mW standard cells (r08) and
-                                       9 x 6 mW SRAMs, 49.6 mA at 1.80 V
-Current density                        49.6 mA over 4.699 mm2, 10.6 mA/mm2
-Current drawn from one strap           1.58 uA per um of its length
+Block at full load                     33.5 mW standard cells (r12) and
+                                       9 x 6 mW SRAMs, 48.6 mA at 1.80 V
+Current density                        48.6 mA over 4.699 mm2, 10.4 mA/mm2
+Current drawn from one strap           1.55 uA per um of its length
 Strap resistance                       2.85 mohm per um
-Drop at the middle of the core         i r L^2 / 8 = 20.3 mV, 1.13 %
+Drop at the middle of the core         i r L^2 / 8 = 19.9 mV, 1.11 %
 =====================================  ==========================================
 
-The block therefore has 3 - 1.13 = 1.87 % of the drop, from the met5
+The block therefore has 3 - 1.11 = 1.89 % of the drop, from the met5
 crossings to the cells, and the sign-off configuration holds it to 1.8 %
 (32.4 mV). The SRAMs' 6 mW each (3.33 mA) is an estimate, and the
 standard-cell current in the sign-off drop comes from the workload run on the

@@ -14,7 +14,7 @@ record says what differed. Setup slack is at ss_100C_1v60 with 5% OCV and
 and give hold at ss. The routed and sign-off rows use extracted parasitics and give
 hold at ff_n40C_1v95. The DRC column counts router markers on the routed row
 and the DRC deck's markers on sign-off rows. The idle-power rows
-give their ratio in the record (r07 19.99%, r08 9.80%).
+give their ratio in the record (r07 19.99%, r08 9.80%, r12 10.22%).
 Area is standard-cell area with taps, SRAMs excluded.
 
 =====  =========  ===========  ========  =======  ========  ========  =====  =========  ======================================
@@ -31,6 +31,7 @@ r08    ca0024e    idle power   \-        \-       \-        \-        \-     \- 
 r09    ca0024e    sign-off     +1.687    0        +0.082    \-        0      229,740    `r09-whole-signoff.rst`_
 r10    ca0024e    sign-off     +1.687    0        +0.082    \-        0      229,740    `r09-whole-signoff.rst`_
 r11    38b6e03    sign-off     +1.687    0        +0.082    \-        0      229,740    `r09-whole-signoff.rst`_
+r12    2bbc21e    sign-off     +1.216    0        +0.125    \-        0      214,417    `r12-base-freeze.rst`_
 =====  =========  ===========  ========  =======  ========  ========  =====  =========  ======================================
 
 .. _r01-first-synthesis.rst: r01-first-synthesis.rst
@@ -38,3 +39,4 @@ r11    38b6e03    sign-off     +1.687    0        +0.082    \-        0      229
 .. _r06-clock-tree-and-route.rst: r06-clock-tree-and-route.rst
 .. _r07-idle-power.rst: r07-idle-power.rst
 .. _r09-whole-signoff.rst: r09-whole-signoff.rst
+.. _r12-base-freeze.rst: r12-base-freeze.rst

@@ -6,16 +6,16 @@ sifnos_bhp,bench_idle_end_ns,55483.2
 sifnos_bhp,bench_idle_start_ns,34483.2
 sifnos_bhp,bench_latency_cycles,19
 sifnos_bhp,bench_vector_cycles,8
-sifnos_bhp,cell_area_um2,229740
+sifnos_bhp,cell_area_um2,214417
 sifnos_bhp,core_area_um2,4.60708e+06
 sifnos_bhp,die_area_um2,4.69888e+06
 sifnos_bhp,excepted_endpoints,2622
 sifnos_bhp,exceptions,28
-sifnos_bhp,hold_slack_ns,0.081864
+sifnos_bhp,hold_slack_ns,0.124812
 sifnos_bhp,max_delays_ns,12.5
 sifnos_bhp,period_ns,12.5
-sifnos_bhp,power_mw,101.315
-sifnos_bhp,setup_slack_ns,1.68667
-sifnos_bhp,synth_cells,17193
+sifnos_bhp,power_mw,100.395
+sifnos_bhp,setup_slack_ns,1.21629
+sifnos_bhp,synth_cells,17441
 sifnos_bhp,timed_endpoints,9079
-sifnos_bhp,wire_length_um,1.6615e+06
+sifnos_bhp,wire_length_um,1.64574e+06

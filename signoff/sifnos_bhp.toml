@@ -47,8 +47,8 @@ built     = "build/sifnos_bhp/power.toml"
 # ----------------------------------------------------------------------
 
 # The specification's 3% drop runs from the chip's supply to the cells.
-# The assumed chip grid drops 1.13% down to the met5 crossings, which
-# leaves the block 1.87%, held here to 1.8%.
+# The assumed chip grid drops 1.11% down to the met5 crossings, which
+# leaves the block 1.89%, held here to 1.8%.
 [[goal]]
 figure = "ir_drop_pct"
 max    = 1.8
