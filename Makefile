@@ -61,7 +61,7 @@ FINAL_GDS     := $(FINAL).gds
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn place cts route final equiv bench sim early check-floorplan ci signoff signoff-run power-sources clean FORCE
+.PHONY: all synth floorplan pdn place cts route final equiv bench sim early check-floorplan ci signoff signoff-run release power-sources clean FORCE
 all: place
 
 # ======================================================================
@@ -206,7 +206,7 @@ check-floorplan: $(PLACE).odb
 
 # Every check runs, whatever fails first
 ci:
-	$(MAKE) --keep-going bench gate-enables check-floorplan early equiv
+	$(MAKE) --keep-going bench gate-enables eco-bench eco-gate-enables check-floorplan early equiv
 
 # ======================================================================
 # Own checks of the targets that sign-off does not measure
@@ -292,18 +292,102 @@ picture: $(FINAL_DEF)
 checks:
 	$(MAKE) --keep-going scan-flush four-state gate-enables idle-power clock-tree-report power-sources check-floorplan
 
-# The whole sign-off from a clean checkout: every stage, the command and
-# the own checks
+# The whole sign-off from a clean checkout: both revisions to GDS with
+# their views, the command on each and the own checks. The sign-off runs
+# one at a time, because each takes most of the memory.
+SIGNOFF_FLAGS ?=
+
 signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(BUILD_DIR)/power.toml
-	$(MAKE) --keep-going signoff-run checks
+	$(MAKE) eco-final eco-gds $(ECO_DIR)/power.toml
+	$(MAKE) views eco-views
+	status=0; \
+	$(MAKE) --keep-going signoff-run checks check-views || status=1; \
+	$(MAKE) --keep-going eco-signoff-run eco-checks check-eco-views || status=1; \
+	exit $$status
 
 signoff-run:
-	signoff run $(CONFIG) -j $(THREADS)
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# Release: the same, with the command's release bars
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# ======================================================================
+# Guard revision: the ECO on the base database
+# ======================================================================
+
+include eco/eco.mk
+
+# ======================================================================
+# Guard revision: function, own checks and sign-off
+# ======================================================================
+
+ECO_CONFIG    := signoff/$(DESIGN)_eco.toml
+ECO_DESIGN    := eco/design.json
+ECO_CHECK_DIR := $(ECO_DIR)/checks
+
+.PHONY: eco-bench eco-gate-enables eco-checks eco-signoff-run eco-scan-flush eco-four-state eco-idle-power \
+    eco-clock-tree-report eco-power-sources eco-grid
+
+eco-bench: $(ECO_SRC)/patches.txt
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
+
+eco-gate-enables: $(ECO_SRC)/patches.txt
+	python3 scripts/gate_enables.py --design $(ECO_DESIGN) --wrapper $(ECO_SRC)/tb/gate_enable_tb.sv \
+	    --work $(ECO_CHECK_DIR)/gate_enables
+
+eco-scan-flush: $(ECO_FINAL).def
+	python3 scripts/scan_flush.py --netlist $(ECO_FINAL).v --chains $(ECO_REPORTS)/scan_chains.rpt \
+	    --work $(ECO_CHECK_DIR)/scan_flush
+
+eco-four-state: $(ECO_SRC)/patches.txt
+	python3 scripts/four_state.py --design $(ECO_DESIGN) --work $(ECO_CHECK_DIR)/four_state
+
+# Measured at GUARD = 0, as the specification asks
+eco-idle-power: $(ECO_FINAL).def
+	env OPENROAD_EXE=$(POWER_TOOL) python3 scripts/idle_power.py --stage final --netlist $(ECO_FINAL).v \
+	    --def $(ECO_FINAL).def --design $(ECO_DESIGN) \
+	    --lefs "$(KIT_LEFS) $(SRAM_LEFS)" --libs "$(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_TT_LIBS)" \
+	    --sdc $(FUNC_SDC) --rc-script $(PLATFORM_DIR)/setRC.tcl --rcx-rules $(RCX_RULES).nom.calibre \
+	    --work $(ECO_CHECK_DIR)/idle_power
+
+eco-clock-tree-report: $(ECO_FINAL).def
+	python3 scripts/clock_tree_report.py --def $(ECO_FINAL).def --lefs "$(KIT_LEFS) $(SRAM_LEFS)" --sdc $(FUNC_SDC) \
+	    --ss-libs "$(SLOW_LIB) $(SRAM_TT_LIBS)" --ss-spef $(ECO_FINAL)_ss.spef \
+	    --ff-libs "$(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_TT_LIBS)" --ff-spef $(ECO_FINAL)_ff.spef \
+	    --work $(ECO_CHECK_DIR)/clock_tree
+
+# The grid is frozen, so the feed points are the base revision's.
+$(ECO_DIR)/power.toml: $(ECO_FINAL).def scripts/power_sources.py
+	python3 scripts/power_sources.py $(ECO_FINAL).def $@
+
+eco-power-sources: $(ECO_DIR)/power.toml
+	cmp $< signoff/$(DESIGN).power.toml
+
+# Every supply wire of the ECO layout is one of the base layout's.
+eco-grid: $(ECO_FINAL).def
+	python3 scripts/check_frozen_grid.py --start $(FINAL_DEF) --final $(ECO_FINAL).def
+
+# The routed ECO database before its fill, whose cells the utilization counts
+eco-check-floorplan: $(ECO_FINAL).def
+	python3 scripts/check_floorplan.py $(ECO_ROUTE).def --views $(BUILD_DIR)/views
+
+# The frozen table that the ECO wrote, against the committed copy
+eco-frozen: $(ECO_REPORTS)/eco.rpt
+	cmp $(ECO_DIR)/frozen.toml signoff/$(DESIGN)_eco.frozen.toml
+
+# Every check runs, whatever fails first
+eco-checks:
+	$(MAKE) --keep-going eco-scan-flush eco-four-state eco-gate-enables eco-idle-power eco-clock-tree-report \
+	    eco-power-sources eco-grid eco-check-floorplan eco-frozen eco-equiv
+
+eco-signoff-run:
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # ======================================================================
 # Hand-off views
@@ -389,3 +473,4 @@ check-$(1): $$($(1)_files) $(2)/final.def
 endef
 
 $(eval $(call handoff_views,views,$(VIEWS_BUILD),$(VIEWS_SDC_DIR)))
+$(eval $(call handoff_views,eco-views,$(ECO_DIR),$(ECO_DIR)/handoff))

@@ -18,11 +18,11 @@ WRAPPER_FILE = "tb/gate_enable_tb.sv"
 TIMEOUT_S = 600
 
 
-def bench_runs(design_path):
+def bench_runs(design_path, wrapper):
     try:
         with open(design_path) as handle:
             design = json.load(handle)
-        files = design["files"] + design["bench"]["files"] + [WRAPPER_FILE]
+        files = design["files"] + design["bench"]["files"] + [wrapper]
         runs = design["bench"]["plusargs"]
     except (OSError, KeyError, json.JSONDecodeError) as error:
         raise CheckError(f"{design_path}: {error}")
@@ -37,6 +37,7 @@ def bench_runs(design_path):
 def main():
     parser = argparse.ArgumentParser(description="Clock gate enables against the specification")
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--wrapper", default=WRAPPER_FILE, help="top that holds the testbench")
     parser.add_argument("--work", required=True)
     options = parser.parse_args()
     started = time.time()
@@ -44,7 +45,7 @@ def main():
 
     try:
         os.makedirs(options.work, exist_ok=True)
-        files, runs = bench_runs(options.design)
+        files, runs = bench_runs(options.design, options.wrapper)
         for run in runs:
             name = run.replace("+", "").replace(" ", ",")
             command = simulator_command("FOUR_STATE_SIM", WRAPPER_TOP, files, shlex.split(run))

@@ -1,0 +1,160 @@
+# ----------------------------------------------------------------------
+# eco.mk  Switching guard ECO on the routed base database
+# ----------------------------------------------------------------------
+
+ECO_DIR       := $(BUILD_DIR)_eco
+ECO_SRC       := $(ECO_DIR)/src
+ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES   := $(sort $(wildcard rtl/* model/* tb/*))
+
+# Sources that a patch creates count as well as those it changes.
+ECO_RTL       := $(sort $(RTL:%=$(ECO_SRC)/%) $(addprefix $(ECO_SRC)/,$(filter rtl/%.sv,$(shell \
+    sed -n 's|^+++ [^/]*/\([^ 	]*\).*|\1|p' $(ECO_PATCHES)))))
+
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(DESIGN).v
+ECO_EDITS     := $(ECO_DIR)/edits.tcl
+ECO_ROUTE     := $(ECO_DIR)/route
+ECO_FINAL     := $(ECO_DIR)/final
+ECO_REPORTS   := $(ECO_DIR)/reports
+ECO_EQUIV_DIR := $(ECO_DIR)/equivalence
+ECO_VIEWS     := $(SRAM_MACROS:%=$(ECO_DIR)/views/%.lef) $(SRAM_MACROS:%=$(ECO_DIR)/views/%_TT_1p8V_25C.lib)
+
+# The base database is frozen: the ECO reads it and never rebuilds it, so
+# it must exist (make final) before the ECO targets run.
+BASE_DB       := $(FINAL).odb
+BASE_DEF      := $(FINAL_DEF)
+BASE_CHAINS   := $(SCAN_REPORT)
+
+# The router's result depends on the thread count.
+ECO_THREADS   := 4
+
+.PHONY: eco-src eco-synth eco-diff eco-final eco-gds eco-equiv eco-check-base
+
+eco-check-base:
+	@test -s $(BASE_DB) && test -s $(BASE_DEF) && test -s $(BASE_CHAINS) \
+	    || { echo "the ECO needs the base revision's routed database: make final"; exit 1; }
+
+# ======================================================================
+# Patched sources
+# ======================================================================
+
+$(ECO_DIR)/src.sha256: FORCE
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES))
+
+$(ECO_SRC)/patches.txt: $(ECO_DIR)/src.sha256
+	test -n "$(ECO_PATCHES)"
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch; \
+	done
+	sha256sum $(ECO_PATCHES) > $@
+
+$(ECO_RTL): $(ECO_SRC)/patches.txt ;
+
+eco-src: $(ECO_SRC)/patches.txt
+
+# ======================================================================
+# Synthesis of the patched RTL
+# ======================================================================
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(SRAM_LIBS) $(ECO_SRC)/patches.txt FORCE
+	$(call stamp,$(ECO_RTL) $(FUNC_SDC) $(SDC_HELPER) $(SYNTH_SCRIPT) $(SLOW_LIB) $(SRAM_LIBS),effort=$(SYNTH_EFFORT))
+
+$(ECO_NETLIST): NETLIST   := $(ECO_NETLIST)
+$(ECO_NETLIST): SYNTH_DIR := $(ECO_SYNTH_DIR)
+$(ECO_NETLIST): RTL       := $(ECO_RTL)
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	$(run_synthesis)
+
+eco-synth: $(ECO_NETLIST)
+
+# ======================================================================
+# Netlist difference
+# ======================================================================
+
+# The base database's netlist, which the edits read with its DEF
+$(ECO_DIR)/edits.sha256: $(ECO_NETLIST) eco-check-base FORCE
+	$(call stamp,$(ECO_NETLIST) $(BASE_DEF) $(FINAL_NETLIST) eco/cone_copy.py)
+
+$(ECO_EDITS): $(ECO_DIR)/edits.sha256
+	@mkdir -p $(ECO_REPORTS)
+	python3 eco/cone_copy.py --netlist $(ECO_NETLIST) --base $(FINAL_NETLIST) --def $(BASE_DEF) \
+	    --edits $@.new --report $(ECO_REPORTS)/cone_copy.rpt
+	mv $@.new $@
+
+eco-diff: $(ECO_EDITS)
+
+# ======================================================================
+# Layout edit, finish and views
+# ======================================================================
+
+$(ECO_DIR)/views/%: $(BUILD_DIR)/views/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_ROUTE).odb $(ECO_FINAL).odb: override THREADS := $(ECO_THREADS)
+$(ECO_ROUTE).odb $(ECO_FINAL).odb: BUILD_DIR := $(ECO_DIR)
+$(ECO_ROUTE).odb $(ECO_FINAL).odb: NETLIST := $(ECO_NETLIST)
+$(ECO_ROUTE).odb: export ECO_EDITS := $(ECO_EDITS)
+$(ECO_ROUTE).odb: export SCAN_CHAINS_IN := $(BASE_CHAINS)
+
+$(ECO_ROUTE).sha256: $(ECO_EDITS) $(ECO_VIEWS) FORCE
+	$(call stamp,$(ECO_EDITS) $(BASE_DB) $(BASE_CHAINS) $(ECO_VIEWS) $(FUNC_SDC) $(SDC_HELPER) $(LAYOUT_HOOKS) \
+	    eco/eco.tcl $(call stage_files,scan_stitch),threads=$(ECO_THREADS))
+
+$(ECO_ROUTE).odb: $(ECO_ROUTE).sha256
+	$(call run_layout,eco/eco.tcl,$(FINAL),$(ECO_ROUTE))
+
+$(ECO_FINAL).sha256: $(ECO_ROUTE).odb FORCE
+	$(call stamp,$(ECO_ROUTE).odb $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER) $(LAYOUT_HOOKS) $(call stage_files,finish),threads=$(ECO_THREADS))
+
+$(ECO_FINAL).odb: $(ECO_FINAL).sha256
+	$(call run_layout,flow/finish.tcl,$(ECO_ROUTE),$(ECO_FINAL))
+
+$(ECO_FINAL).def: $(ECO_FINAL).odb ;
+
+# Cells that the ECO changed, and the names that the frozen check must
+# leave out
+$(ECO_REPORTS)/eco.rpt: $(ECO_FINAL).odb eco/eco_report.py
+	python3 eco/eco_report.py --base $(BASE_DEF) --eco $(ECO_FINAL).def --report $@ --frozen $(ECO_DIR)/frozen.toml
+
+eco-final: $(ECO_FINAL).def $(ECO_REPORTS)/eco.rpt
+
+# ======================================================================
+# GDS
+# ======================================================================
+
+$(ECO_FINAL).gds: $(ECO_FINAL).def $(ECO_VIEWS) scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_FINAL).def --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	    $(KIT_LEFS:%=--lef %) $(SRAM_MACROS:%=--lef $(ECO_DIR)/views/%.lef) $(KIT_GDS:%=--gds %) --out $@
+
+eco-gds: $(ECO_FINAL).gds
+
+# ======================================================================
+# Equivalence of the ECO netlist with the patched RTL
+# ======================================================================
+
+# The base revision's job, on the final ECO netlist, the patched RTL and
+# the stages of its synthesis
+ECO_EQUIV_NETLIST := $(ECO_EQUIV_DIR)/$(DESIGN)_final.v
+
+$(ECO_EQUIV_NETLIST): $(ECO_FINAL).odb $(EXPORT_SCRIPT)
+	@mkdir -p $(@D)
+	$(call run_export,$(ECO_FINAL).odb,$@)
+
+$(ECO_EQUIV_DIR)/equivalent.log: EQUIV_DIR     := $(ECO_EQUIV_DIR)
+$(ECO_EQUIV_DIR)/equivalent.log: EQUIV_NETLIST := $(ECO_EQUIV_NETLIST)
+$(ECO_EQUIV_DIR)/equivalent.log: SYNTH_DIR     := $(ECO_SYNTH_DIR)
+$(ECO_EQUIV_DIR)/equivalent.log: RTL           := $(ECO_RTL)
+$(ECO_EQUIV_DIR)/equivalent.log: override THREADS := $(ECO_THREADS)
+
+$(ECO_EQUIV_DIR)/inputs.sha256: $(ECO_EQUIV_NETLIST) $(ECO_NETLIST) FORCE
+	$(call stamp,$(ECO_EQUIV_NETLIST) $(ECO_NETLIST) $(ECO_RTL) $(SRAM_LIBS) $(EQUIV_JOB))
+
+$(ECO_EQUIV_DIR)/equivalent.log: $(ECO_EQUIV_DIR)/inputs.sha256
+	$(run_equivalence)
+
+eco-equiv: $(ECO_EQUIV_DIR)/equivalent.log
