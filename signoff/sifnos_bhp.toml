@@ -42,6 +42,12 @@ lef  = "build/sifnos_bhp/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 committed = "signoff/sifnos_bhp.power.toml"
 built     = "build/sifnos_bhp/power.toml"
 
+# The committed stand-alone constraints equal those written from this
+# revision's final database.
+[[rebuilt]]
+committed = "handoff/base/*.sdc"
+built     = "build/sifnos_bhp/handoff/*.sdc"
+
 # ----------------------------------------------------------------------
 # Block share of the limits
 # ----------------------------------------------------------------------

@@ -58,6 +58,12 @@ reason = "the removed cells are the dead logic of the changed registers' cones, 
 committed = "signoff/sifnos_bhp_eco.frozen.toml"
 built     = "build/sifnos_bhp_eco/frozen.toml"
 
+# The committed stand-alone constraints equal those written from this
+# revision's final database.
+[[rebuilt]]
+committed = "handoff/eco/*.sdc"
+built     = "build/sifnos_bhp_eco/handoff/*.sdc"
+
 # The requirements allow at most 300 cells added or moved.
 [[goal]]
 figure = "eco_cells"
