@@ -207,7 +207,7 @@ final.
        guard_active``, with no lit mask in it. Idle power at GUARD = 0 is
        unchanged. The output register still takes only the lanes in
        ``prev_mask``, and the next step loads its lanes at D+2.
-     - white-box gate bench (lane gates in a guard), guard (GUARD = 1 and
+     - gate-enable check (lane gates in a guard), guard (GUARD = 1 and
        15, blank entries)
    * - G-2
      - The block interface kept the dwell count and the walk still at the
@@ -238,7 +238,7 @@ final.
      - Both flops have an asynchronous reset to 0 in the RTL, and the
        documents now say so. A sym_clk reset ends the guard at once, and no
        lane is clocked by it during or after the reset.
-     - guard (resets mid-guard), white-box gate bench (lane gates in and
+     - guard (resets mid-guard), gate-enable check (lane gates in and
        after a reset)
    * - G-5
      - GUARD = 1, entry B of length 1 and lit mask 0xFF, then entry C with
@@ -252,7 +252,7 @@ final.
        the three ready terms, so the step at De is covered by
        ``ready_current``. The RTL already met this. An assertion that every
        step has ``step_possible`` was added to the scheduler.
-     - guard (length-1 entry before a blank entry), white-box gate bench
+     - guard (length-1 entry before a blank entry), gate-enable check
        (FIFO gate at De)
    * - G-6
      - GUARD = 15, a symbol taken at D0-9 and a strobe in the last guard
@@ -341,7 +341,7 @@ final.
        De+2.
      - no fault
      - none needed
-     - guard, white-box gate bench (lane gates)
+     - guard, gate-enable check (lane gates)
    * - GN-7
      - Table end, lit mask 0 on either side of a switch, CTRL.EN cleared in
        a guard, underflow at De, and the status bits in a guard.
@@ -354,14 +354,14 @@ final.
        lane gates closed.
      - no fault
      - none needed
-     - base runs at GUARD = 0, white-box gate bench
+     - base runs at GUARD = 0, gate-enable check
    * - GN-9
      - The output gate around a guard, and FIFOs filling during a long
        guard (``sym_ready`` falls and no symbol is dropped).
      - no fault
      - none needed
-     - white-box gate bench (output gate), guard (GUARD = 15)
+     - gate-enable check (output gate), guard (GUARD = 15)
 
 Rows GN-1 to GN-9 are the cases that found no fault. The runs guard and
 guard_random belong to the guard revision's testbench (specification,
-section 16.7), and the white-box gate bench is its second testbench.
+section 16.7), and the gate-enable check is its second testbench.

@@ -561,7 +561,7 @@ by a guard period, and IRQ_STATUS.TABLE_END cannot be set in a guard.
 ---------------
 
 The lane clocks are not visible at the ports. Their rule is given here because
-the guard's white-box testbench checks the lane gate enables. In every cycle
+the gate-enable check reads the lane gate enables inside the design. In every cycle
 of a guard period the gates of all eight lanes are enabled, in addition to
 the enable of the base revision (specification, section 4.3). A guard that
 begins at D0 and ends at the decision edge De (D0+8G, or an earlier stop or

@@ -975,16 +975,25 @@ Total                                         9      43
 ============================================  =====  ===========
 
 This is one flop more than the requirements' estimate of eight, for the
-registered ``guard_active``. The layout ECO copies only the logic whose
-function changed: the CTRL write and read-back of ``bhp_regs``, the
-scheduler's decision terms and the lane enables. The nine new flops join the
-sym_clk scan chains beside the scheduler and the registers. These chains hold
-204 to 210 flops each in the base layout, so none exceeds 219 wherever the
-flops join, against the limit of 300, and the hclk chain keeps its 105 flops.
-The longer chains are the only change at ``scan_out`` in shift mode. The
-placement leaves free room beside the scheduler for the new cells. SRAM
-placement, the clock tree and the power grid stay frozen, and at most 300
-cells are added or moved.
+registered ``guard_active``. Synthesis of the changed modules alone gave nine
+flops and about 31 logic cells, but the new terms feed the decision, whose
+result reaches 232 sinks: the dwell counter, the table index, the FIFO
+pointers and occupancy, the step window, the underflow count, the lane gate
+enables and the port-1 inputs of the coefficient and FIFO SRAMs.
+
+The layout ECO (run record r13) copies the whole cone of every sink whose
+cone reaches a new flop from the synthesized netlist of the patched RTL, and
+sweeps the base cells that then drive nothing. The ECO was also tried with
+patches at the first point where each cone differs, which needs about 200
+cells, but nets matched by simulation alone proved wrong. The whole-cone ECO
+adds 1,043 logic cells and nine flops, removes 827 cells, and repair buffers
+the copied nets, so 2,504 cells are added or moved in all, against the
+requirements' 300. That miss is listed as open. The nine flops take the clock
+leaf of the nearest flop of their module and join scan chain 2 (219 flops),
+and the hclk chain keeps its 105. The longer chain is the only change at
+``scan_out`` in shift mode. SRAM placement, the clock tree and the power grid
+are those of the base revision, which the sign-off configuration of the guard
+revision holds to the base's routed layout.
 
 16.6 Limits
 -----------
@@ -1005,7 +1014,9 @@ which is an estimate until the ECO layout is timed.
 -----------------
 
 The reference model takes the guard as the block interface, section 8, gives
-it. The guard revision's testbench runs every base run at GUARD = 0. The base
+it. The guard revision's testbench runs every base run at GUARD = 0, nine of
+them in its twelve runs and the random runs of seeds 2 and 3 as a second
+bench in its sign-off configuration. The base
 host run writes 1s to CTRL bits [11:8] twice and expects them to read 0, and
 it writes CTRL to 0 a few accesses later, before any superframe strobe, so
 no guard starts. The guard revision's testbench expects GUARD (15) in those
@@ -1023,8 +1034,15 @@ guard_random      random tables, GUARD values, strobes, host accesses and
                   resets (seed 4)
 ================  ============================================================
 
-A second, white-box testbench of the RTL checks the enables of the root clock
-gates in every cycle against the rules of section 4.3 and the block
-interface, section 8.7: the lane gates in and around a guard, the FIFO gate
-in the decision cycle that ends a guard, and the output gate. Both revisions
-are delivered.
+The testbench prints the longest guard measured at GUARD = 15 as
+``guard_hold_periods``, which the guard revision's sign-off configuration
+holds to exactly 15. The gate-enable check of section 14.3 runs on the guard
+revision with its own rules added (a patch in eco/): every lane gate open
+through a guard, none in a reset, and the FIFO gate open in the decision
+cycle of a step that ends a guard. It was seen to fail with the lane term
+removed, with ``ready_current`` dropped from the FIFO gate's term and with
+``guard_active`` left without reset. The guard revision's mutant runs catch
+29 of 30 mutants and 18 of 20 in control logic. The two
+control survivors lie in the logic of ``guard_active``, whose only effect
+that the ports cannot see is the lane gate enables, which the gate-enable
+check covers.
