@@ -55,10 +55,11 @@ Changed sinks                     232
 New flops                         9
 Cells copied                      1,043
 Base cells swept                  827
+Diodes laid again by their names  6
 Repair buffers and resized cells  1,399 added
 Cells added (sign-off's count)    2,498
-Cells moved (antenna diodes)      6
-Cells added or moved              2,504
+Cells moved                       0
+Cells added or moved              2,498
 Setup at ss, flow                 +0.777 ns
 Hold at ff, flow                  +0.127 ns
 Router markers, antenna           0, 0
@@ -75,8 +76,8 @@ from three random starts and from all ones (sign-off gatesim, 24 of 24), is
 proved equal to the synthesized netlist register by register (sign-off
 equiv), and the equivalence job proves it equal to the patched RTL (full
 proof, mode replace, registers free). The frozen check holds placement,
-clock tree, pins and outline with 836 names excepted (the swept cells, the
-six diodes, the new flops), and the own grid check finds every supply wire
+clock tree, pins and outline with 830 names excepted (the 821 swept cells
+and the nine new flops), and the own grid check finds every supply wire
 of the base unchanged.
 
 The 300-cell budget is missed by a factor of eight. The first attempt
