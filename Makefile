@@ -293,16 +293,26 @@ checks:
 	$(MAKE) --keep-going scan-flush four-state gate-enables idle-power clock-tree-report power-sources check-floorplan
 
 # The whole sign-off from a clean checkout: both revisions to GDS with
-# their views, the command on each and the own checks. The sign-off runs
-# one at a time, because each takes most of the memory.
+# their views, the command on each and the own checks.
 SIGNOFF_FLAGS ?=
 
 signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(BUILD_DIR)/power.toml
 	$(MAKE) eco-final eco-gds $(ECO_DIR)/power.toml
 	$(MAKE) views eco-views
+	$(MAKE) -j 2 --keep-going base-signoff eco-signoff
+
+# Each revision's sign-off run and own checks, whatever fails first
+.PHONY: base-signoff eco-signoff
+base-signoff:
 	status=0; \
-	$(MAKE) --keep-going signoff-run checks check-views || status=1; \
-	$(MAKE) --keep-going eco-signoff-run eco-checks check-eco-views || status=1; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) --keep-going checks check-views || status=1; \
+	exit $$status
+
+eco-signoff:
+	status=0; \
+	$(MAKE) eco-signoff-run || status=1; \
+	$(MAKE) --keep-going eco-checks check-eco-views || status=1; \
 	exit $$status
 
 signoff-run:

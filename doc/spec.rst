@@ -987,7 +987,8 @@ sweeps the base cells that then drive nothing. The ECO was also tried with
 patches at the first point where each cone differs, which needs about 200
 cells, but nets matched by simulation alone proved wrong. The whole-cone ECO
 adds 1,043 logic cells and nine flops, removes 827 cells, and repair buffers
-the copied nets, so 2,498 cells are added or moved in all, against the
+the copied nets, so 2,461 cells are added or moved in all (antenna diodes
+aside, as sign-off counts them), against the
 requirements' 300. That miss is listed as open. The nine flops take the clock
 leaf of the nearest flop of their module and join scan chain 2 (219 flops),
 and the hclk chain keeps its 105. The longer chain is the only change at

@@ -57,9 +57,9 @@ Cells copied                      1,043
 Base cells swept                  827
 Diodes laid again by their names  6
 Repair buffers and resized cells  1,399 added
-Cells added (sign-off's count)    2,498
+Cells added, with 37 diodes       2,498
 Cells moved                       0
-Cells added or moved              2,498
+Cells added or moved, sign-off    2,461
 Setup at ss, flow                 +0.777 ns
 Hold at ff, flow                  +0.127 ns
 Router markers, antenna           0, 0

@@ -19,3 +19,26 @@ sifnos_bhp,setup_slack_ns,1.21629
 sifnos_bhp,synth_cells,17441
 sifnos_bhp,timed_endpoints,9079
 sifnos_bhp,wire_length_um,1.64574e+06
+sifnos_bhp_eco,bench_cycles,4471
+sifnos_bhp_eco,bench_full_end_ns,32206.2
+sifnos_bhp_eco,bench_full_start_ns,12206.2
+sifnos_bhp_eco,bench_guard_hold_periods,15
+sifnos_bhp_eco,bench_guard_periods,1480
+sifnos_bhp_eco,bench_idle_end_ns,55483.2
+sifnos_bhp_eco,bench_idle_start_ns,34483.2
+sifnos_bhp_eco,bench_latency_cycles,19
+sifnos_bhp_eco,bench_vector_cycles,8
+sifnos_bhp_eco,cell_area_um2,229043
+sifnos_bhp_eco,core_area_um2,4.60708e+06
+sifnos_bhp_eco,die_area_um2,4.69888e+06
+sifnos_bhp_eco,eco_cells,2461
+sifnos_bhp_eco,excepted_endpoints,2658
+sifnos_bhp_eco,exceptions,28
+sifnos_bhp_eco,hold_slack_ns,0.100204
+sifnos_bhp_eco,max_delays_ns,12.5
+sifnos_bhp_eco,period_ns,12.5
+sifnos_bhp_eco,power_mw,101.076
+sifnos_bhp_eco,setup_slack_ns,0.825916
+sifnos_bhp_eco,synth_cells,17604
+sifnos_bhp_eco,timed_endpoints,9134
+sifnos_bhp_eco,wire_length_um,2.18523e+06
