@@ -85,3 +85,27 @@ shows that about 200 cells would do when the changed logic is patched where
 it first differs, but a patch must be proved, not simulated, and no tool of
 the flow computes such a patch. The miss stands in ``signoff/pending`` with
 its figure.
+
+Sign-off of the guard revision
+------------------------------
+
+The whole sign-off run of the guard revision on this layout (r14, with
+``--record``, 37 minutes at 8 threads) passed every check but two. The lines
+below are from its report, with the passed items left out::
+
+  FAIL  frozen       5 of 6 items passed, 442 s
+          fail listed: 6 frozen.except names that match no change:
+          ANTENNA_22, ANTENNA_26, ANTENNA_28, ANTENNA_59, ANTENNA_60 and 1 more
+  FAIL  goals        7 of 8 items passed, 0 s
+          fail eco_cells: 2461 (at most 300)
+  figures: bench_guard_hold_periods=15 synth_cells=17604
+  setup_slack_ns=0.82592 hold_slack_ns=0.1002 eco_cells=2461
+
+Antenna repair lays six diodes again under the names they had in the base,
+and the frozen check counts such a diode as unchanged, so the ECO's list of
+exceptions no longer names them. The frozen check counts no antenna diode as
+added either, which is why its 2,461 is 37 below the ECO report's 2,498. The
+cell budget stays open. Mutants on the guard revision: 29 of 30 and 18 of 20
+in control logic, with the survivors ``running`` never reset and
+``guard_active`` inverted (spec section 16.7). The drop was 1.57 % on VDD and
+1.30 % on VSS, as in the base (estimates).

@@ -1,0 +1,220 @@
+.. ----------------------------------------------------------------------
+.. integration.rst  Integration notes for the modulator chip
+.. ----------------------------------------------------------------------
+
+=============================================
+Sifnos-BHP precoder: integration notes
+=============================================
+
+1 Revisions
+===========
+
+``sifnos_bhp`` is delivered in two revisions with the same outline, pins,
+supplies, clocks and port budgets. They are listed below.
+
+=========  ===========================  ========================================
+Revision   Build folder and views       Difference
+=========  ===========================  ========================================
+Base       ``build/sifnos_bhp``         CTRL[11:8] reserved, reads 0
+Guard      ``build/sifnos_bhp_eco``     switching guard of GUARD vector periods
+                                        (CTRL[11:8]) at each dwell switch
+=========  ===========================  ========================================
+
+The guard revision is the base revision changed by one functional ECO on its
+routed database. Its SRAMs, clock tree, power grid, pins and outline are
+those of the base, and at GUARD = 0 it behaves exactly as the base at every
+functional port in functional mode. The base revision is the one to build in
+until the payload operator has approved the beam-switching time. After that
+the guard revision is taken, and the host programs GUARD (block interface,
+section 8). Its scan chains are longer by the guard's nine flops, so a test
+program written for one revision does not fit the other.
+
+2 Outline and pins
+==================
+
+The die is 2,467.90 x 1,904.00 um (4.699 mm2), with the core 10.12 um in
+from the east and west edges and 10.88 um from the south and north edges.
+The pins are listed below by edge. No pin is on the north edge. The LEF
+abstract gives each pin's shape.
+
+=====  ======  =====  ============================================================
+Edge   Layer   Pins   Ports
+=====  ======  =====  ============================================================
+West   met3    30     sym_valid, sym_ready, sym_data
+East   met3    201    vec_data, vec_lit, vec_strobe, toward the pulse shaper
+South  met2    111    sf_strobe, AHB-Lite, irq, sym_clk, hclk, both resets, scan
+=====  ======  =====  ============================================================
+
+``sym_clk`` and ``sf_strobe`` sit at x = 1,323 um, in the gap east of
+u_coef0, and the AHB-Lite pins under the host band's front end. The block
+uses met1 to met4 and leaves met5 to the chip. The LEF abstract blocks met1
+to met4 over the whole outline, so the chip must route over the block on met5
+only.
+
+3 Supplies
+==========
+
+The block has one supply pair, VDD and VSS at 1.80 V. Its pins are the met4
+straps, pairs of 1.6 um straps at a pitch of 44.16 um running north and
+south across the core and stopping at the SRAM edges. The chip grid's met5
+straps are assumed to run east and west at a pitch of 150 um, the first
+75 um above the die's south edge, and to connect to every met4 strap that
+they cross (385 points on VDD and 395 on VSS, listed in the sign-off
+configuration's feed points). A chip grid with other crossings needs the
+list to be made again and the drop to be signed off again.
+
+The specification's static drop of 3 % per rail is shared between the chip
+and the block. The chip grid assumed in spec section 11 (10 um met5 straps at
+the 150 um pitch across a 6 mm core, fed at both ends) drops 1.11 % down to
+the crossings, so the block is held to 1.8 % from the crossings to its
+cells. The drops measured by sign-off are listed below. They rest on the
+SRAMs' assumed 6 mW each, so they are estimates.
+
+=========  =================  ==================  =======================
+Revision   VDD                VSS                 Run
+=========  =================  ==================  =======================
+Base       1.57 % (28.2 mV)   1.30 % (23.3 mV)    r12
+Guard      1.57 % (28.2 mV)   1.30 % (23.3 mV)    r14
+=========  =================  ==================  =======================
+
+At full load the standard cells draw 33.5 mW at the typical corner (r12) and
+the nine SRAMs are assumed to draw 54 mW, 48.6 mA in all. In the idle state
+of the specification the standard cells draw 10.2 % of their full-load power
+in the base revision and 10.7 % in the guard revision at GUARD = 0.
+
+4 Clocks and resets
+===================
+
+Both clocks enter on the south edge and are asynchronous to each other. The
+port budgets are taken at the mean arrival of each tree, so the chip must
+bring each clock to the block's pin earlier than to its own flops by the
+insertion delay listed below. The figures are sign-off's mean arrivals at
+the base revision's registers (r12). The guard revision's tree is the base's,
+with nine more flops on its leaves, and sign-off read its mean arrival of
+sym_clk at ss as 3.20 ns (r14).
+
+=========  =======  ==============  ==============  ==============  ===========
+Clock      Period   ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95    Skew (ss)
+=========  =======  ==============  ==============  ==============  ===========
+sym_clk    12.5 ns  3.13 ns         1.75 ns         1.17 ns         0.29 ns
+hclk       20.0 ns  0.98 ns         0.57 ns         0.39 ns         under 0.1 ns
+=========  =======  ==============  ==============  ==============  ===========
+
+``sym_rst_n`` is asserted asynchronously and released inside the block
+through a two-flop synchronizer, so it may come from any clock and needs no
+timing at the chip beyond the 12.5 ns maximum delay of the constraints. The
+sym_clk domain leaves reset at the second sym_clk edge after the pin rises.
+``hresetn`` is asserted asynchronously and must be released synchronously to
+hclk by the AHB system, as AHB-Lite requires, because the front end takes it
+directly and times its release as an AHB input (9.0 ns). Either reset may be
+asserted alone, for any length of time. The testbench uses pulses of one
+clock cycle, and sign-off times the recovery and removal of both.
+
+5 Port budgets and constraints
+==============================
+
+The functional port budgets are listed below. Each port is assumed to be
+driven by a sky130_fd_sc_hd__buf_2 and loaded with 35 fF.
+
+==============================  =======  =========  ===========
+Ports                           Clock    Direction  External
+==============================  =======  =========  ===========
+sym_valid, sym_data             sym_clk  in         5.0 ns
+sym_ready                       sym_clk  out        5.0 ns
+sf_strobe                       sym_clk  in         6.5 ns
+vec_data, vec_lit, vec_strobe   sym_clk  out        5.6 ns
+AHB-Lite inputs, hresetn        hclk     in         9.0 ns
+hrdata, hreadyout, hresp, irq   hclk     out        9.0 ns
+scan ports                      both     in, out    40 % of the period
+==============================  =======  =========  ===========
+
+Setup uncertainty is 0.4 ns on sym_clk and 0.6 ns on hclk, hold uncertainty
+0.05 ns on both, with 5 % on-chip variation on cells and wires and 10 % on the
+SRAMs. The block's constraints, by mode, are ``constraints/sifnos_bhp_func.sdc``
+and ``constraints/sifnos_bhp_shift.sdc``. They take the port arrivals from
+the built clock tree through a helper of the sign-off installation. The
+hand-off views therefore hold stand-alone constraints for each mode and
+corner, with the arrivals written out as numbers. On the same database they
+give the same worst slack in every path group as the sign-off constraints.
+On output paths they are up to 0.23 ns more pessimistic at ss (0.09 ns at
+ff), because a number cannot carry the clock pessimism credit that the
+reference pin earns.
+
+The Liberty models are written in functional mode, one corner a session, from
+the constraints without their driving cells. Their setup and hold arcs hold
+the block's 5 % derates. Their clock-to-output arcs hold none, so the chip
+must derate the block's instance as it derates its own cells. Compared with
+flat timing of the block at four ports and all three corners, setup and hold
+agree within 2 ps and the output arcs within 1 % and 2 ps. The models have no
+shift-mode arcs.
+
+6 Scan
+======
+
+Every flop is a mux-D scan flop. The chains are stitched by clock domain and
+by location, at most 300 flops a chain, so a chain needs no lockup latch.
+``scan_en`` selects shift, opens the clock gates through their test enable
+and must be held at 0 in operation. ``scan_mode`` bypasses the sym_clk
+reset synchronizer and must be 1 in shift and 0 in operation. Shift runs at
+20 MHz on both clocks. The chains of each revision are listed below.
+
+=========  =======  =====================  ===========  ===========
+Chain      Clock    Ports                  Base flops   Guard flops
+=========  =======  =====================  ===========  ===========
+0, 1       sym_clk  scan_in/scan_out[1:0]  210 each     210 each
+2          sym_clk  scan_in/scan_out[2]    210          219
+3 to 5     sym_clk  scan_in/scan_out[5:3]  210 each     210 each
+6          sym_clk  scan_in/scan_out[6]    204          204
+7          hclk     scan_in/scan_out[7]    105          105
+=========  =======  =====================  ===========  ===========
+
+The guard revision's nine flops join chain 2 next to the flop nearest each
+of them. The chain report of each build folder (``reports/scan_chains.rpt``)
+gives the order of every chain.
+
+7 Memories
+==========
+
+The nine SRAMs are the kit's 1RW+1R macros, fed from the block's grid. Their
+timing view is typical only (TT, 1.8 V, 25 C), derated by 10 % at every
+corner, and their power is assumed at 6 mW each. Every figure that rests on
+them is an estimate: the SRAM paths' slack, the drop and the SRAM share of
+power. Their contents are not tested by scan.
+
+8 Hand-off views
+================
+
+``make views`` writes the views of the base revision and ``make eco-views``
+those of the guard revision into the ``handoff`` folder of each build
+folder. They are listed below.
+
+==========================================  ==========================================
+File                                        Contents
+==========================================  ==========================================
+``sifnos_bhp.gds``                          layout, cells and SRAMs merged
+``sifnos_bhp.lef``                          abstract: outline, pins, met4 supply
+                                            straps, met1 to met4 blocked
+``sifnos_bhp.v``, ``sifnos_bhp.pg.v``       netlist without and with supply pins
+``sifnos_bhp_CORNER.spef``                  parasitics at ss (max RC), tt, ff (min RC)
+``sifnos_bhp_CORNER.lib``                   timing model at ss_100C_1v60,
+                                            tt_025C_1v80 and ff_n40C_1v95
+``sifnos_bhp_MODE_CORNER.sdc``              stand-alone constraints, func and shift
+==========================================  ==========================================
+
+``make check-views`` and ``make check-eco-views`` hold the LEF to the GDS
+(outline, and every pin's name, layer and side), the models' arcs to flat
+timing, and the stand-alone constraints to the sign-off constraints.
+
+9 Not checked
+=============
+
+The items below were not checked by the block, and are left to the chip or
+stand as estimates.
+
+* Metal density: the DRC deck was run without its density rules, and metal
+  fill is left to the chip.
+* The SRAMs' insides, and their timing beyond the typical view.
+* Antenna effects of chip wires that end on the block's pins.
+* The drop with the chip's real grid, and dynamic drop.
+* Scan test of the SRAMs, and at-speed test.
+* A lane count other than eight (spec section 1.4).
