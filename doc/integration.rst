@@ -80,7 +80,7 @@ Guard      1.57 % (28.2 mV)   1.30 % (23.3 mV)    r14
 At full load the standard cells draw 33.5 mW at the typical corner (r12) and
 the nine SRAMs are assumed to draw 54 mW, 48.6 mA in all. In the idle state
 of the specification the standard cells draw 10.2 % of their full-load power
-in the base revision and 10.7 % in the guard revision at GUARD = 0.
+in the base revision and 10.4 % in the guard revision at GUARD = 0.
 
 4 Clocks and resets
 ===================
@@ -161,14 +161,14 @@ reset synchronizer and must be 1 in shift and 0 in operation. Shift runs at
 =========  =======  =====================  ===========  ===========
 Chain      Clock    Ports                  Base flops   Guard flops
 =========  =======  =====================  ===========  ===========
-0, 1       sym_clk  scan_in/scan_out[1:0]  210 each     210 each
-2          sym_clk  scan_in/scan_out[2]    210          219
-3 to 5     sym_clk  scan_in/scan_out[5:3]  210 each     210 each
+0          sym_clk  scan_in/scan_out[0]    210          210
+1          sym_clk  scan_in/scan_out[1]    210          219
+2 to 5     sym_clk  scan_in/scan_out[5:2]  210 each     210 each
 6          sym_clk  scan_in/scan_out[6]    204          204
 7          hclk     scan_in/scan_out[7]    105          105
 =========  =======  =====================  ===========  ===========
 
-The guard revision's nine flops join chain 2 next to the flop nearest each
+The guard revision's nine flops join chain 1 next to the flop nearest each
 of them. The chain report of each build folder (``reports/scan_chains.rpt``)
 gives the order of every chain.
 

@@ -981,20 +981,22 @@ result reaches 232 sinks: the dwell counter, the table index, the FIFO
 pointers and occupancy, the step window, the underflow count, the lane gate
 enables and the port-1 inputs of the coefficient and FIFO SRAMs.
 
-The layout ECO (run record r13) copies the whole cone of every sink whose
-cone reaches a new flop from the synthesized netlist of the patched RTL, and
-sweeps the base cells that then drive nothing. The ECO was also tried with
-patches at the first point where each cone differs, which needs about 200
-cells, but nets matched by simulation alone proved wrong. The whole-cone ECO
-adds 1,043 logic cells and nine flops, removes 827 cells, and repair buffers
-the copied nets, so 2,461 cells are added or moved in all (antenna diodes
-aside, as sign-off counts them), against the
-requirements' 300. That miss is listed as open. The nine flops take the clock
-leaf of the nearest flop of their module and join scan chain 2 (219 flops),
-and the hclk chain keeps its 105. The longer chain is the only change at
-``scan_out`` in shift mode. SRAM placement, the clock tree and the power grid
-are those of the base revision, which the sign-off configuration of the guard
-revision holds to the base's routed layout.
+The layout ECO (run record r13) matches every net of the synthesized netlist
+of the patched RTL to a net of the routed base database by structure or by a
+proved function, copies only the logic that has no match, patches a changed
+cone where a proof allows it, and sweeps the base cells that then drive
+nothing. It adds 588 cells, nine of them flops, removes 430, and repair adds
+84 buffers on the new nets, so 673 cells are added or moved in all (antenna
+diodes aside, as sign-off counts them), against the requirements' 300. Most
+of the excess is the FIFO occupancy counters, whose adders are copied
+because no single net of the base takes the new consume term. That miss is
+listed as open. A copy of the whole changed cones was also built and proved
+equal, but added 2,461 cells. The nine flops take the clock leaf of the
+nearest flop of their module and join scan chain 1 (219 flops), and the hclk
+chain keeps its 105. The longer chain is the only change at ``scan_out`` in
+shift mode. SRAM placement, the clock tree and the power grid are those of
+the base revision, which the sign-off configuration of the guard revision
+holds to the base's routed layout.
 
 16.6 Limits
 -----------

@@ -75,14 +75,17 @@ eco-synth: $(ECO_NETLIST)
 # Netlist difference
 # ======================================================================
 
-# The base database's netlist, which the edits read with its DEF
+# Copies carry no cell that the kit excludes.
+KIT_EXCLUDED  := $(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells
+
 $(ECO_DIR)/edits.sha256: $(ECO_NETLIST) eco-check-base FORCE
-	$(call stamp,$(ECO_NETLIST) $(BASE_DEF) $(FINAL_NETLIST) eco/cone_copy.py)
+	$(call stamp,$(ECO_NETLIST) $(BASE_DEF) eco/netlist_diff.py $(KIT_EXCLUDED) $(SLOW_LIB) $(SRAM_LIBS))
 
 $(ECO_EDITS): $(ECO_DIR)/edits.sha256
 	@mkdir -p $(ECO_REPORTS)
-	python3 eco/cone_copy.py --netlist $(ECO_NETLIST) --base $(FINAL_NETLIST) --def $(BASE_DEF) \
-	    --edits $@.new --report $(ECO_REPORTS)/cone_copy.rpt
+	python3 eco/netlist_diff.py plan --netlist $(ECO_NETLIST) --def $(BASE_DEF) \
+	    --liberty $(SLOW_LIB) $(SRAM_LIBS:%=--macro-liberty %) \
+	    --dont-use $(KIT_EXCLUDED) --edits $@.new --report $(ECO_REPORTS)/netlist_diff.rpt
 	mv $@.new $@
 
 eco-diff: $(ECO_EDITS)

@@ -19,78 +19,72 @@ tried.
 Attempts
 --------
 
-1. Matching by function, patched inside the cones. A script matched every
-   net of the new netlist to a net of the base database by structure, by a
-   proof over small cones, or by random simulation, and patched the changed
-   sinks' cones where they first differ. It planned 209 cells (nine flops)
-   and the layout added 316 with repair. The guard run of the testbench
-   failed on the ECO netlist (``vec_lit`` 0 after a step period where 0x3c
-   was due, at 116,325 ns), and sign-off's equivalence found 89 registers
-   and 7 SRAM inputs whose next state differs from the synthesized netlist.
-   Nets matched by simulation alone (402) had been taken as equal. The
-   script was not kept.
-2. The same matching without the patches, copying each changed sink's cone
-   down to matched nets. The script's own check still found 8 sinks wrong,
-   so the edits were not laid out.
-3. The whole cone of every changed sink, ``eco/cone_copy.py``. A sink (a
-   register's data or enable pin, a clock gate enable, an SRAM input or an
-   output port) is changed when its cone in the new netlist reaches a new
-   register, since the guard's logic is the only change. Its whole cone
-   down to registers, ports and SRAM outputs is copied, and base cells left
-   driving nothing are swept. An SRAM pin keeps its held driver, whose input
-   takes the new cone. The new cells are placed at the mean place of their
-   neighbours with every base cell locked, and repair may size and buffer
-   only what the ECO touched.
+1. Matching by function, patched inside the cones. A first version of
+   ``eco/netlist_diff.py`` matched every net of the new netlist to a net of
+   the base database by structure, by a proof over small cones, or by random
+   simulation, and patched the changed sinks' cones where they first differ.
+   It planned 209 cells (nine flops) and the layout added 316 with repair.
+   The guard run of the testbench failed on the ECO netlist (``vec_lit`` 0
+   after a step period where 0x3c was due, at 116,325 ns), and sign-off's
+   equivalence found 89 registers and 7 SRAM inputs whose next state differs
+   from the synthesized netlist. Nets matched by simulation alone had been
+   taken as equal, and one real difference showed in about 1 of 4,096
+   patterns.
+2. The whole cone of every changed sink, ``eco/cone_copy.py`` (commit
+   f90c6a7). A sink (a register's data or enable pin, a clock gate enable, an
+   SRAM input or an output port) is changed when its cone in the new netlist
+   reaches a new register. Its whole cone down to registers, ports and SRAM
+   outputs was copied and the base cells left driving nothing were swept. It
+   copied 1,043 cells, repair added 1,399 buffers and resized cells on the
+   copied nets, and sign-off counted 2,461 cells added (r14). The netlist was
+   proved equal to the patched RTL.
+3. Matching by function with every decision proved, the present
+   ``eco/netlist_diff.py``. A match or a patch is taken only when it is proved,
+   by enumeration up to 20 sources and by decision diagrams beyond. A failed
+   proof feeds its counterexample back into the simulation, and every sink
+   of the edited database is checked again at the end. An SRAM pin, a port
+   and a hold buffer keep the base's buffer in front of them. This ECO is
+   the one kept.
 
 Result
 ------
 
-The third attempt is the ECO that is kept. Its figures are listed below,
-from the ECO's report and the flow's final reports of commit f90c6a7.
+The figures of the third attempt are listed below, from the ECO's reports and
+the flow's final reports of the commit that took it.
 
-================================  ==========
-Figure                            Value
-================================  ==========
-Changed sinks                     232
-New flops                         9
-Cells copied                      1,043
-Base cells swept                  827
-Diodes laid again by their names  6
-Repair buffers and resized cells  1,399 added
-Cells added, with 37 diodes       2,498
-Cells moved                       0
-Cells added or moved, sign-off    2,461
-Setup at ss, flow                 +0.777 ns
-Hold at ff, flow                  +0.127 ns
-Router markers, antenna           0, 0
-================================  ==========
+===================================  ==========
+Figure                               Value
+===================================  ==========
+Changed sinks                        190
+Patches inside the cones, proved     13 (50 refused by the proof)
+Cells planned, of them flops         588, 9
+Repair buffers                       84
+Cells added, of them antenna diodes  674, 1
+Cells removed                        430
+Cells moved or resized               0
+Cells added or moved                 673
+Setup at ss, flow                    +0.978 ns (base +0.980)
+Hold at ff, flow                     +0.128 ns (base +0.129)
+Router markers, antenna              0, 0
+===================================  ==========
 
-Repair found 958 slew and 532 capacitance violations on the copied nets,
-whose cells come at the drive strengths of synthesis, and inserted 1,100
-buffers for them, and 458 more for setup. The new flops take the clock leaf
-of the nearest flop of their own module and join scan chain 2, which grows
-from 210 to 219 flops.
+Of the new netlist's 20,320 nets, 4,201 matched by structure and 12,197 by a
+proved function. 300 nets and 119 sinks, mostly in the lane datapaths, were
+matched by simulation alone and are covered by the equivalence proof of the
+finished netlist. The new flops take the clock leaf of the nearest flop of
+their own module and join scan chain 1, which grows from 210 to 219 flops.
 
-The ECO netlist passes every run of the guard revision's testbench on gates
-from three random starts and from all ones (sign-off gatesim, 24 of 24), is
-proved equal to the synthesized netlist register by register (sign-off
-equiv), and the equivalence job proves it equal to the patched RTL (full
-proof, mode replace, registers free). The frozen check holds placement,
-clock tree, pins and outline with 830 names excepted (the 821 swept cells
-and the nine new flops), and the own grid check finds every supply wire
-of the base unchanged.
+The 300-cell budget is missed. Most of the excess is the FIFO occupancy
+counters: their 64 changed sinks cost about 300 cells, because no single net
+of the base database can take the new consume term, so their adders are
+copied. The miss stands in ``signoff/pending`` with its figure.
 
-The 300-cell budget is missed by a factor of eight. The first attempt
-shows that about 200 cells would do when the changed logic is patched where
-it first differs, but a patch must be proved, not simulated, and no tool of
-the flow computes such a patch. The miss stands in ``signoff/pending`` with
-its figure.
-
-Sign-off of the guard revision
+Sign-off of the whole-cone ECO
 ------------------------------
 
-The whole sign-off run of the guard revision on this layout (r14, with
-``--record``, 37 minutes at 8 threads) passed every check but two. The lines
+The whole sign-off run of the guard revision on the layout of the second
+attempt (r14, with ``--record``, 37 minutes at 8 threads) passed every check
+but two. The lines
 below are from its report, with the passed items left out::
 
   FAIL  frozen       5 of 6 items passed, 442 s
@@ -104,8 +98,10 @@ below are from its report, with the passed items left out::
 Antenna repair lays six diodes again under the names they had in the base,
 and the frozen check counts such a diode as unchanged, so the ECO's list of
 exceptions no longer names them. The frozen check counts no antenna diode as
-added either, which is why its 2,461 is 37 below the ECO report's 2,498. The
-cell budget stays open. Mutants on the guard revision: 29 of 30 and 18 of 20
+added or removed either, which is why its 2,461 was 37 below that ECO
+report's 2,498. The clean-checkout run r15 of commit b03ab17 repeated these
+results with the release bars: the base revision gave SIGNOFF PASS and the
+guard revision failed only the cell budget. Mutants on the guard revision: 29 of 30 and 18 of 20
 in control logic, with the survivors ``running`` never reset and
 ``guard_active`` inverted (spec section 16.7). The drop was 1.57 % on VDD and
 1.30 % on VSS, as in the base (estimates).
