@@ -105,3 +105,32 @@ guard revision failed only the cell budget. Mutants on the guard revision: 29 of
 in control logic, with the survivors ``running`` never reset and
 ``guard_active`` inverted (spec section 16.7). The drop was 1.57 % on VDD and
 1.30 % on VSS, as in the base (estimates).
+
+Release runs
+------------
+
+Run r16 was ``make release`` from a clean checkout of commit 14b2b52, with an
+empty HOME: both revisions rebuilt to GDS with their views, the sign-off
+command with its release bars on each, side by side at 6 threads a revision
+(24 GB of memory at the peak, 48 minutes), and every own check. The lines below are
+from its reports, with the passed items left out::
+
+  SIGNOFF PASS sifnos_bhp: 30 passed; not applicable: lock, frozen,
+  levels, faults
+  FAIL  goals        7 of 8 items passed, 0 s
+          fail eco_cells: 673 (at most 300)
+  figures: synth_cells=17604 cell_area_um2=2.1652e+05 setup_slack_ns=1.2143
+  hold_slack_ns=0.12448 eco_cells=673
+  SIGNOFF FAIL sifnos_bhp_eco (not signed off): 30 passed; failed: goals;
+  not applicable: lock, levels, faults
+
+The lock check found no locked copy beside the clean checkout, which the
+project's own checkout has. Under the release bars an open item fails, so
+the guard revision's verdict is FAIL where a plain run gives OPEN. The base
+revision's layout and figures are those of r12 and r15. The guard
+revision's drop was 1.57 % on VDD and 1.30 % on VSS (estimates), its mean
+sym_clk arrival at ss 3.15 ns, and its mutants 29 of 30 and 18 of 20. Every own
+check of both revisions passed: scan flush, four-state, gate enables, idle
+power (10.22 % and 10.40 %), clock tree report, feed points, floorplan, the
+guard revision's grid, frozen list and equivalence job (EQUIVALENT), and the
+view checks of both.

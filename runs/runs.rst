@@ -34,6 +34,10 @@ r11    38b6e03    sign-off      +1.687    0        +0.082    \-        0      22
 r12    2bbc21e    sign-off      +1.216    0        +0.125    \-        0      214,417    `r12-base-freeze.rst`_
 r13    f90c6a7    ECO routed    +0.777    0        +0.127    0         0      \-         `r13-guard-eco.rst`_
 r14    f90c6a7    ECO sign-off  +0.826    0        +0.100    \-        0      229,043    `r13-guard-eco.rst`_
+r15    b03ab17    release base  +1.216    0        +0.125    \-        0      214,417    `r13-guard-eco.rst`_
+r15    b03ab17    release ECO   +0.826    0        +0.100    \-        0      229,043    `r13-guard-eco.rst`_
+r16    14b2b52    release base  +1.216    0        +0.125    \-        0      214,417    `r13-guard-eco.rst`_
+r16    14b2b52    release ECO   +1.214    0        +0.124    \-        0      216,519    `r13-guard-eco.rst`_
 =====  =========  ============  ========  =======  ========  ========  =====  =========  ======================================
 
 .. _r01-first-synthesis.rst: r01-first-synthesis.rst
