@@ -427,7 +427,7 @@ endef
 define handoff_views
 $(1)_files := $(2)/handoff/$(DESIGN).gds $(2)/handoff/$(DESIGN).lef $(2)/handoff/$(DESIGN).v \
     $(2)/handoff/$(DESIGN).pg.v $(VIEW_CORNERS:%=$(2)/handoff/$(DESIGN)_%.spef) \
-    $(VIEW_CORNERS:%=$(2)/handoff/$(DESIGN)_%.lib) \
+    $(VIEW_CORNERS:%=$(2)/handoff/$(DESIGN)_%.lib) $(VIEW_CORNERS:%=$(2)/handoff/$(DESIGN)_shift_%.lib) \
     $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(3)/$(DESIGN)_$(mode)_%.sdc))
 
 $(2)/handoff/$(DESIGN).gds: $(2)/final.gds
@@ -439,16 +439,25 @@ $(2)/handoff/$(DESIGN).lef $(2)/handoff/$(DESIGN).v $(2)/handoff/$(DESIGN).pg.v 
 	@mkdir -p $(2)/handoff $(2)/handoff_work
 	$(call run_views,$(2),layout,$(2)/handoff_work/layout.log)
 
-# Run-time copy of the functional SDC without its driving cells, which
+# Run-time copies of the mode SDC without their driving cells, which
 # the timing model would count into every arc
-$(2)/handoff_work/$(DESIGN)_func_model.sdc: $(FUNC_SDC)
+$(2)/handoff_work/$(DESIGN)_%_model.sdc: constraints/$(DESIGN)_%.sdc
 	@mkdir -p $$(@D)
 	test $$$$(grep -c '^ *set_driving_cell' $$<) -eq 1
 	sed '/^ *set_driving_cell/d' $$< > $$@
 
-$(2)/handoff/$(DESIGN)_%.lib: $(2)/handoff/$(DESIGN)_%.spef $(2)/handoff_work/$(DESIGN)_func_model.sdc \
-    $(2)/final.odb $(SDC_HELPER) $(VIEW_SCRIPTS)
-	$(call run_views,$(2),model,$(2)/handoff_work/model_$$*.log,CORNER=$$* SDC=$(2)/handoff_work/$(DESIGN)_func_model.sdc)
+# Timing models, one session a corner. The functional ones keep the
+# names of the first hand-off, without the mode.
+$(VIEW_CORNERS:%=$(2)/handoff/$(DESIGN)_%.lib): $(2)/handoff/$(DESIGN)_%.lib: $(2)/handoff/$(DESIGN)_%.spef \
+    $(2)/handoff_work/$(DESIGN)_func_model.sdc $(2)/final.odb $(SDC_HELPER) $(VIEW_SCRIPTS)
+	$(call run_views,$(2),model,$(2)/handoff_work/model_func_$$*.log,CORNER=$$* \
+	    SDC=$(2)/handoff_work/$(DESIGN)_func_model.sdc MODEL_OUT=$$@)
+	test -s $$@
+
+$(VIEW_CORNERS:%=$(2)/handoff/$(DESIGN)_shift_%.lib): $(2)/handoff/$(DESIGN)_shift_%.lib: $(2)/handoff/$(DESIGN)_%.spef \
+    $(2)/handoff_work/$(DESIGN)_shift_model.sdc $(2)/final.odb $(SDC_HELPER) $(VIEW_SCRIPTS)
+	$(call run_views,$(2),model,$(2)/handoff_work/model_shift_$$*.log,CORNER=$$* \
+	    SDC=$(2)/handoff_work/$(DESIGN)_shift_model.sdc MODEL_OUT=$$@)
 	test -s $$@
 
 # The stem is MODE_CORNER
@@ -470,7 +479,8 @@ check-$(1): $$($(1)_files) $(2)/final.def
 	python3 scripts/check_views_arcs.py --def $(2)/final.def \
 	    --lefs "$(KIT_LEFS) $(SRAM_MACROS:%=$(2)/views/%.lef)" --cell-lib-dir $(CELL_LIB_DIR) \
 	    --sram-libs "$(SRAM_MACROS:%=$(2)/views/%_TT_1p8V_25C.lib)" \
-	    --sdc $(2)/handoff_work/$(DESIGN)_func_model.sdc --handoff $(2)/handoff --work $(2)/checks/views/arcs \
+	    --func-sdc $(2)/handoff_work/$(DESIGN)_func_model.sdc --shift-sdc $(2)/handoff_work/$(DESIGN)_shift_model.sdc \
+	    --handoff $(2)/handoff --work $(2)/checks/views/arcs \
 	    | tee $(2)/checks/views/arcs.rpt || status=1; \
 	python3 scripts/check_views_constraints.py --def $(2)/final.def \
 	    --lefs "$(KIT_LEFS) $(SRAM_MACROS:%=$(2)/views/%.lef)" --cell-lib-dir $(CELL_LIB_DIR) \

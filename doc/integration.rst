@@ -140,13 +140,44 @@ On output paths they are up to 0.23 ns more pessimistic at ss (0.09 ns at
 ff), because a number cannot carry the clock pessimism credit that the
 reference pin earns.
 
-The Liberty models are written in functional mode, one corner a session, from
-the constraints without their driving cells. Their setup and hold arcs hold
-the block's 5 % derates. Their clock-to-output arcs hold none, so the chip
-must derate the block's instance as it derates its own cells. Compared with
-flat timing of the block at four ports and all three corners, setup and hold
-agree within 2 ps and the output arcs within 1 % and 2 ps. The models have no
-shift-mode arcs.
+The Liberty models are written for both modes, one corner a session, from
+the constraints without their driving cells. The shift-mode models hold
+``scan_en`` and ``scan_mode`` at 1, as the shift constraints do, and are
+loaded by the chip in its shift mode in place of the functional ones. Their
+library names carry the mode (``sifnos_bhp_shift_ss_100C_1v60``), so the
+chip's library sets can tell them from the functional ones. The setup
+and hold arcs of every model hold the block's 5 % derates. The
+clock-to-output arcs hold none, so the chip must derate the block's instance
+as it derates its own cells.
+
+Each model is compared with flat timing of the routed block in the same mode
+and corner, at the four ports below. Setup and hold must agree within 2 ps,
+and the output arcs within 1 % and 2 ps.
+
+======  ==================================================
+Mode    Ports compared
+======  ==================================================
+func    sym_data[0], hwdata[0], vec_strobe, hrdata[0]
+shift   scan_in[0], scan_in[7], scan_out[0], scan_out[7]
+======  ==================================================
+
+The results for the views of the base revision's routed database are listed
+below. Each corner and mode has 16 arcs, setup and hold at the two inputs
+and the late and early delay at the two outputs, each for both edges. Setup
+and hold agreed within 0.1 ps everywhere, and every output arc of the models
+is faster than flat timing. The last column gives the largest share of its
+limit that any one arc takes.
+
+======  ============  ============  ==============
+Mode    Corner        Worst output  Share of limit
+======  ============  ============  ==============
+func    ss_100C_1v60  19.5 ps       91 %
+func    tt_025C_1v80  10.8 ps       88 %
+func    ff_n40C_1v95  7.3 ps        83 %
+shift   ss_100C_1v60  14.0 ps       70 %
+shift   tt_025C_1v80  8.0 ps        68 %
+shift   ff_n40C_1v95  5.4 ps        64 %
+======  ============  ============  ==============
 
 6 Scan
 ======
@@ -196,14 +227,17 @@ File                                        Contents
                                             straps, met1 to met4 blocked
 ``sifnos_bhp.v``, ``sifnos_bhp.pg.v``       netlist without and with supply pins
 ``sifnos_bhp_CORNER.spef``                  parasitics at ss (max RC), tt, ff (min RC)
-``sifnos_bhp_CORNER.lib``                   timing model at ss_100C_1v60,
+``sifnos_bhp_CORNER.lib``                   functional timing model at ss_100C_1v60,
                                             tt_025C_1v80 and ff_n40C_1v95
+``sifnos_bhp_shift_CORNER.lib``             shift-mode timing model at the same
+                                            corners
 ``sifnos_bhp_MODE_CORNER.sdc``              stand-alone constraints, func and shift
 ==========================================  ==========================================
 
 ``make check-views`` and ``make check-eco-views`` hold the LEF to the GDS
-(outline, and every pin's name, layer and side), the models' arcs to flat
-timing, and the stand-alone constraints to the sign-off constraints.
+(outline, and every pin's name, layer and side), the models' arcs of both
+modes to flat timing (section 5), and the stand-alone constraints to the
+sign-off constraints.
 
 9 Not checked
 =============

@@ -64,8 +64,11 @@ read_sdc $::env(SDC)
 # Timing model
 # ----------------------------------------------------------------------
 
+# The library is named after its file, so a shift model's library name
+# carries the mode and differs from the functional one.
 if {$view eq "model"} {
-  write_timing_model -library_name ${design}_$corner $handoff_dir/${design}_$corner.lib
+  set model $::env(MODEL_OUT)
+  write_timing_model -library_name [file rootname [file tail $model]] $model
   exit
 }
 

@@ -15,11 +15,12 @@ from concurrent.futures import ThreadPoolExecutor
 
 DESIGN = "sifnos_bhp"
 CORNERS = ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95")
-INPUTS = ("sym_data[0]", "hwdata[0]")
-OUTPUTS = ("vec_strobe", "hrdata[0]")
-# The functional constraints load every output with 0.035 pF, and leave
-# the ports ideal once their driving cells are taken out.
-LOAD_PF = 0.035
+
+# Register inputs and outputs of both clocks, by mode
+PORTS = {
+    "func": (("sym_data[0]", "hwdata[0]"), ("vec_strobe", "hrdata[0]")),
+    "shift": (("scan_in[0]", "scan_in[7]"), ("scan_out[0]", "scan_out[7]")),
+}
 
 # The model's setup and hold arcs carry the block's 5% derates, its
 # output arcs none. A top derates them as it derates every cell, so they
@@ -44,6 +45,7 @@ class CheckError(Exception):
 # ======================================================================
 
 TOKEN = re.compile(r'\s+|/\*.*?\*/|\\\n|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+', re.S)
+PUNCTUATION = set("(){}:;,")
 
 
 class Group:
@@ -57,49 +59,86 @@ class Group:
         return [group for group in self.groups if group.kind == kind]
 
 
-def tokens(text):
+# Words with their line numbers. Quoted strings lose their quotes, but a
+# quoted "{" stays a word and never opens a group.
+def tokens(path, text):
     found = []
-    for match in TOKEN.finditer(text):
+    position = 0
+    line = 1
+    while position < len(text):
+        match = TOKEN.match(text, position)
+        if match is None:
+            raise CheckError(f"{path}:{line}: cannot read {text[position:position + 20]!r}")
         token = match.group(0)
-        if token.isspace() or token.startswith("/*") or token == "\\\n":
-            continue
-        found.append(token.strip('"') if token.startswith('"') else token)
+        if not (token.isspace() or token.startswith("/*") or token == "\\\n"):
+            quoted = token.startswith('"')
+            found.append((token[1:-1] if quoted else token, quoted, line))
+        line += token.count("\n")
+        position = match.end()
     return found
 
 
+# Every statement must be a group, a simple or a complex attribute, or
+# the model fails. Nothing is skipped.
 def parse_liberty(path):
     with open(path) as handle:
-        words = tokens(handle.read())
+        words = tokens(path, handle.read())
     root = Group("file", [])
     stack = [root]
     index = 0
+
+    def word_at(offset):
+        if index + offset >= len(words):
+            return None, True
+        text, quoted, _ = words[index + offset]
+        return text, quoted
+
+    def is_mark(offset, mark):
+        text, quoted = word_at(offset)
+        return text == mark and not quoted
+
     while index < len(words):
-        word = words[index]
-        if word == "}":
+        word, quoted, line = words[index]
+        if word == "}" and not quoted:
+            if len(stack) == 1:
+                raise CheckError(f"{path}:{line}: '}}' closes no group")
             stack.pop()
             index += 1
-        elif index + 1 < len(words) and words[index + 1] == ":":
-            stack[-1].attributes[word] = words[index + 2]
-            index += 3
-            if index < len(words) and words[index] == ";":
-                index += 1
-        elif index + 1 < len(words) and words[index + 1] == "(":
-            end = words.index(")", index)
-            arguments = [value for value in words[index + 2:end] if value != ","]
+        elif not quoted and word in PUNCTUATION:
+            raise CheckError(f"{path}:{line}: unexpected '{word}'")
+        elif is_mark(1, ":"):
+            value, value_quoted = word_at(2)
+            if value is None or (not value_quoted and value in PUNCTUATION) or not is_mark(3, ";"):
+                raise CheckError(f"{path}:{line}: attribute {word} is not 'name : value ;'")
+            stack[-1].attributes[word] = value
+            index += 4
+        elif is_mark(1, "("):
+            end = index + 2
+            arguments = []
+            while end < len(words) and not (words[end][0] == ")" and not words[end][1]):
+                text, text_quoted, _ = words[end]
+                if not text_quoted and text in PUNCTUATION - {","}:
+                    raise CheckError(f"{path}:{line}: unexpected '{text}' in the arguments of {word}")
+                if text != "," or text_quoted:
+                    arguments.append(text)
+                end += 1
+            if end == len(words):
+                raise CheckError(f"{path}:{line}: {word} has no ')'")
             index = end + 1
-            if index < len(words) and words[index] == "{":
+            if is_mark(0, "{"):
                 group = Group(word, arguments)
                 stack[-1].groups.append(group)
                 stack.append(group)
                 index += 1
-            else:
+            elif is_mark(0, ";"):
                 stack[-1].attributes[word] = arguments
-                if index < len(words) and words[index] == ";":
-                    index += 1
+                index += 1
+            else:
+                raise CheckError(f"{path}:{line}: {word}(...) is followed by neither '{{' nor ';'")
         else:
-            index += 1
+            raise CheckError(f"{path}:{line}: cannot read '{word}'")
     if len(stack) != 1:
-        raise CheckError(f"{path}: unbalanced braces")
+        raise CheckError(f"{path}: {stack[-1].kind} {' '.join(stack[-1].arguments)} is not closed")
     libraries = root.find("library")
     if len(libraries) != 1:
         raise CheckError(f"{path}: {len(libraries)} libraries")
@@ -107,7 +146,10 @@ def parse_liberty(path):
 
 
 def numbers(text):
-    return [float(value) for value in text.split(",")]
+    try:
+        return [float(value) for value in text.split(",")]
+    except ValueError:
+        raise CheckError(f"not a list of numbers: {text[:40]!r}")
 
 
 def interpolate(axis, value):
@@ -131,7 +173,12 @@ def look_up(library, table, point):
             raise CheckError(f"no value for the table variable {variable}")
         index = table.attributes.get(f"index_{order}") or template.attributes.get(f"index_{order}")
         axes.append((numbers(index[0]), point[variable]))
+    if "values" not in table.attributes:
+        raise CheckError(f"{table.kind} table without values")
     rows = [numbers(row) for row in table.attributes["values"]]
+    shape = [1, len(axes[0][0])] if len(axes) == 1 else [len(axes[0][0]), len(axes[1][0])]
+    if len(rows) != shape[0] or any(len(row) != shape[1] for row in rows):
+        raise CheckError(f"{table.kind} table does not match its {shape[0]} x {shape[1]} index")
     if len(axes) == 1:
         position, share = interpolate(*axes[0])
         values = rows[0]
@@ -146,7 +193,9 @@ def look_up(library, table, point):
     return along(rows[row]) + row_share * (along(rows[row + 1]) - along(rows[row]))
 
 
-def model_pins(library):
+def model_pins(library, name):
+    if library.arguments != [name]:
+        raise CheckError(f"the library is named {' '.join(library.arguments)}, not {name}")
     cells = library.find("cell")
     if len(cells) != 1 or cells[0].arguments != [DESIGN]:
         raise CheckError(f"the model holds no single cell {DESIGN}")
@@ -161,9 +210,9 @@ def model_pins(library):
 
 # Output arcs come twice, and the copy with an sdf_cond holds the early
 # delays.
-def model_value(library, pin, clock, kind, edge):
+def model_value(library, pin, clock, kind, edge, load):
     point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
-             "input_net_transition": 0.0, "total_output_net_capacitance": LOAD_PF}
+             "input_net_transition": 0.0, "total_output_net_capacitance": load}
     if kind in ("setup", "hold"):
         wanted = f"{kind}_rising"
         table_kind = f"{edge}_constraint"
@@ -186,16 +235,32 @@ def model_value(library, pin, clock, kind, edge):
 # Flat timing
 # ======================================================================
 
-def run_corner(options, corner):
-    work = os.path.join(options.work, corner)
+# The output load that the model SDC sets. Its ports must be ideal, as
+# the model's are.
+def sdc_load(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"{path} is missing")
+    with open(path) as handle:
+        text = handle.read()
+    if re.search(r"^\s*set_driving_cell", text, re.M):
+        raise CheckError(f"{path} sets driving cells")
+    loads = re.findall(r"^\s*set_load\s+(\S+)\s+\[all_outputs\]\s*$", text, re.M)
+    if len(loads) != 1:
+        raise CheckError(f"{path}: {len(loads)} loads on all outputs")
+    return float(loads[0])
+
+
+def run_session(options, mode, corner, sdc):
+    work = os.path.join(options.work, mode, corner)
     os.makedirs(work, exist_ok=True)
     result = os.path.join(work, "paths.txt")
     if os.path.exists(result):
         os.remove(result)
+    inputs, outputs = PORTS[mode]
     libraries = [os.path.join(options.cell_lib_dir, f"sky130_fd_sc_hd__{corner}.lib")] + options.sram_libs.split()
     environment = dict(os.environ, LEFS=options.lefs, LIBS=" ".join(libraries), DEF=options.def_file,
-                       SPEF=os.path.join(options.handoff, f"{DESIGN}_{corner}.spef"), SDC=options.sdc,
-                       INPUTS=" ".join(INPUTS), OUTPUTS=" ".join(OUTPUTS), RESULT=result)
+                       SPEF=os.path.join(options.handoff, f"{DESIGN}_{corner}.spef"), SDC=sdc,
+                       INPUTS=" ".join(inputs), OUTPUTS=" ".join(outputs), RESULT=result)
     environment.pop("SCAN_EN_FREE", None)
     command = [os.environ.get("OPENROAD_EXE", "openroad"), "-exit", "-no_init", "-no_splash", "-threads", "1",
                os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_views_arcs.tcl")]
@@ -209,14 +274,21 @@ def run_corner(options, corner):
         except FileNotFoundError:
             raise CheckError(f"{command[0]} not found")
         except subprocess.TimeoutExpired:
-            raise CheckError(f"{corner}: no result after {TIMEOUT_S} s, see {log_path}")
+            raise CheckError(f"{mode} {corner}: no result after {TIMEOUT_S} s, see {log_path}")
     if code != 0 or not os.path.isfile(result):
-        raise CheckError(f"{corner}: timing session failed (exit code {code}), see {log_path}")
+        raise CheckError(f"{mode} {corner}: timing session failed (exit code {code}), see {log_path}")
     with open(result) as handle:
         text = handle.read()
     paths = {}
-    for match in re.finditer(r"^path (\S+) (max|min) (rise|fall)\n(.*?)^end$", text, re.M | re.S):
+    block = re.compile(r"^path (\S+) (max|min) (rise|fall)\n(.*?)^end$\n?", re.M | re.S)
+    position = 0
+    while position < len(text):
+        match = block.match(text, position)
+        if match is None:
+            line = text.count("\n", 0, position) + 1
+            raise CheckError(f"{mode} {corner}: {result}:{line} is no path block")
         paths[match.group(1, 2, 3)] = match.group(4)
+        position = match.end()
     return paths
 
 
@@ -274,74 +346,114 @@ def flat_value(port, side, report):
 # Comparison
 # ======================================================================
 
+# The functional models keep the names of the first hand-off, without
+# the mode.
+def model_name(mode, corner):
+    return f"{DESIGN}_{corner}" if mode == "func" else f"{DESIGN}_{mode}_{corner}"
+
+
+def compare(mode, corner, library, pins, load, flat, faults):
+    inputs, outputs = PORTS[mode]
+    differences = []
+    for port in inputs + outputs:
+        if port not in pins:
+            faults.append(f"{mode} {corner}: no pin {port} in the model")
+            continue
+        for side in ("max", "min"):
+            for edge in ("rise", "fall"):
+                key = (port, side, edge)
+                try:
+                    if key not in flat:
+                        raise CheckError(f"{port} {side} {edge}: not in the timing report")
+                    clock, kind, found_edge, value = flat_value(port, side, flat[key])
+                    if found_edge != edge:
+                        raise CheckError(f"{port} {side}: asked for {edge}, the path has {found_edge}")
+                    model = model_value(library, pins[port], clock, kind, edge, load) * DERATES[kind]
+                except CheckError as error:
+                    faults.append(f"{mode} {corner}: {error}")
+                    continue
+                difference = model - value
+                tolerance = ROUNDING_NS
+                if kind in ("late", "early"):
+                    tolerance += OUTPUT_TOLERANCE * abs(value)
+                differences.append((kind, difference, tolerance))
+                print(f"{mode:<6} {corner:<13} {port:<12} {clock:<8} {kind:<6} {edge:<5} "
+                      f"{value:9.4f} {model:9.4f} {difference:+8.4f}")
+                if abs(difference) > tolerance:
+                    faults.append(f"{mode} {corner} {port} {kind} {edge}: model {model:.4f} ns, "
+                                  f"flat {value:.4f} ns")
+    return differences
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Timing model arcs against flat timing of the same corner")
+    parser = argparse.ArgumentParser(description="Timing model arcs against flat timing of the same mode and corner")
     parser.add_argument("--def", dest="def_file", required=True, help="routed layout")
     parser.add_argument("--lefs", required=True)
     parser.add_argument("--cell-lib-dir", required=True)
     parser.add_argument("--sram-libs", required=True)
-    parser.add_argument("--sdc", required=True, help="functional SDC that the models were written from")
+    parser.add_argument("--func-sdc", required=True, help="functional SDC that the models were written from")
+    parser.add_argument("--shift-sdc", required=True, help="shift SDC that the shift models were written from")
     parser.add_argument("--handoff", required=True, help="folder of the SPEF and the models")
     parser.add_argument("--work", required=True)
     options = parser.parse_args()
     started = time.time()
+    sessions = [(mode, corner) for mode in PORTS for corner in CORNERS]
 
     try:
+        sdc = {"func": options.func_sdc, "shift": options.shift_sdc}
+        loads = {}
         models = {}
-        for corner in CORNERS:
-            path = os.path.join(options.handoff, f"{DESIGN}_{corner}.lib")
-            if not os.path.isfile(path):
-                raise CheckError(f"{path} is missing")
-            library = parse_liberty(path)
-            models[corner] = (library, model_pins(library))
+        faults = []
+        for mode in PORTS:
+            try:
+                loads[mode] = sdc_load(sdc[mode])
+            except CheckError as error:
+                faults.append(str(error))
+        for mode, corner in sessions:
+            path = os.path.join(options.handoff, f"{model_name(mode, corner)}.lib")
+            try:
+                if not os.path.isfile(path):
+                    raise CheckError(f"{path} is missing")
+                library = parse_liberty(path)
+                models[mode, corner] = (library, model_pins(library, model_name(mode, corner)))
+            except CheckError as error:
+                faults.append(f"{mode} {corner}: {error}")
+        if faults:
+            raise CheckError("\n".join(faults))
 
         with ThreadPoolExecutor(max_workers=3) as pool:
-            futures = {corner: pool.submit(run_corner, options, corner) for corner in CORNERS}
+            futures = {session: pool.submit(run_session, options, *session, sdc[session[0]]) for session in sessions}
             flat = {}
-            faults = []
-            for corner, future in futures.items():
+            for session, future in futures.items():
                 try:
-                    flat[corner] = future.result()
+                    flat[session] = future.result()
                 except CheckError as error:
                     faults.append(str(error))
         if faults:
             raise CheckError("\n".join(faults))
 
-        print(f"{'corner':<13} {'port':<12} {'clock':<8} {'arc':<6} {'edge':<5} "
+        print(f"{'mode':<6} {'corner':<13} {'port':<12} {'clock':<8} {'arc':<6} {'edge':<5} "
               f"{'flat ns':>9} {'model ns':>9} {'diff ns':>8}")
-        for corner in CORNERS:
-            library, pins = models[corner]
-            for port in INPUTS + OUTPUTS:
-                if port not in pins:
-                    faults.append(f"{corner}: no pin {port} in the model")
-                    continue
-                for side in ("max", "min"):
-                    for edge in ("rise", "fall"):
-                        key = (port, side, edge)
-                        try:
-                            if key not in flat[corner]:
-                                raise CheckError(f"{port} {side} {edge}: not in the timing report")
-                            clock, kind, found_edge, value = flat_value(port, side, flat[corner][key])
-                            if found_edge != edge:
-                                raise CheckError(f"{port} {side}: asked for {edge}, the path has {found_edge}")
-                            model = model_value(library, pins[port], clock, kind, edge) * DERATES[kind]
-                        except CheckError as error:
-                            faults.append(f"{corner}: {error}")
-                            continue
-                        difference = model - value
-                        print(f"{corner:<13} {port:<12} {clock:<8} {kind:<6} {edge:<5} "
-                              f"{value:9.4f} {model:9.4f} {difference:+8.4f}")
-                        tolerance = ROUNDING_NS
-                        if kind in ("late", "early"):
-                            tolerance += OUTPUT_TOLERANCE * abs(value)
-                        if abs(difference) > tolerance:
-                            faults.append(f"{corner} {port} {kind} {edge}: model {model:.4f} ns, "
-                                          f"flat {value:.4f} ns")
+        summary = []
+        for mode, corner in sessions:
+            library, pins = models[mode, corner]
+            differences = compare(mode, corner, library, pins, loads[mode], flat[mode, corner], faults)
+            summary.append((mode, corner, differences))
         print(f"setup and hold are the times seen at the port, within {ROUNDING_NS} ns; late and early "
-              f"the delay from the clock edge at {LOAD_PF} pF, within {OUTPUT_TOLERANCE:.0%} of it and {ROUNDING_NS} ns")
+              f"the delay from the clock edge at the SDC's output load, within {OUTPUT_TOLERANCE:.0%} of it "
+              f"and {ROUNDING_NS} ns")
         print(f"model delays are scaled by the cell derates {DERATES['late']} and {DERATES['early']}")
+        print()
+        print(f"{'mode':<6} {'corner':<13} {'arcs':>4} {'setup/hold ns':>14} {'output ns':>10} {'of limit':>9}")
+        for mode, corner, differences in summary:
+            checks = [abs(difference) for kind, difference, _ in differences if kind in ("setup", "hold")]
+            outputs = [abs(difference) for kind, difference, _ in differences if kind in ("late", "early")]
+            share = max([abs(difference) / tolerance for _, difference, tolerance in differences], default=0.0)
+            print(f"{mode:<6} {corner:<13} {len(differences):>4} {max(checks, default=0.0):14.4f} "
+                  f"{max(outputs, default=0.0):10.4f} {share:9.0%}")
+        print("worst differences by size, and the largest share of an arc's limit")
         if faults:
-            raise CheckError("\n".join(faults))
+            raise CheckError("\n".join(dict.fromkeys(faults)))
     except CheckError as error:
         for line in str(error).splitlines():
             print(f"FAIL  {line}")

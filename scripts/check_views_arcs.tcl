@@ -36,6 +36,12 @@ report_worst_slack -max
 # Paths
 # ======================================================================
 
+foreach port [concat $::env(INPUTS) $::env(OUTPUTS)] {
+  if {[llength [get_ports -quiet $port]] != 1} {
+    fail "no port $port"
+  }
+}
+
 # The worst path of each port, check and edge at the port
 set result [open $::env(RESULT) w]
 foreach side {max min} {
