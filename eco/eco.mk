@@ -13,7 +13,7 @@ ECO_RTL       := $(sort $(RTL:%=$(ECO_SRC)/%) $(addprefix $(ECO_SRC)/,$(filter r
 
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(DESIGN).v
-ECO_EDITS     := $(ECO_DIR)/edits.tcl
+ECO_EDITS     := eco/guard_edits.tcl
 ECO_ROUTE     := $(ECO_DIR)/route
 ECO_FINAL     := $(ECO_DIR)/final
 ECO_REPORTS   := $(ECO_DIR)/reports
@@ -29,7 +29,7 @@ BASE_CHAINS   := $(SCAN_REPORT)
 # The router's result depends on the thread count.
 ECO_THREADS   := 4
 
-.PHONY: eco-src eco-synth eco-diff eco-final eco-gds eco-equiv eco-check-base
+.PHONY: eco-src eco-synth eco-final eco-gds eco-equiv eco-check-base
 
 eco-check-base:
 	@test -s $(BASE_DB) && test -s $(BASE_DEF) && test -s $(BASE_CHAINS) \
@@ -72,25 +72,6 @@ $(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 eco-synth: $(ECO_NETLIST)
 
 # ======================================================================
-# Netlist difference
-# ======================================================================
-
-# Copies carry no cell that the kit excludes.
-KIT_EXCLUDED  := $(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells
-
-$(ECO_DIR)/edits.sha256: $(ECO_NETLIST) eco-check-base FORCE
-	$(call stamp,$(ECO_NETLIST) $(BASE_DEF) eco/netlist_diff.py $(KIT_EXCLUDED) $(SLOW_LIB) $(SRAM_LIBS))
-
-$(ECO_EDITS): $(ECO_DIR)/edits.sha256
-	@mkdir -p $(ECO_REPORTS)
-	python3 eco/netlist_diff.py plan --netlist $(ECO_NETLIST) --def $(BASE_DEF) \
-	    --liberty $(SLOW_LIB) $(SRAM_LIBS:%=--macro-liberty %) \
-	    --dont-use $(KIT_EXCLUDED) --edits $@.new --report $(ECO_REPORTS)/netlist_diff.rpt
-	mv $@.new $@
-
-eco-diff: $(ECO_EDITS)
-
-# ======================================================================
 # Layout edit, finish and views
 # ======================================================================
 
@@ -101,10 +82,9 @@ $(ECO_DIR)/views/%: $(BUILD_DIR)/views/%
 $(ECO_ROUTE).odb $(ECO_FINAL).odb: override THREADS := $(ECO_THREADS)
 $(ECO_ROUTE).odb $(ECO_FINAL).odb: BUILD_DIR := $(ECO_DIR)
 $(ECO_ROUTE).odb $(ECO_FINAL).odb: NETLIST := $(ECO_NETLIST)
-$(ECO_ROUTE).odb: export ECO_EDITS := $(ECO_EDITS)
 $(ECO_ROUTE).odb: export SCAN_CHAINS_IN := $(BASE_CHAINS)
 
-$(ECO_ROUTE).sha256: $(ECO_EDITS) $(ECO_VIEWS) FORCE
+$(ECO_ROUTE).sha256: eco-check-base $(ECO_VIEWS) FORCE
 	$(call stamp,$(ECO_EDITS) $(BASE_DB) $(BASE_CHAINS) $(ECO_VIEWS) $(FUNC_SDC) $(SDC_HELPER) $(LAYOUT_HOOKS) \
 	    eco/eco.tcl $(call stage_files,scan_stitch),threads=$(ECO_THREADS))
 

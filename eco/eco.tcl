@@ -165,81 +165,222 @@ global_route -start_incremental
 set touched [dict create]
 set added {}
 set flops {}
-set removed {}
 
-set channel [open $::env(ECO_EDITS) r]
-set edits [split [string trim [read $channel]] "\n"]
-close $channel
+# ----------------------------------------------------------------------
+# Queries and edits for the guard script
+# ----------------------------------------------------------------------
 
-foreach edit $edits {
-  set words $edit
-  switch -- [lindex $words 0] {
-    cell - flop {
-      lassign $words kind name master x y
-      set cell [$db findMaster $master]
-      if {$cell eq "NULL"} { error "no master $master" }
-      set inst [odb::dbInst_create $block $cell $name]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      lappend added $inst
-      if {$kind eq "flop"} {
-        lappend flops [list $inst {*}[lrange $words 5 end]]
-      }
-    }
-    net {
-      set net [odb::dbNet_create $block [lindex $words 1]]
-      $net setSigType SIGNAL
-    }
-    connect {
-      lassign $words kind name pin net
-      set iterm [[find_inst $name] findITerm $pin]
-      if {$iterm eq "NULL"} { error "no pin $name/$pin" }
-      attach $iterm [find_net $net]
-    }
-    port {
-      lassign $words kind name net
-      set bterm [$block findBTerm $name]
-      touch [$bterm getNet]
-      $bterm disconnect
-      $bterm connect [find_net $net]
-      touch [find_net $net]
-    }
-    remove {
-      set inst [find_inst [lindex $words 1]]
-      set position [chain_of [$inst getName]]
-
-      # A removed scan flop leaves its chain: what came after it reads what
-      # came before it.
-      if {$position ne ""} {
-        lassign $position chain index
-        reconnect_successor [chain_successor $chain $index] [[$inst findITerm SCD] getNet]
-        dict set chain_members $chain [lreplace [dict get $chain_members $chain] $index $index]
-      }
-      foreach iterm [$inst getITerms] { touch [$iterm getNet] }
-      lappend removed [$inst getName]
-      odb::dbInst_destroy $inst
-    }
-    remove_net {
-      set net [$block findNet [lindex $words 1]]
-      if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        dict unset touched [$net getName]
-        odb::dbNet_destroy $net
-      }
-    }
-    default {
-      error "unknown edit: $edit"
-    }
+# Registers of the base by their RTL names, without the escapes and the
+# suffix that synthesis gives them
+set register_index [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  set cut [string first "\$" $name]
+  if {$cut > 0 && [[$inst getMaster] findMTerm Q] ne "NULL"} {
+    dict set register_index [string range $name 0 [expr {$cut - 1}]] $inst
   }
 }
 
-# Nets that removed flops left behind
-foreach net [$block getNets] {
-  if {[dict exists $touched [$net getName]] && [$net getSigType] eq "SIGNAL" &&
-      [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    dict unset touched [$net getName]
-    odb::dbNet_destroy $net
-  }
+proc register {name} {
+  global register_index
+  if {![dict exists $register_index $name]} { error "no register $name" }
+  return [dict get $register_index $name]
 }
+
+proc q_net {name} {
+  set net [[data_output [register $name]] getNet]
+  if {$net eq "NULL"} { error "register $name drives nothing" }
+  return $net
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "no net on [$inst getName]/$pin" }
+  return [$iterm getNet]
+}
+
+proc output_net {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  return [only "output of [$inst getName]" $nets]
+}
+
+proc input_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  return $nets
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return "NULL"
+}
+
+# Inputs that a net drives, scan data and enable pins aside
+proc logic_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SCD SCE}} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+proc other_loads {net skip} {
+  set insts {}
+  foreach iterm [logic_loads $net] {
+    if {[$iterm getInst] ne $skip} { lappend insts [$iterm getInst] }
+  }
+  return $insts
+}
+
+# Cells that read every net of a list
+proc common_loads {nets} {
+  set insts {}
+  foreach iterm [logic_loads [lindex $nets 0]] { lappend insts [$iterm getInst] }
+  foreach net [lrange $nets 1 end] {
+    set next {}
+    foreach iterm [logic_loads $net] {
+      if {[$iterm getInst] in $insts} { lappend next [$iterm getInst] }
+    }
+    set insts $next
+  }
+  return [lsort -unique $insts]
+}
+
+proc intersection {first second} {
+  set common {}
+  foreach item $first {
+    if {$item in $second && $item ni $common} { lappend common $item }
+  }
+  return $common
+}
+
+proc only {what items} {
+  if {[llength $items] != 1} { error "expected one $what, found [llength $items]" }
+  return [lindex $items 0]
+}
+
+proc is_inverter {inst} {
+  return [regexp {__(clk)?inv_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc is_buffer {inst} {
+  return [regexp {__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+# Loads of runs that lead only to the dwell registers' enable pins, through
+# the buffers that repair put in
+proc dwell_enable_loads {net} {
+  set loads {}
+  set total 0
+  foreach iterm [logic_loads $net] {
+    set reached [dwell_enables $iterm]
+    if {$reached > 0} {
+      lappend loads $iterm
+      incr total $reached
+    }
+  }
+  if {$total != 17} { error "runs reaches $total dwell enable pins, not 17" }
+  return $loads
+}
+
+proc dwell_enables {iterm} {
+  set inst [$iterm getInst]
+  if {[[$iterm getMTerm] getName] eq "DE"} {
+    return [expr {[string match "u_scheduler.dwell_*" [$inst getName]] ? 1 : -1000}]
+  }
+  if {![is_buffer $inst]} { return -1000 }
+  set reached 0
+  foreach load [logic_loads [output_net $inst]] { incr reached [dwell_enables $load] }
+  return [expr {$reached > 0 ? $reached : -1000}]
+}
+
+# A new cell and its output net, both named after the function
+proc gate {name master args} {
+  global block db added
+  set cell [$db findMaster sky130_fd_sc_hd__$master]
+  if {$cell eq "NULL"} { error "no master $master" }
+  set inst [odb::dbInst_create $block $cell eco_$name]
+  set net [odb::dbNet_create $block eco_${name}_out]
+  $net setSigType SIGNAL
+  foreach {pin input} $args { connect $inst $pin $input }
+  foreach mterm [$cell getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+      connect $inst [$mterm getName] $net
+    }
+  }
+  lappend added $inst
+  return $net
+}
+
+# A new register, named as synthesis names it; clock and scan follow once
+# it is placed
+proc flop {name module reset} {
+  global block db added flops
+  set escaped [string map {\[ \\[ \] \\]} $name]
+  set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__sdfrtp_1] "$escaped\$_DFFE_PP0P_"]
+  set net [odb::dbNet_create $block $escaped]
+  $net setSigType SIGNAL
+  connect $inst Q $net
+  connect $inst RESET_B $reset
+  lappend added $inst
+  lappend flops [list $inst port sym_clk $module]
+  return $inst
+}
+
+proc connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "no pin [$inst getName]/$pin" }
+  attach $iterm $net
+}
+
+proc connect_loads {iterms net} {
+  if {[llength $iterms] == 0} { error "no loads to move to [$net getName]" }
+  foreach iterm $iterms { attach $iterm $net }
+}
+
+source [file dirname [info script]]/guard_edits.tcl
+
+# Each new cell starts at the median of the cells that share its nets,
+# those of the base first, then the new ones placed so far.
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+set unplaced $added
+for {set pass 0} {$pass < 4 && [llength $unplaced] > 0} {incr pass} {
+  set left {}
+  foreach inst $unplaced {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} { continue }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} { continue }
+        lassign [$neighbour getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] == 0} {
+      lappend left $inst
+      continue
+    }
+    $inst setLocation [median $xs] [median $ys]
+    $inst setPlacementStatus PLACED
+  }
+  set unplaced $left
+}
+if {[llength $unplaced] > 0} { error "no place found for [llength $unplaced] new cells" }
 
 # ----------------------------------------------------------------------
 # Legal places for the new cells
@@ -327,7 +468,7 @@ dict for {name value} $touched {
   }
   incr rerouted
 }
-puts "eco: [llength $added] cells added, [llength $removed] removed, $rerouted nets to route"
+puts "eco: [llength $added] cells added, $rerouted nets to route"
 
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 estimate_parasitics -global_routing

@@ -1,0 +1,172 @@
+# ----------------------------------------------------------------------
+# guard_edits.tcl  Switching guard gates, reconnections and flops
+# ----------------------------------------------------------------------
+
+# Sourced by eco.tcl on the routed base database. Every tap is a net of
+# the base found by query from a register that synthesis kept by name.
+# The decision terms of the guard revision reach their sinks through
+# these points:
+#   take_next, walk_end and runs   dwell_last gated by !guard_active
+#   step and consume               the selected ready term, gated per entry
+#   dwell counter enable           runs gated by !hold
+#   underflow event                gated by !guard_next
+#   lane clock gates               enable ORed with guard_active
+
+# ----------------------------------------------------------------------
+# Base nets
+# ----------------------------------------------------------------------
+
+set ready_entry0  [q_net u_scheduler.ready_entry0]
+set ready_next    [q_net u_scheduler.ready_next]
+set ready_current [q_net u_scheduler.ready_current]
+set dwell_last    [q_net u_scheduler.dwell_last]
+set running       [q_net u_scheduler.running]
+
+# The FIFO gate's step_possible term reads all three ready registers.
+set step_possible_gate [only "step_possible gate" [common_loads [list $ready_entry0 $ready_next $ready_current]]]
+set decision [pin_net $step_possible_gate B1]
+
+# Entry select: entry 0 and next entry in one cell, current entry in another
+set entry_select [only "entry 0 select" [other_loads $ready_entry0 $step_possible_gate]]
+set current_select [only "current entry select" [other_loads $ready_current $step_possible_gate]]
+if {[lsearch -exact [input_nets $entry_select] $ready_next] < 0} {
+  error "the entry 0 select does not read ready_next"
+}
+set entry_ready_n [output_net $entry_select]
+set current_ready_n [output_net $current_select]
+set selected_ready [output_net [only "selected ready" [common_loads [list $entry_ready_n $current_ready_n]]]]
+
+# The current entry is selected unless the decision switches entries.
+set current_chosen [only "current entry choice" [lsearch -all -inline -exact -not [input_nets $current_select] $ready_current]]
+set switch_driver [driver $current_chosen]
+if {![is_inverter $switch_driver]} { error "the current entry choice is not an inverted switch" }
+set switch [only "switch" [input_nets $switch_driver]]
+
+# Running decision without a superframe switch (decision, enable, no
+# pending strobe, running): the term that reads running and meets
+# dwell_last in the advance gate
+set dwell_last_loads [logic_loads $dwell_last]
+set dwell_last_buffer [only "dwell_last buffer" $dwell_last_loads]
+set dwell_last_buffered [output_net [$dwell_last_buffer getInst]]
+set running_terms {}
+foreach iterm [logic_loads $running] {
+  lappend running_terms [output_net [$iterm getInst]]
+}
+set advance_inputs {}
+foreach iterm [logic_loads $dwell_last_buffered] {
+  lappend advance_inputs {*}[input_nets [$iterm getInst]]
+}
+set running_decision [only "running decision" [intersection $running_terms $advance_inputs]]
+
+# Runs, on the dwell registers' enable pins
+set runs [pin_net [register u_scheduler.dwell_last] DE]
+
+# Underflow: the load of the selected ready term that is a NOR with !runs
+set underflow_gate ""
+foreach iterm [logic_loads $selected_ready] {
+  if {[string match *__nor2_* [[[$iterm getInst] getMaster] getName]]} {
+    lappend underflow_gate [$iterm getInst]
+  }
+}
+set underflow_term [output_net [only "underflow NOR" $underflow_gate]]
+
+# Host side: the CTRL write strobe is the term that the enable register's
+# next state and its write-data gate share.
+set enable_next [driver [pin_net [register u_regs.enable] D]]
+set shared {}
+foreach net [input_nets $enable_next] {
+  set inner [driver $net]
+  if {$inner ne "NULL"} { lappend shared {*}[input_nets $inner] }
+}
+set ctrl_write [only "CTRL write" [intersection [input_nets $enable_next] $shared]]
+
+# The serve term of the crossing reads the four handshake registers.
+set serve_n [output_net [only "serve" [common_loads [list \
+  [q_net u_regs.acknowledge] [q_net u_regs.unready] [q_net u_regs.reading] [q_net u_regs.u_request_sync.q]]]]]
+
+set scheduler_reset [pin_net [register u_scheduler.running] RESET_B]
+set regs_reset [pin_net [register u_regs.enable] RESET_B]
+
+# ----------------------------------------------------------------------
+# CTRL.GUARD
+# ----------------------------------------------------------------------
+
+for {set bit 0} {$bit < 4} {incr bit} {
+  set guard_flop [flop "u_regs.guard\[$bit\]" u_regs $regs_reset]
+  set guard($bit) [[data_output $guard_flop] getNet]
+  set data [q_net "u_ahb.hold_write_data\[[expr {$bit + 8}]\]"]
+  connect $guard_flop D [gate guard_write_$bit mux2_1 A0 $guard($bit) A1 $data S $ctrl_write]
+}
+
+# Read back in bits 11:8: the old response holds 0 there for CTRL.
+set ctrl_offset [gate ctrl_offset nor4_1 A [q_net u_ahb.hold_address\[2\]] B [q_net u_ahb.hold_address\[3\]] \
+  C [q_net u_ahb.hold_address\[4\]] D [q_net u_ahb.hold_address\[5\]]]
+set ctrl_serve [gate ctrl_serve and2b_1 A_N $serve_n B $ctrl_offset]
+for {set bit 0} {$bit < 4} {incr bit} {
+  set response [register "u_regs.response_data\[[expr {$bit + 8}]\]"]
+  set old [pin_net $response D]
+  connect $response D [gate guard_read_$bit a21o_1 A1 $ctrl_serve A2 $guard($bit) B1 $old]
+}
+
+# ----------------------------------------------------------------------
+# Guard count and flag
+# ----------------------------------------------------------------------
+
+set active_flop [flop u_scheduler.guard_active u_scheduler $scheduler_reset]
+set guard_active [[data_output $active_flop] getNet]
+for {set bit 0} {$bit < 4} {incr bit} {
+  set count_flop($bit) [flop "u_scheduler.guard_count\[$bit\]" u_scheduler $scheduler_reset]
+  set count($bit) [[data_output $count_flop($bit)] getNet]
+}
+
+set guard_set [gate guard_set or4_1 A $guard(0) B $guard(1) C $guard(2) D $guard(3)]
+set guard_more [gate guard_more o31a_1 A1 $count(1) A2 $count(2) A3 $count(3) B1 $guard_active]
+set hold [gate hold and2_1 A $running_decision B $guard_active]
+set guard_next [gate guard_next a22o_1 A1 $switch A2 $guard_set B1 $running_decision B2 $guard_more]
+
+connect $active_flop D [gate guard_active_next mux2_1 A0 $guard_active A1 $guard_next S $decision]
+
+# Count less one
+set less(0) [gate count_less_0 inv_1 A $count(0)]
+set less(1) [gate count_less_1 xnor2_1 A $count(1) B $count(0)]
+set borrow_2 [gate count_borrow_2 or2_1 A $count(0) B $count(1)]
+set less(2) [gate count_less_2 xnor2_1 A $count(2) B $borrow_2]
+set borrow_3 [gate count_borrow_3 or3_1 A $count(0) B $count(1) C $count(2)]
+set less(3) [gate count_less_3 xnor2_1 A $count(3) B $borrow_3]
+
+# Load at a switch, count down in a hold, clear otherwise
+for {set bit 0} {$bit < 4} {incr bit} {
+  set load [gate count_load_$bit a22o_1 A1 $switch A2 $guard($bit) B1 $hold B2 $less($bit)]
+  connect $count_flop($bit) D [gate count_next_$bit mux2_1 A0 $count($bit) A1 $load S $decision]
+}
+
+# ----------------------------------------------------------------------
+# Decision
+# ----------------------------------------------------------------------
+
+# No advance and no count during a guard
+connect_loads $dwell_last_loads [gate dwell_last_open and2b_1 A_N $guard_active B $dwell_last]
+
+# No step at a guarded switch, nor in a guard period before the last
+set loads [logic_loads $entry_ready_n]
+connect_loads $loads [gate entry_blocked or2_1 A $entry_ready_n B $guard_set]
+set loads [logic_loads $current_ready_n]
+connect_loads $loads [gate current_blocked or2_1 A $current_ready_n B $guard_more]
+
+# The dwell count holds through a guard.
+set loads [dwell_enable_loads $runs]
+connect_loads $loads [gate dwell_enable and2b_1 A_N $hold B $runs]
+
+# No underflow in a guard
+set loads [logic_loads $underflow_term]
+connect_loads $loads [gate underflow_open and2b_1 A_N $guard_next B $underflow_term]
+
+# ----------------------------------------------------------------------
+# Lane clocks
+# ----------------------------------------------------------------------
+
+for {set lane 0} {$lane < 8} {incr lane} {
+  set clock_gate [find_inst "u_lane_gate\\\[$lane\\\].u_cell"]
+  set old [pin_net $clock_gate GATE]
+  connect $clock_gate GATE [gate lane_enable_$lane or2_1 A $old B $guard_active]
+}
