@@ -104,7 +104,9 @@ $(ECO_FINAL).def: $(ECO_FINAL).odb ;
 $(ECO_REPORTS)/eco.rpt: $(ECO_FINAL).odb eco/eco_report.py
 	python3 eco/eco_report.py --base $(BASE_DEF) --eco $(ECO_FINAL).def --report $@ --frozen $(ECO_DIR)/frozen.toml
 
-eco-final: $(ECO_FINAL).def $(ECO_REPORTS)/eco.rpt
+# The netlist of the patched RTL is the reference of sign-off and of the
+# equivalence job.
+eco-final: $(ECO_FINAL).def $(ECO_REPORTS)/eco.rpt $(ECO_NETLIST)
 
 # ======================================================================
 # GDS

@@ -347,6 +347,19 @@ proc connect_loads {iterms net} {
 
 source [file dirname [info script]]/guard_edits.tcl
 
+# Each new cell with the nets on its pins
+set report [open $report_dir/eco_edits.rpt w]
+foreach inst $added {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend pins "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
+    }
+  }
+  puts $report [format "%-44s %-28s %s" [$inst getName] [[$inst getMaster] getName] [join $pins " "]]
+}
+close $report
+
 # Each new cell starts at the median of the cells that share its nets,
 # those of the base first, then the new ones placed so far.
 proc median {values} {
