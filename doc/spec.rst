@@ -962,41 +962,65 @@ with ``first_column``, so no value from the guard is added to it.
 16.5 Size and layout
 --------------------
 
-The change is estimated below in sky130hd cells before buffering.
+The layout ECO is the hand-written script ``eco/guard_edits.tcl`` on the
+routed base database (run record r17). It finds every tap by query from a
+register that synthesis kept by name, and changes the decision at the points
+listed below, ahead of its fan-out, so the sinks of the decision (the dwell
+counter, the table index, the FIFO pointers and occupancy, the step window,
+the underflow count and the port-1 inputs of the SRAMs) keep their base
+logic.
+
+=========================  ===============================  ==========================================
+Point                      Change                           Terms of section 16.3 that it carries
+=========================  ===============================  ==========================================
+``dwell_last`` output      AND with ``!guard_active``       ``advance``, ``take_next``, ``walk_end``,
+                                                            ``runs``, ``switched``, the entry select
+Entry 0 and next ready     blocked by ``guard_set``         ``step`` and ``consume`` at a switch
+Current ready              blocked by ``guard_active`` and  ``step`` and ``consume`` in a hold
+                           ``guard_count`` of 2 or more
+Dwell counter enable       AND with ``!hold``               dwell count held through a guard
+Underflow term             AND with ``!guard_next``         ``underflow_event``
+Lane gate enables          OR with ``guard_active``         ``lane_enable[b]``
+=========================  ===============================  ==========================================
+
+With ``dwell_last`` gated, a guard period is an ordinary period of the dwell
+to the base's decision logic. ``runs`` then includes ``hold`` and ``advance``
+leaves it out, as section 16.3 requires, but the dwell counter would count the
+period, which its gated enable prevents. The ready terms are blocked with
+decodes of flops alone, because ``guard_next`` depends on the entry switch and
+would lengthen the step path. In every period that runs, the blocked term of
+the selected entry equals ``selected_ready & !guard_next``, so ``step`` and
+``consume`` are those of section 16.3. ``step_possible`` keeps the unblocked
+ready terms, as the patched RTL does. The patched RTL therefore needed no
+restatement.
+
+The ECO adds the cells below, nine flops and 42 logic cells before repair.
 
 ============================================  =====  ===========
 Logic                                         Flops  Logic cells
 ============================================  =====  ===========
 GUARD, CTRL write and read-back               4      10
-``guard_count`` and ``guard_active``          5      15
-Decision terms                                0      10
+``guard_count``, ``guard_active`` and terms   5      19
+Decision points                               0      5
 Lane enables                                  0      8
-Total                                         9      43
+Total                                         9      42
 ============================================  =====  ===========
 
 This is one flop more than the requirements' estimate of eight, for the
-registered ``guard_active``. Synthesis of the changed modules alone gave nine
-flops and about 31 logic cells, but the new terms feed the decision, whose
-result reaches 232 sinks: the dwell counter, the table index, the FIFO
-pointers and occupancy, the step window, the underflow count, the lane gate
-enables and the port-1 inputs of the coefficient and FIFO SRAMs.
+registered ``guard_active``. Repair added 16 buffers for slew and load on the
+new nets, among them the four write-data taps in the host band, so 67 cells
+are added and none is moved, resized or removed, against the requirements'
+300. The nine flops take the clock leaf of the nearest flop of their module
+and join scan chain 1 (219 flops), and the hclk chain keeps its 105. The
+longer chain is the only change at ``scan_out`` in shift mode. SRAM
+placement, the clock tree and the power grid are those of the base revision,
+which the sign-off configuration of the guard revision holds to the base's
+routed layout.
 
-The layout ECO (run record r13) matches every net of the synthesized netlist
-of the patched RTL to a net of the routed base database by structure or by a
-proved function, copies only the logic that has no match, patches a changed
-cone where a proof allows it, and sweeps the base cells that then drive
-nothing. It adds 588 cells, nine of them flops, removes 430, and repair adds
-84 buffers on the new nets, so 673 cells are added or moved in all (antenna
-diodes aside, as sign-off counts them), against the requirements' 300. Most
-of the excess is the FIFO occupancy counters, whose adders are copied
-because no single net of the base takes the new consume term. That miss is
-listed as open. A copy of the whole changed cones was also built and proved
-equal, but added 2,461 cells. The nine flops take the clock leaf of the
-nearest flop of their module and join scan chain 1 (219 flops), and the hclk
-chain keeps its 105. The longer chain is the only change at ``scan_out`` in
-shift mode. SRAM placement, the clock tree and the power grid are those of
-the base revision, which the sign-off configuration of the guard revision
-holds to the base's routed layout.
+Two earlier layouts matched the synthesized netlist of the patched RTL to the
+base database automatically and copied what had no match. They added 673 and
+2,461 cells, because the new step term had no single net in the base and the
+FIFO occupancy counters' adders were copied (run record r13).
 
 16.6 Limits
 -----------
@@ -1010,8 +1034,9 @@ symbol taken at D0-9 that waits through a guard of 15 and its restart leaves
 runs program a guard of 0. At that value ``guard_active`` stays 0 from reset,
 every new term is inactive and the lane enables are those of the base
 revision, so the idle condition of section 12 is unchanged. The decision path
-gains at most one gate on the step term and one input on the advance term,
-which is an estimate until the ECO layout is timed.
+gains one gate on ``dwell_last`` and one on each ready term. In the ECO
+layout of run r17 its worst slack at ss is 2.95 ns against the base's 3.05
+ns, and that of the lane gate enables 5.45 ns against 5.55 ns.
 
 16.7 Verification
 -----------------
