@@ -38,6 +38,9 @@ r15    b03ab17    release base  +1.216    0        +0.125    \-        0      21
 r15    b03ab17    release ECO   +0.826    0        +0.100    \-        0      229,043    `r13-guard-eco.rst`_
 r16    14b2b52    release base  +1.216    0        +0.125    \-        0      214,417    `r13-guard-eco.rst`_
 r16    14b2b52    release ECO   +1.214    0        +0.124    \-        0      216,519    `r13-guard-eco.rst`_
+r17    c9d75b3    ECO routed    +0.980    0        +0.129    0         0      215,139    `r17-guard-eco-points.rst`_
+r17    c9d75b3    ECO sign-off  +1.216    0        +0.125    \-        0      215,139    `r17-guard-eco-points.rst`_
+r18    7fee751    ECO sign-off  +1.216    0        +0.125    \-        0      215,139    `r17-guard-eco-points.rst`_
 =====  =========  ============  ========  =======  ========  ========  =====  =========  ======================================
 
 .. _r01-first-synthesis.rst: r01-first-synthesis.rst
@@ -47,3 +50,4 @@ r16    14b2b52    release ECO   +1.214    0        +0.124    \-        0      21
 .. _r09-whole-signoff.rst: r09-whole-signoff.rst
 .. _r12-base-freeze.rst: r12-base-freeze.rst
 .. _r13-guard-eco.rst: r13-guard-eco.rst
+.. _r17-guard-eco-points.rst: r17-guard-eco-points.rst

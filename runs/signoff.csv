@@ -28,17 +28,17 @@ sifnos_bhp_eco,bench_idle_end_ns,55483.2
 sifnos_bhp_eco,bench_idle_start_ns,34483.2
 sifnos_bhp_eco,bench_latency_cycles,19
 sifnos_bhp_eco,bench_vector_cycles,8
-sifnos_bhp_eco,cell_area_um2,216519
+sifnos_bhp_eco,cell_area_um2,215139
 sifnos_bhp_eco,core_area_um2,4.60708e+06
 sifnos_bhp_eco,die_area_um2,4.69888e+06
-sifnos_bhp_eco,eco_cells,673
+sifnos_bhp_eco,eco_cells,67
 sifnos_bhp_eco,excepted_endpoints,2656
 sifnos_bhp_eco,exceptions,28
-sifnos_bhp_eco,hold_slack_ns,0.124482
+sifnos_bhp_eco,hold_slack_ns,0.124953
 sifnos_bhp_eco,max_delays_ns,12.5
 sifnos_bhp_eco,period_ns,12.5
-sifnos_bhp_eco,power_mw,100.487
-sifnos_bhp_eco,setup_slack_ns,1.21431
+sifnos_bhp_eco,power_mw,100.447
+sifnos_bhp_eco,setup_slack_ns,1.21625
 sifnos_bhp_eco,synth_cells,17604
 sifnos_bhp_eco,timed_endpoints,9133
-sifnos_bhp_eco,wire_length_um,1.69402e+06
+sifnos_bhp_eco,wire_length_um,1.65664e+06
