@@ -87,8 +87,8 @@ foreach inst [$block getInsts] {
   dict set status [$inst getName] [$inst getPlacementStatus]
 }
 
-# The held SRAM pin drivers stay, but their inputs may take a new cone.
-# They are held again after repair.
+# The held SRAM pin drivers are released for the edits and held again
+# after repair.
 set held_cells {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
@@ -301,7 +301,7 @@ proc dwell_enables {iterm} {
   return [expr {$reached > 0 ? $reached : -1000}]
 }
 
-# A new cell and its output net, both named after the function
+# A new cell and its output net, named after the function
 proc gate {name master args} {
   global block db added
   set cell [$db findMaster sky130_fd_sc_hd__$master]
@@ -319,8 +319,8 @@ proc gate {name master args} {
   return $net
 }
 
-# A new register, named as synthesis names it; clock and scan follow once
-# it is placed
+# A new register under the name that synthesis gives it. Its clock and
+# scan follow once it is placed.
 proc flop {name module reset} {
   global block db added flops
   set escaped [string map {\[ \\[ \] \\]} $name]
@@ -491,7 +491,7 @@ report_corner_timing $report_dir/eco_gr_before.rpt
 # Timing repair of what the ECO changed
 # ----------------------------------------------------------------------
 
-# The new cells come at the drive strength of synthesis and take over
+# The new cells come at their smallest drive strength and may take over
 # nets that repair had buffered. Repair may size and buffer only them and
 # the nets that they touch: every other cell and net of the base is held.
 set held {}

@@ -2,16 +2,6 @@
 # guard_edits.tcl  Switching guard gates, reconnections and flops
 # ----------------------------------------------------------------------
 
-# Sourced by eco.tcl on the routed base database. Every tap is a net of
-# the base found by query from a register that synthesis kept by name.
-# The decision terms of the guard revision reach their sinks through
-# these points:
-#   take_next, walk_end and runs   dwell_last gated by !guard_active
-#   step and consume               the selected ready term, gated per entry
-#   dwell counter enable           runs gated by !hold
-#   underflow event                gated by !guard_next
-#   lane clock gates               enable ORed with guard_active
-
 # ----------------------------------------------------------------------
 # Base nets
 # ----------------------------------------------------------------------
@@ -42,9 +32,8 @@ set switch_driver [driver $current_chosen]
 if {![is_inverter $switch_driver]} { error "the current entry choice is not an inverted switch" }
 set switch [only "switch" [input_nets $switch_driver]]
 
-# Running decision without a superframe switch (decision, enable, no
-# pending strobe, running): the term that reads running and meets
-# dwell_last in the advance gate
+# Running decision without a pending strobe, which meets dwell_last in the
+# advance gate
 set dwell_last_loads [logic_loads $dwell_last]
 set dwell_last_buffer [only "dwell_last buffer" $dwell_last_loads]
 set dwell_last_buffered [output_net [$dwell_last_buffer getInst]]

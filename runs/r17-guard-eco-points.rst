@@ -137,9 +137,8 @@ figures of r16 (673 cells). The lines below are from its report::
           fail eco_cells: 67, recorded as 673 (within 13.5)
           fail wire_length_um: 1.6566e+06, recorded as 1.694e+06 (within 3.39e+04)
 
-With the row removed (commit 58414c8), the second (r18 on commit 7fee751,
-with ``--record``,
-35 minutes) gave SIGNOFF PASS::
+With the row removed (commit 58414c8), the second (r18 on commit 7fee751, with
+``--record``, 35 minutes) gave SIGNOFF PASS::
 
   figures: synth_cells=17604 cell_area_um2=2.1514e+05 setup_slack_ns=1.2162
   hold_slack_ns=0.12495 eco_cells=67
