@@ -74,7 +74,7 @@ SRAMs' assumed 6 mW each, so they are estimates.
 Revision   VDD                VSS                 Run
 =========  =================  ==================  =======================
 Base       1.57 % (28.2 mV)   1.30 % (23.3 mV)    r12
-Guard      1.57 % (28.2 mV)   1.30 % (23.3 mV)    r16
+Guard      1.57 % (28.2 mV)   1.30 % (23.3 mV)    r18
 =========  =================  ==================  =======================
 
 At full load the standard cells draw 33.5 mW at the typical corner (r12) and
@@ -91,7 +91,7 @@ bring each clock to the block's pin earlier than to its own flops by the
 insertion delay listed below. The figures are sign-off's mean arrivals at
 the base revision's registers (r12). The guard revision's tree is the base's,
 with nine more flops on its leaves, and sign-off read its mean arrival of
-sym_clk at ss as 3.15 ns (r16).
+sym_clk at ss as 3.14 ns (r18).
 
 =========  =======  ==============  ==============  ==============  ===========
 Clock      Period   ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95    Skew (ss)

@@ -74,14 +74,18 @@ base's own logic:
 
 The patched RTL was not restated, because these points carry its terms
 exactly. The report ``eco_edits.rpt`` of the ECO stage lists every new cell
-with the nets on its pins.
+with the nets on its pins. Each query stops the script unless it finds exactly
+what it expects. Started on the guard revision's own routed database, as a
+wrong input, the script stopped at the query of ``selected_ready`` (``expected
+one selected ready, found 0``), because the ready halves there feed the new
+blocking gates.
 
 Result
 ------
 
-The ECO added 51 cells, nine of them flops, and rerouted 92 nets.
-Repair found 15 slew and 5 load violations on 16 new or extended nets (the
-four write-data taps in the host band, the GUARD outputs, the CTRL decode,
+The ECO added 51 cells, nine of them flops, and rerouted 92 nets. Repair found
+15 slew and 5 load violations on 16 new or extended nets (the four write-data
+taps in the host band, the GUARD outputs, the CTRL decode and its serve term,
 ``guard_active``, three decrement terms and two lane enables) and added one
 buffer on each. The figures of r13's kept attempt and of this one are listed
 below, from the ECO reports and the flow's final reports.
@@ -154,3 +158,34 @@ reset, and two in the logic of ``guard_active``, spec section 16.7). The
 mutants run on the RTL, which this ECO did not change.
 Setup and hold at sign-off moved from r16's +1.214 ns and +0.124 ns to
 +1.216 ns and +0.125 ns, those of the base revision.
+
+Release run
+-----------
+
+Run r19 was ``make release`` from a clean checkout of commit 25afb9e, with
+an empty HOME: both revisions rebuilt to GDS with their views, shift-mode
+timing models included, the sign-off command with its release bars on each,
+side by side at 6 threads a revision (33 minutes), and every own check. The
+lines below are from its reports::
+
+  SIGNOFF PASS sifnos_bhp: 30 passed; not applicable: lock, frozen,
+  levels, faults
+  figures: synth_cells=17604 cell_area_um2=2.1514e+05 setup_slack_ns=1.2162
+  hold_slack_ns=0.12495 eco_cells=67
+  SIGNOFF PASS sifnos_bhp_eco: 31 passed; not applicable: lock, levels,
+  faults
+
+The base revision's routed DEF is byte for byte that of r16 and of the
+working build, and the guard revision's that of r17. The own checks of both
+passed: scan flush, four-state, gate enables, idle power (10.22 % and
+10.35 %), clock tree report, feed points, floorplan, the guard revision's
+grid, frozen list and equivalence job (EQUIVALENT), and the view checks of
+both, with 16 arcs a mode and corner.
+
+Not checked
+-----------
+
+No other choice of patch points was laid out. The new cells are placed at
+the median of the cells that share their nets, which was not tuned: the
+GUARD flops sit between the host band and the scheduler, and the 16 repair
+buffers on their long nets might be fewer with other places.

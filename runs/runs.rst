@@ -41,6 +41,8 @@ r16    14b2b52    release ECO   +1.214    0        +0.124    \-        0      21
 r17    c9d75b3    ECO routed    +0.980    0        +0.129    0         0      215,139    `r17-guard-eco-points.rst`_
 r17    c9d75b3    ECO sign-off  +1.216    0        +0.125    \-        0      215,139    `r17-guard-eco-points.rst`_
 r18    7fee751    ECO sign-off  +1.216    0        +0.125    \-        0      215,139    `r17-guard-eco-points.rst`_
+r19    25afb9e    release base  +1.216    0        +0.125    \-        0      214,417    `r17-guard-eco-points.rst`_
+r19    25afb9e    release ECO   +1.216    0        +0.125    \-        0      215,139    `r17-guard-eco-points.rst`_
 =====  =========  ============  ========  =======  ========  ========  =====  =========  ======================================
 
 .. _r01-first-synthesis.rst: r01-first-synthesis.rst
