@@ -161,8 +161,8 @@ func    sym_data[0], hwdata[0], vec_strobe, hrdata[0]
 shift   scan_in[0], scan_in[7], scan_out[0], scan_out[7]
 ======  ==================================================
 
-The results for the views of the base revision's routed database are listed
-below. Each corner and mode has 16 arcs, setup and hold at the two inputs
+The results of run r19 are listed below. They are the same to 0.1 ps for both
+revisions. Each corner and mode has 16 arcs, setup and hold at the two inputs
 and the late and early delay at the two outputs, each for both edges. Setup
 and hold agreed within 0.1 ps everywhere, and every output arc of the models
 is faster than flat timing. The last column gives the largest share of its
