@@ -55,8 +55,12 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 
 # Outline on the site and row grid
-set core_width  [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+if {$core_size eq ""} {
+  set core_width  [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
+  set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+} else {
+  lassign $core_size core_width core_height
+}
 set core_x0     [expr {$site_width * ceil($core_margin / $site_width)}]
 set core_y0     [expr {$row_height * ceil($core_margin / $row_height)}]
 set core_x1     [expr {$core_x0 + $core_width}]

@@ -55,7 +55,7 @@ proc supply_bars {inst net_type} {
   return $bars
 }
 
-proc feed_edge {inst net edge} {
+proc feed_edge {inst net edge {offset 0.0}} {
   global feed_bus_start feed_bus_height feed_stub_reach feed_bar_overlap strap_layer
   set tech  [[ord::get_db] getTech]
   set bus   [$tech findLayer met3]
@@ -68,9 +68,9 @@ proc feed_edge {inst net edge} {
   set left  [lindex [lsort -integer [lmap bar $bars { lindex $bar 0 }]] 0]
   set right [lindex [lsort -integer [lmap bar $bars { lindex $bar 2 }]] end]
   if {$edge eq "north"} {
-    set bus_y0 [expr {[$box yMax] + [dbu $feed_bus_start]}]
+    set bus_y0 [expr {[$box yMax] + [dbu $feed_bus_start] + [dbu $offset]}]
   } else {
-    set bus_y0 [expr {[$box yMin] - [dbu $feed_bus_start] - [dbu $feed_bus_height]}]
+    set bus_y0 [expr {[$box yMin] - [dbu $feed_bus_start] - [dbu $feed_bus_height] - [dbu $offset]}]
   }
   odb::dbSBox_create $swire $bus $left $bus_y0 $right [expr {$bus_y0 + [dbu $feed_bus_height]}] STRIPE
 
@@ -78,9 +78,9 @@ proc feed_edge {inst net edge} {
     lassign $bar x0 y0 x1 y1
     if {$edge eq "north"} {
       set from [expr {$y1 - [dbu $feed_bar_overlap]}]
-      set to   [expr {[$box yMax] + [dbu $feed_stub_reach]}]
+      set to   [expr {[$box yMax] + [dbu $feed_stub_reach] + [dbu $offset]}]
     } else {
-      set from [expr {[$box yMin] - [dbu $feed_stub_reach]}]
+      set from [expr {[$box yMin] - [dbu $feed_stub_reach] - [dbu $offset]}]
       set to   [expr {$y0 + [dbu $feed_bar_overlap]}]
     }
     odb::dbSBox_create $swire $stub $x0 $from $x1 $to STRIPE
@@ -94,6 +94,13 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
   feed_edge $inst $power north
   feed_edge $inst $ground south
+}
+
+# Second feeds, VSS north and VDD south, where the drop needs them
+foreach name $fed_both_ends {
+  set inst [find_macro $block $name]
+  feed_edge $inst $ground north $second_bus_offset
+  feed_edge $inst $power south $second_bus_offset
 }
 
 # ----------------------------------------------------------------------

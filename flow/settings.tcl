@@ -48,6 +48,10 @@ set utilization       0.46
 set aspect            1.3
 set core_margin       10.0
 
+# Width and height of a core that is given, not derived from the
+# utilization
+set core_size         {}
+
 set host_band         200.0
 set north_channel     60.0
 set west_channel      40.0
@@ -103,6 +107,11 @@ set feed_stub_reach   5.0
 set feed_bar_overlap  2.0
 set feed_notch_margin 0.6
 
+# SRAMs whose bars are fed at both ends: a second bus of the other net
+# beside each edge, this far beyond the first
+set fed_both_ends     {}
+set second_bus_offset 3.0
+
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
@@ -155,3 +164,12 @@ set antenna_rounds    5
 set decap_cells       {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
                        sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
 set fill_cells        {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# ----------------------------------------------------------------------
+# Revision
+# ----------------------------------------------------------------------
+
+# A revision's own file changes some of the values above.
+if {[info exists ::env(REVISION_SETTINGS)] && $::env(REVISION_SETTINGS) ne ""} {
+  source $::env(REVISION_SETTINGS)
+}

@@ -12,6 +12,7 @@ import tomllib
 
 UTILIZATION_PCT = 46.0
 UTILIZATION_TOLERANCE = 1.5
+MAX_GIVEN_UTILIZATION_PCT = 50.0
 ASPECT = 1.3
 ASPECT_TOLERANCE = 0.02
 CHANNEL_TOLERANCE = 0.5
@@ -31,9 +32,9 @@ class InputError(Exception):
 # Flow settings
 # ======================================================================
 
-def read_settings(path):
+def read_settings(path, values=None):
     """Reads the plain 'set NAME VALUE' lines of a Tcl settings file."""
-    values = {}
+    values = {} if values is None else values
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.strip()
@@ -282,11 +283,22 @@ def check_outline(design, library, settings, report):
     utilization = 100.0 * area / (width * height)
     aspect = width / height
 
-    report.item("utilization setting", abs(setting(settings, "utilization", float) * 100.0 - UTILIZATION_PCT) < 1e-6,
-                f"{setting(settings, 'utilization', float) * 100.0:.1f} %")
+    # A revision with a given core keeps that outline, and its
+    # utilization follows from its cells.
+    given = setting(settings, "core_size").split()
+    if given:
+        size = [float(value) for value in given]
+        report.item("given core", abs(width - size[0]) < 1e-3 and abs(height - size[1]) < 1e-3,
+                    f"{width:.2f} x {height:.2f} um against {size[0]:.2f} x {size[1]:.2f}")
+        report.item("utilization", utilization <= MAX_GIVEN_UTILIZATION_PCT,
+                    f"{utilization:.2f} % (at most {MAX_GIVEN_UTILIZATION_PCT:.0f} % in a given core)")
+    else:
+        report.item("utilization setting",
+                    abs(setting(settings, "utilization", float) * 100.0 - UTILIZATION_PCT) < 1e-6,
+                    f"{setting(settings, 'utilization', float) * 100.0:.1f} %")
+        report.item("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
+                    f"{utilization:.2f} % (cells, taps and macros over {width:.2f} x {height:.2f} um)")
     report.item("aspect setting", abs(setting(settings, "aspect", float) - ASPECT) < 1e-6, settings["aspect"])
-    report.item("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
-                f"{utilization:.2f} % (cells, taps and macros over {width:.2f} x {height:.2f} um)")
     report.item("aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE, f"{aspect:.3f}")
     return core
 
@@ -661,7 +673,8 @@ def check_drivers(design, library, settings, macros, report):
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed sifnos_bhp DEF to its floorplan and scan targets.")
     parser.add_argument("def_file", help="placed DEF")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="settings files in the order the flow reads them; default flow/settings.tcl")
     parser.add_argument("--limits", default="signoff/sifnos_bhp.limits.toml")
     parser.add_argument("--views", help="run-time SRAM LEFs; default the views folder beside the DEF")
     arguments = parser.parse_args()
@@ -669,7 +682,9 @@ def main():
     os.environ.setdefault("BUILD_DIR", os.path.dirname(os.path.abspath(arguments.def_file)))
     report = Report()
     try:
-        settings = read_settings(arguments.settings)
+        settings = {}
+        for path in arguments.settings or ["flow/settings.tcl"]:
+            read_settings(path, settings)
         with open(arguments.limits, "rb") as handle:
             limits = tomllib.load(handle)
         if "routing" not in limits or "top_layer" not in limits["routing"]:

@@ -147,6 +147,7 @@ def main():
     parser.add_argument("--handoff", required=True, help="folder of the SPEF")
     parser.add_argument("--standalone", required=True, help="folder of the stand-alone SDC")
     parser.add_argument("--constraints", required=True, help="folder of the sign-off SDC")
+    parser.add_argument("--sdc-stem", default=DESIGN, help="sign-off SDC files are STEM_MODE.sdc")
     parser.add_argument("--work", required=True)
     options = parser.parse_args()
     started = time.time()
@@ -155,7 +156,7 @@ def main():
         jobs = []
         for mode in MODES:
             for corner in CORNERS:
-                signoff_sdc = os.path.join(options.constraints, f"{DESIGN}_{mode}.sdc")
+                signoff_sdc = os.path.join(options.constraints, f"{options.sdc_stem}_{mode}.sdc")
                 standalone_sdc = os.path.join(options.standalone, f"{DESIGN}_{mode}_{corner}.sdc")
                 for path in (signoff_sdc, standalone_sdc):
                     if not os.path.isfile(path):
