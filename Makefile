@@ -9,8 +9,13 @@ SHELL       := /bin/bash
 
 DESIGN    := sifnos_bhp
 THREADS   ?= 6
-BUILD_DIR := build/$(DESIGN)
-CONFIG    := signoff/$(DESIGN).toml
+
+# The base revision, or the 100 MHz speed grade with REVISION=sifnos_bhp_100.
+# The guard revision is built from the base one (eco/eco.mk).
+GRADE     := sifnos_bhp_100
+REVISION  ?= $(DESIGN)
+BUILD_DIR := build/$(REVISION)
+CONFIG    := signoff/$(REVISION).toml
 
 PDK_ROOT  ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -25,22 +30,25 @@ comma := ,
 # ======================================================================
 
 RTL        := $(sort $(wildcard rtl/*.sv))
+RTL_READY  :=
+DESIGN_JSON := design.json
+GATE_ENABLE_FLAGS :=
 BENCH_TOP  := bhp_tb
 BENCH      := model/bhp_model.sv tb/bhp_tb.sv
-FUNC_SDC   := constraints/$(DESIGN)_func.sdc
+FUNC_SDC   := constraints/$(REVISION)_func.sdc
 SDC_HELPER := /opt/signoff/sdc.tcl
 
 KIT_LIBS    := $(PDK_ROOT)/sky130A/libs.ref
 SLOW_LIB    := $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIBS   := $(SRAM_MACROS:%=$(BUILD_DIR)/lib/%_TT_1p8V_25C.lib)
-SHIFT_SDC   := constraints/$(DESIGN)_shift.sdc
+SHIFT_SDC   := constraints/$(REVISION)_shift.sdc
 KIT_EXCLUDE := $(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells
 
 # A stage script with the flow files that it sources, followed down
 flow_files = $(foreach file,$(1),$(file) $(call flow_files,$(addprefix flow/,$(shell \
     sed -n 's|^ *source .*/\([A-Za-z0-9_]*\.tcl\) *$$|\1|p' $(file)))))
-stage_files = $(sort $(call flow_files,flow/$(1).tcl))
+stage_files = $(sort $(call flow_files,flow/$(1).tcl) $(REVISION_SETTINGS))
 
 # ======================================================================
 # Build products
@@ -58,6 +66,19 @@ ROUTE         := $(BUILD_DIR)/route
 FINAL         := $(BUILD_DIR)/final
 FINAL_DEF     := $(FINAL).def
 FINAL_GDS     := $(FINAL).gds
+
+# Layout settings of a revision, read after flow/settings.tcl
+REVISION_SETTINGS :=
+
+ifeq ($(REVISION),$(GRADE))
+include grade/grade.mk
+else ifneq ($(REVISION),$(DESIGN))
+$(error REVISION is $(DESIGN) or $(GRADE))
+endif
+
+export REVISION_SETTINGS
+FLOORPLAN_FLAGS := --settings flow/settings.tcl $(REVISION_SETTINGS:%=--settings %) \
+    --limits signoff/$(REVISION).limits.toml
 
 include tools/tools.mk
 
@@ -93,7 +114,7 @@ $(BUILD_DIR)/lib/%.lib: $(KIT_LIBS)/sky130_sram_macros/lib/%.lib
 # Synthesis
 # ======================================================================
 
-$(SYNTH_DIR)/inputs.sha256: $(SRAM_LIBS) FORCE
+$(SYNTH_DIR)/inputs.sha256: $(SRAM_LIBS) $(RTL_READY) FORCE
 	$(call stamp,$(RTL) $(FUNC_SDC) $(SDC_HELPER) $(SYNTH_SCRIPT) $(SLOW_LIB) $(SRAM_LIBS) $(KIT_EXCLUDE),effort=$(SYNTH_EFFORT))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
@@ -192,7 +213,7 @@ equiv: $(EQUIV_DIR)/equivalent.log
 # Checks
 # ======================================================================
 
-bench:
+bench: $(RTL_READY)
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 sim:
@@ -202,11 +223,12 @@ early: $(PLACE).odb
 	signoff run $(CONFIG) --early $(PLACE).def
 
 check-floorplan: $(PLACE).odb
-	python3 scripts/check_floorplan.py $(PLACE).def
+	python3 scripts/check_floorplan.py $(PLACE).def $(FLOORPLAN_FLAGS)
 
 # Every check runs, whatever fails first
 ci:
-	$(MAKE) --keep-going bench gate-enables eco-bench eco-gate-enables check-floorplan early equiv
+	$(MAKE) --keep-going bench gate-enables eco-bench eco-gate-enables check-floorplan early equiv \
+	    grade-bench grade-check-floorplan grade-early grade-equiv
 
 # ======================================================================
 # Own checks of the targets that sign-off does not measure
@@ -252,16 +274,17 @@ scan-flush: $(CHECK_INPUTS)
 	python3 scripts/scan_flush.py --netlist $(CHECK_NETLIST) --chains $(SCAN_REPORT) \
 	    --work $(CHECK_DIR)/scan_flush
 
-four-state:
-	python3 scripts/four_state.py --design design.json --work $(CHECK_DIR)/four_state
+four-state: $(RTL_READY)
+	python3 scripts/four_state.py --design $(DESIGN_JSON) --work $(CHECK_DIR)/four_state
 
 # The testbench runs again under a top that reads the root gate enables
 # inside the design, which the testbench itself may not do.
-gate-enables:
-	python3 scripts/gate_enables.py --design design.json --work $(CHECK_DIR)/gate_enables
+gate-enables: $(RTL_READY)
+	python3 scripts/gate_enables.py --design $(DESIGN_JSON) $(GATE_ENABLE_FLAGS) --work $(CHECK_DIR)/gate_enables
 
-idle-power: $(CHECK_INPUTS)
+idle-power: $(CHECK_INPUTS) $(RTL_READY)
 	env OPENROAD_EXE=$(POWER_TOOL) python3 scripts/idle_power.py --stage $(CHECK_STAGE) --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) \
+	    --design $(DESIGN_JSON) \
 	    --lefs "$(KIT_LEFS) $(SRAM_LEFS)" --libs "$(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_TT_LIBS)" \
 	    --sdc $(FUNC_SDC) --rc-script $(PLATFORM_DIR)/setRC.tcl --rcx-rules $(RCX_RULES).nom.calibre \
 	    --work $(CHECK_DIR)/idle_power
@@ -274,10 +297,10 @@ clock-tree-report: $(FINAL_DEF)
 
 # Feed points of the assumed chip grid, compared with the committed copy
 $(BUILD_DIR)/power.toml: $(FINAL_DEF) scripts/power_sources.py
-	python3 scripts/power_sources.py $(FINAL_DEF) $@
+	python3 scripts/power_sources.py --name $(REVISION).power.toml $(FINAL_DEF) $@
 
 power-sources: $(BUILD_DIR)/power.toml
-	cmp $< signoff/$(DESIGN).power.toml
+	cmp $< signoff/$(REVISION).power.toml
 
 # Highlights need the GUI, which runs offscreen. Without -exit it would
 # wait for input after an error.
@@ -298,12 +321,23 @@ SIGNOFF_FLAGS ?=
 
 signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(BUILD_DIR)/power.toml
 	$(MAKE) eco-final eco-gds $(ECO_DIR)/power.toml
+	$(MAKE) REVISION=$(GRADE) final build/$(GRADE)/power.toml
 	$(MAKE) views eco-views
-	$(MAKE) -j 2 --keep-going base-signoff eco-signoff
+	$(MAKE) REVISION=$(GRADE) views
+	$(MAKE) -j 3 --keep-going base-def-digest base-signoff eco-signoff grade-signoff
+
+# The base revision's routed DEF is that of release 1.1, byte for byte.
+base-def-digest: $(FINAL_DEF)
+	sha256sum --check signoff/$(DESIGN).def.sha256
 
 # Each revision's sign-off run and own checks, whatever fails first
-.PHONY: base-signoff eco-signoff
-base-signoff:
+.PHONY: base-def-digest base-signoff eco-signoff grade-signoff revision-signoff
+base-signoff: revision-signoff
+
+grade-signoff:
+	$(MAKE) REVISION=$(GRADE) revision-signoff
+
+revision-signoff:
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) --keep-going checks check-views || status=1; \
@@ -326,6 +360,14 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# ======================================================================
+# 100 MHz speed grade
+# ======================================================================
+
+# Any target of the grade, such as grade-final or grade-checks
+grade-%:
+	$(MAKE) REVISION=$(GRADE) $*
 
 # ======================================================================
 # Guard revision: the ECO on the base database
@@ -423,7 +465,7 @@ env BUILD_DIR=$(1) HANDOFF_DIR=$(1)/handoff WORK_DIR=$(1)/handoff_work VIEW=$(2)
     || { tail -n 20 $(3); exit 1; }
 endef
 
-# $(call handoff_views,TARGET,BUILD,SDC_DIR)
+# $(call handoff_views,TARGET,BUILD,SDC_DIR,SDC_STEM)
 define handoff_views
 $(1)_files := $(2)/handoff/$(DESIGN).gds $(2)/handoff/$(DESIGN).lef $(2)/handoff/$(DESIGN).v \
     $(2)/handoff/$(DESIGN).pg.v $(VIEW_CORNERS:%=$(2)/handoff/$(DESIGN)_%.spef) \
@@ -441,7 +483,7 @@ $(2)/handoff/$(DESIGN).lef $(2)/handoff/$(DESIGN).v $(2)/handoff/$(DESIGN).pg.v 
 
 # Run-time copies of the mode SDC without their driving cells, which
 # the timing model would count into every arc
-$(2)/handoff_work/$(DESIGN)_%_model.sdc: constraints/$(DESIGN)_%.sdc
+$(2)/handoff_work/$(DESIGN)_%_model.sdc: constraints/$(4)_%.sdc
 	@mkdir -p $$(@D)
 	test $$$$(grep -c '^ *set_driving_cell' $$<) -eq 1
 	sed '/^ *set_driving_cell/d' $$< > $$@
@@ -465,7 +507,7 @@ $(3)/$(DESIGN)_%.sdc: $(VIEW_CORNERS:%=$(2)/handoff/$(DESIGN)_%.spef) $(FUNC_SDC
     $(2)/final.odb $(SDC_HELPER) $(VIEW_SCRIPTS)
 	@mkdir -p $$(@D) $(2)/handoff_work
 	$(call run_views,$(2),constraints,$(2)/handoff_work/constraints_$$*.log,CORNER=$$(call view_corner,$$*) \
-	    SDC=constraints/$(DESIGN)_$$(call view_mode,$$*).sdc SDC_OUT=$$@)
+	    SDC=constraints/$(4)_$$(call view_mode,$$*).sdc SDC_OUT=$$@)
 	test -s $$@
 
 $(1): $$($(1)_files)
@@ -485,12 +527,13 @@ check-$(1): $$($(1)_files) $(2)/final.def
 	python3 scripts/check_views_constraints.py --def $(2)/final.def \
 	    --lefs "$(KIT_LEFS) $(SRAM_MACROS:%=$(2)/views/%.lef)" --cell-lib-dir $(CELL_LIB_DIR) \
 	    --sram-libs "$(SRAM_MACROS:%=$(2)/views/%_TT_1p8V_25C.lib)" \
-	    --constraints constraints --handoff $(2)/handoff --standalone $(3) --work $(2)/checks/views/constraints \
+	    --constraints constraints --sdc-stem $(4) --handoff $(2)/handoff --standalone $(3) \
+	    --work $(2)/checks/views/constraints \
 	    | tee $(2)/checks/views/constraints.rpt || status=1; \
 	exit $$$$status
 
 .PHONY: $(1) check-$(1)
 endef
 
-$(eval $(call handoff_views,views,$(VIEWS_BUILD),$(VIEWS_SDC_DIR)))
-$(eval $(call handoff_views,eco-views,$(ECO_DIR),$(ECO_DIR)/handoff))
+$(eval $(call handoff_views,views,$(VIEWS_BUILD),$(VIEWS_SDC_DIR),$(REVISION)))
+$(eval $(call handoff_views,eco-views,$(ECO_DIR),$(ECO_DIR)/handoff,$(DESIGN)))
