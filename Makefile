@@ -261,7 +261,7 @@ CHECK_NETLIST := $(CHECK_DIR)/place.v
 CHECK_INPUTS  := $(CHECK_NETLIST)
 endif
 
-.PHONY: scan-flush four-state gate-enables idle-power clock-tree-report checks picture
+.PHONY: scan-flush four-state gate-enables idle-power clock-tree-report checks picture path-table
 
 # Netlist of the placed design with its scan ports
 $(CHECK_DIR)/place.v: $(PLACE).odb scripts/scan_flush.tcl
@@ -294,6 +294,17 @@ clock-tree-report: $(FINAL_DEF)
 	    --ss-libs "$(SLOW_LIB) $(SRAM_TT_LIBS)" --ss-spef $(FINAL_SPEF_SS) \
 	    --ff-libs "$(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_TT_LIBS)" --ff-spef $(FINAL_SPEF_FF) \
 	    --work $(CHECK_DIR)/clock_tree
+
+# Worst setup slack at ss of the path classes that the grade's plan
+# lists, on the routed layout; sign-off's parasitics may be given instead
+PATH_TABLE_SPEF ?= $(FINAL_SPEF_SS)
+
+path-table: $(FINAL_DEF)
+	env LEFS="$(KIT_LEFS) $(SRAM_LEFS)" LIBS="$(SLOW_LIB) $(SRAM_TT_LIBS)" DEF=$(FINAL_DEF) SDC=$(FUNC_SDC) \
+	    SPEF=$(PATH_TABLE_SPEF) RESULT=$(BUILD_DIR)/reports/path_table.rpt \
+	    $(REPORT_TOOL) -exit -no_init -no_splash scripts/path_table.tcl > $(BUILD_DIR)/reports/path_table.log 2>&1 \
+	    || { tail -n 5 $(BUILD_DIR)/reports/path_table.log; exit 1; }
+	cat $(BUILD_DIR)/reports/path_table.rpt
 
 # Feed points of the assumed chip grid, compared with the committed copy
 $(BUILD_DIR)/power.toml: $(FINAL_DEF) scripts/power_sources.py

@@ -11,7 +11,7 @@ import subprocess
 import sys
 import time
 
-from simulator import CheckError, simulator_command
+from simulator import CheckError, period_arguments, simulator_command
 
 WRAPPER_TOP = "gate_enable_tb"
 WRAPPER_FILE = "tb/gate_enable_tb.sv"
@@ -24,6 +24,7 @@ def bench_runs(design_path, wrapper):
             design = json.load(handle)
         files = design["files"] + design["bench"]["files"] + [wrapper]
         runs = design["bench"]["plusargs"]
+        period = period_arguments(design)
     except (OSError, KeyError, json.JSONDecodeError) as error:
         raise CheckError(f"{design_path}: {error}")
     for path in files:
@@ -31,7 +32,7 @@ def bench_runs(design_path, wrapper):
             raise CheckError(f"{path} is missing")
     if not runs:
         raise CheckError(f"{design_path}: no bench runs")
-    return files, runs
+    return files, runs, period
 
 
 def main():
@@ -45,10 +46,10 @@ def main():
 
     try:
         os.makedirs(options.work, exist_ok=True)
-        files, runs = bench_runs(options.design, options.wrapper)
+        files, runs, period = bench_runs(options.design, options.wrapper)
         for run in runs:
             name = run.replace("+", "").replace(" ", ",")
-            command = simulator_command("FOUR_STATE_SIM", WRAPPER_TOP, files, shlex.split(run))
+            command = simulator_command("FOUR_STATE_SIM", WRAPPER_TOP, files, shlex.split(run) + period)
             log_path = os.path.join(options.work, name + ".log")
             with open(log_path + ".cmd", "w") as handle:
                 handle.write(shlex.join(command) + "\n")

@@ -12,7 +12,7 @@ import subprocess
 import sys
 import time
 
-from simulator import CheckError, simulator_command
+from simulator import CheckError, period_arguments, simulator_command
 
 LIMIT = 0.15
 UNANNOTATED_SHARE = 0.01
@@ -83,14 +83,16 @@ def main():
                 raise CheckError(f"{path} is missing")
         try:
             with open(options.design) as handle:
-                bench = json.load(handle)["bench"]
+                design = json.load(handle)
+            bench = design["bench"]
+            period = period_arguments(design)
         except (OSError, KeyError, json.JSONDecodeError) as error:
             raise CheckError(f"{options.design}: no bench ({error})")
         files = [options.netlist] + bench["files"]
 
         # Workload run for its windows
         log_path = os.path.join(options.work, "workload.log")
-        process, log = start(simulator_command("GATE_SIM", bench["top"], files, ["+test=workload"]), log_path)
+        process, log = start(simulator_command("GATE_SIM", bench["top"], files, ["+test=workload"] + period), log_path)
         code, lines = finish(process, log, SIM_TIMEOUT_S, log_path)
         faults = bench_faults(lines, "workload")
         if code != 0 or "BENCH PASS" not in lines:
@@ -112,7 +114,7 @@ def main():
             arguments = ["+test=workload",
                          f"+window_from_ns={figures[window + '_start']}",
                          f"+window_to_ns={figures[window + '_end']}",
-                         f"+window_dump={os.path.join(options.work, window + '.vcd')}"]
+                         f"+window_dump={os.path.join(options.work, window + '.vcd')}"] + period
             command = simulator_command("GATE_SIM", WRAPPER_TOP, files + [WRAPPER_FILE], arguments)
             log_path = os.path.join(options.work, f"dump_{window}.log")
             runs[window] = start(command, log_path) + (log_path,)

@@ -10,6 +10,15 @@ class CheckError(Exception):
     pass
 
 
+# The testbench runs at the first clock's period of the design file, as
+# sign-off runs it.
+def period_arguments(design):
+    try:
+        return [f"+period_ns={float(design['clocks'][0]['period_ns']):g}"]
+    except (KeyError, IndexError, TypeError, ValueError) as error:
+        raise CheckError(f"the design file gives no period of its first clock ({error})")
+
+
 # The make include gives the command with @TOP@, @FILES@ and @ARGS@ in it.
 def simulator_command(variable, top, files, arguments):
     template = os.environ.get(variable, "").strip()
