@@ -111,4 +111,10 @@ SIM_THREADS ?= 2
 GATE_SIM := $(SIM) sim --top @TOP@ --seed 1 --timescale 1ns/1ps --threads $(SIM_THREADS) \
     -DFUNCTIONAL -DUNIT_DELAY= $(KIT_MODELS:%=-v %) @FILES@ @ARGS@
 FOUR_STATE_SIM := $(GATE_SIM)
-export GATE_SIM FOUR_STATE_SIM
+
+# The power windows run the netlist in two states from a random start, as
+# silicon starts. In four states the scheduler's reads of unwritten table
+# words stay X, which the RTL's if and case statements hide, and at a 10 ns
+# period that X reached sym_ready.
+POWER_SIM := $(GATE_SIM) --two-state=random:1 --two-state-module $(DESIGN)
+export GATE_SIM FOUR_STATE_SIM POWER_SIM
