@@ -30,3 +30,9 @@ $(filter $(GRADE_SRC)/%,$(RTL)): $(GRADE_SRC)/patches.txt ;
 
 .PHONY: grade-src
 grade-src: $(GRADE_SRC)/patches.txt
+
+# At 10 ns the testbench's hclk meets only every second sym_clk edge, and
+# three of its runs then miss their cases. The gate-enable check runs with
+# hclk moved by one sym_clk period, where every run reaches them.
+GATE_ENABLE_FLAGS := --top phase_gate_enable_tb --wrapper tb/gate_enable_tb.sv \
+    --wrapper tests/shifted_hclk.sv --wrapper tests/phase_gate_enable_tb.sv

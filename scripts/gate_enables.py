@@ -18,11 +18,11 @@ WRAPPER_FILE = "tb/gate_enable_tb.sv"
 TIMEOUT_S = 600
 
 
-def bench_runs(design_path, wrapper):
+def bench_runs(design_path, wrappers):
     try:
         with open(design_path) as handle:
             design = json.load(handle)
-        files = design["files"] + design["bench"]["files"] + [wrapper]
+        files = design["files"] + design["bench"]["files"] + wrappers
         runs = design["bench"]["plusargs"]
         period = period_arguments(design)
     except (OSError, KeyError, json.JSONDecodeError) as error:
@@ -38,7 +38,9 @@ def bench_runs(design_path, wrapper):
 def main():
     parser = argparse.ArgumentParser(description="Clock gate enables against the specification")
     parser.add_argument("--design", default="design.json")
-    parser.add_argument("--wrapper", default=WRAPPER_FILE, help="top that holds the testbench")
+    parser.add_argument("--wrapper", action="append",
+                        help="files of the top that holds the testbench, in order; default " + WRAPPER_FILE)
+    parser.add_argument("--top", default=WRAPPER_TOP)
     parser.add_argument("--work", required=True)
     options = parser.parse_args()
     started = time.time()
@@ -46,10 +48,10 @@ def main():
 
     try:
         os.makedirs(options.work, exist_ok=True)
-        files, runs, period = bench_runs(options.design, options.wrapper)
+        files, runs, period = bench_runs(options.design, options.wrapper or [WRAPPER_FILE])
         for run in runs:
             name = run.replace("+", "").replace(" ", ",")
-            command = simulator_command("FOUR_STATE_SIM", WRAPPER_TOP, files, shlex.split(run) + period)
+            command = simulator_command("FOUR_STATE_SIM", options.top, files, shlex.split(run) + period)
             log_path = os.path.join(options.work, name + ".log")
             with open(log_path + ".cmd", "w") as handle:
                 handle.write(shlex.join(command) + "\n")

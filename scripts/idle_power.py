@@ -92,7 +92,7 @@ def main():
 
         # Workload run for its windows
         log_path = os.path.join(options.work, "workload.log")
-        process, log = start(simulator_command("GATE_SIM", bench["top"], files, ["+test=workload"] + period), log_path)
+        process, log = start(simulator_command("POWER_SIM", bench["top"], files, ["+test=workload"] + period), log_path)
         code, lines = finish(process, log, SIM_TIMEOUT_S, log_path)
         faults = bench_faults(lines, "workload")
         if code != 0 or "BENCH PASS" not in lines:
@@ -115,7 +115,7 @@ def main():
                          f"+window_from_ns={figures[window + '_start']}",
                          f"+window_to_ns={figures[window + '_end']}",
                          f"+window_dump={os.path.join(options.work, window + '.vcd')}"] + period
-            command = simulator_command("GATE_SIM", WRAPPER_TOP, files + [WRAPPER_FILE], arguments)
+            command = simulator_command("POWER_SIM", WRAPPER_TOP, files + [WRAPPER_FILE], arguments)
             log_path = os.path.join(options.work, f"dump_{window}.log")
             runs[window] = start(command, log_path) + (log_path,)
         for window, (process, log, log_path) in runs.items():
