@@ -91,6 +91,49 @@ grep 'Verdict' $(EQUIV_DIR)/equivalent.log
 endef
 
 # ======================================================================
+# Equivalence of two RTL versions
+# ======================================================================
+
+EQUIV_RTL_JOB    := tools/eqcheck_rtl.yaml
+EQUIV_RTL_SCRIPT := tools/fine_cells.ys
+EQUIV_RTL_BUDGET ?= 600
+
+# Both versions are written as references. The checker takes word cells
+# in the golden alone, so the candidate's reference is lowered to gate
+# cells first. Only exit 0 passes, and no answer (exit 2) fails the rule.
+# $(call run_rtl_equivalence,GOLDEN_RTL,CANDIDATE_RTL,DIR)
+define run_rtl_equivalence
+rm -rf $(3)/in $(3)/equivalent.log
+mkdir -p $(3)/in
+$(SYNTH) ref --top $(DESIGN) --lib $(SLOW_LIB) $(SRAM_LIBS:%=--lib %) \
+    --findings $(3)/in/golden.findings -o $(3)/in/golden.v $(1) > $(3)/golden.log 2>&1
+$(SYNTH) ref --top $(DESIGN) --lib $(SLOW_LIB) $(SRAM_LIBS:%=--lib %) \
+    --findings $(3)/in/candidate.findings --json $(3)/candidate.json \
+    -o $(3)/candidate_word.v $(2) > $(3)/candidate.log 2>&1
+cp $(3)/candidate_word.v.boxes $(3)/in/candidate.v.boxes
+sed -e 's|@LIBS@|$(realpath $(SLOW_LIB) $(SRAM_LIBS))|' -e 's|@JSON@|$(3)/candidate.json|' \
+    -e 's|@DESIGN@|$(DESIGN)|' -e 's|@OUT@|$(3)/in/candidate.v|' $(EQUIV_RTL_SCRIPT) > $(3)/fine_cells.ys
+yosys -q -l $(3)/fine_cells.log $(3)/fine_cells.ys
+sed -e 's|@DESIGN@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|g' -e 's|@BUDGET@|$(EQUIV_RTL_BUDGET)|g' \
+    -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(realpath $(SLOW_LIB) $(SRAM_LIBS)))|' \
+    $(EQUIV_RTL_JOB) > $(3)/job.yaml
+cd "$$(realpath $(3))" && $(EQUIV) --config job.yaml > equivalent.log 2>&1 \
+    || { tail -n 20 equivalent.log; exit 1; }
+grep 'Verdict' $(3)/equivalent.log
+endef
+
+# ======================================================================
+# Own checks in simulation
+# ======================================================================
+
+# Simulation of an own check, which ends in $$fatal on a failure
+# $(call run_check_sim,TOP,FILES,ARGS,LOG)
+define run_check_sim
+$(SIM) sim --top $(1) --seed $(SEED) --threads 1 --timescale 1ns/1ps $(3) $(2) > $(4) 2>&1 \
+    || { tail -n 20 $(4); exit 1; }
+endef
+
+# ======================================================================
 # Own checks
 # ======================================================================
 
