@@ -53,11 +53,24 @@ built     = "build/sifnos_bhp_100/handoff/*.sdc"
 # ----------------------------------------------------------------------
 
 # The specification's 3% drop runs from the chip's supply to the cells.
-# At the grade's full-load current the assumed chip grid drops 1.41%
-# down to the met5 crossings, which leaves the block 1.59%.
+# At the grade's full-load current (52.9 mW of cells and 9 x 7.5 mW of
+# SRAM) the assumed chip grid drops 1.52% down to the met5 crossings,
+# which leaves the block 1.48%, held here to 1.45%.
 [[goal]]
 figure = "ir_drop_pct"
-max    = 1.59
+max    = 1.45
+
+# ----------------------------------------------------------------------
+# Runs beside the locked testbench
+# ----------------------------------------------------------------------
+
+# At 10 ns the testbench's hclk is locked to every second sym_clk edge, and
+# three of its runs miss their one-edge cases. These repeat them with hclk
+# moved by one sym_clk period.
+[[extra_bench]]
+top      = "phase_tb"
+files    = ["model/bhp_model.sv", "tb/bhp_tb.sv", "tests/shifted_hclk.sv", "tests/phase_tb.sv"]
+plusargs = ["+test=blank", "+test=host", "+test=superframe"]
 
 # ----------------------------------------------------------------------
 # Timing cases
