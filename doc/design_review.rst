@@ -365,3 +365,151 @@ final.
 Rows GN-1 to GN-9 are the cases that found no fault. The runs guard and
 guard_random belong to the guard revision's testbench (specification,
 section 16.7), and the gate-enable check is its second testbench.
+
+Speed grade at 100 MHz
+======================
+
+The plan of the 100 MHz grade (specification, section 17) came with four
+findings of its own review, S-1 to S-4. The grade's RTL change was then
+reviewed against the requirements and the plan by a reader who had no part
+in it, who worked concrete cases through the arithmetic and the register
+logic and synthesized the lanes alone, before any layout of the grade
+existed. Its findings are SG-1 to SG-12. Runs r20 and r21 are the grade's
+first two layouts with their sign-off runs, and the runs named below are
+described in the specification, sections 14.2 and 17.7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 33 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S-1
+     - ``u_scheduler.phase[1]`` to ``u_regs.underflow_count[15]`` has
+       +1.98 ns at 12.5 ns, so -0.52 ns at 10 ns. The event passes the
+       counter's clear, saturation and increment and the interrupt OR.
+     - high
+     - The cleared and incremented counts are formed ahead and the event
+       is the last select; the interrupt level ORs the event in last.
+       +1.89 ns at 10 ns in run r20 (flow parasitics).
+     - sign-off setup at ss (r20, r21); host proof; phase testbench
+       host run
+   * - S-2
+     - Carry-save accumulation moves the carry-propagate addition into the
+       output path, which has +0.64 ns left at 10 ns.
+     - high
+     - The lanes load 1024 at column 0 and add sum and carry beside the
+       lane, so the output stage shifts and saturates. Accumulator to
+       ``vec_data`` has +1.00 ns at 10 ns in run r20.
+     - sign-off setup at ss (r20, r21); lane check; arithmetic run
+   * - S-3
+     - The layout scripts had no revision hook, and every stage's stamp
+       holds its scripts, so a hook rebuilds the base revision.
+     - medium
+     - One hook, a revision settings file read after the stage settings.
+       The base DEF is compared with release 1.1's by digest.
+     - base DEF digest in ``make signoff``; guard revision's frozen
+       check in the release run
+   * - S-4
+     - The drop estimate scaled the clock only, while the new flops and
+       logic draw more and the block's share falls.
+     - low
+     - Every SRAM is fed at both ends of its bars, and the share is
+       derived again from the grade's full-load power (section 17.6).
+     - sign-off IR (r20, r21); idle-power check
+   * - SG-1
+     - In synthesis of the lanes alone at 10 ns, the grade's loop was
+       -0.29 ns against the frozen -0.39 ns, so the carry-save form showed
+       no gain there.
+     - high
+     - None in the RTL. In the layout the loop is +0.85 ns at 10 ns
+       (r20) against +1.22 ns at 12.5 ns for the frozen lanes in run r19,
+       a gain of 2.1 ns at the same clock.
+     - path table of runs r19 and r20; sign-off setup at ss
+   * - SG-2
+     - The output path, sum and carry added, shifted and saturated, was
+       -0.18 ns in the same synthesis, before the wire to the east edge.
+     - high
+     - None in the RTL. The placer keeps each lane's adder beside its
+       flops; the path is +1.00 ns at 10 ns in run r20.
+     - path table of run r20; sign-off setup at ss
+   * - SG-3
+     - At +period_ns=10 the locked testbench's hclk is phase-locked at
+       twice sym_clk, so its blank, host and superframe runs miss their
+       one-edge cases (EN at a decision, clears at an underflow, SWAP at a
+       switch) on the frozen and the grade RTL alike. These are the cases
+       that the register change rewrote.
+     - high
+     - The three runs stay in the sign-off configuration and are pending.
+       A phase testbench runs them with hclk moved by one sym_clk period,
+       and the host side is proved equal to the frozen one.
+     - phase testbench (blank, host, superframe); host proof
+   * - SG-4
+     - The rewritten saturation of UNDERFLOW_COUNT at 0xFFFF is reached by
+       no run.
+     - medium
+     - Equal to the frozen logic in all four cases by hand, and covered by
+       the proof.
+     - host proof
+   * - SG-5
+     - The held clear still passes the 16-bit compare and increment, so
+       the maximum-delay path keeps little margin.
+     - medium
+     - None needed: the path is +2.72 ns against the 10 ns bound in run
+       r20.
+     - sign-off maximum-delay check
+   * - SG-6
+     - The decision to underflow path is mostly wire across the south
+       macro row, and the rewrite saves about one gate.
+     - medium
+     - None needed: +1.89 ns at 10 ns in run r20.
+     - sign-off setup at ss
+   * - SG-7
+     - The lanes and output grow from about 20,800 to 27,000 cells, and
+       the utilization at the given core to about 48 %.
+     - medium
+     - Accepted: 30,857 synthesized cells against 35,000, utilization
+       48.8 % against the floorplan check's 50 % for a given core, and no
+       global-route overflow.
+     - floorplan check; synthesis cell count (r21)
+   * - SG-8
+     - The drop estimate leaves out the larger lane logic; at a full load
+       of 55 to 65 mW the share falls to about 1.4 % and VDD would be over.
+     - medium
+     - The share is derived from the measured 52.9 mW (r21), 1.48 %.
+       Feeding only the FIFOs at both ends gave 1.51 % on VDD (r20), so
+       every SRAM is fed at both ends: 0.89 % and 0.87 % (r21).
+     - sign-off IR against the block share goal
+   * - SG-9
+     - Bit 0 of each carry word is always 0 but was kept as 16 flops.
+     - low
+     - The carry words start at bit 1, so the lanes add 432 flops.
+     - synthesis register count (r21)
+   * - SG-10
+     - Scan chains grow from about 210 to about 270 flops.
+     - low
+     - None needed: 270 or 271 a chain against 300 (r21).
+     - floorplan check; scan flush
+   * - SG-11
+     - The new flops sit behind the lane gates, so idle power should not
+       rise.
+     - low
+     - None needed: 7.67 % against 15 % (r21).
+     - idle-power check; gate-enable check
+   * - SG-12
+     - The six ``hold_*_write`` flops load with the address and have no
+       reset. Are they covered by the crossing scheme?
+     - low
+     - None needed: the constraints and the crossing entry take them by
+       their ``hold_`` names.
+     - sign-off crossings and maximum-delay checks
+
+The reader's synthesis of the lanes alone (SG-1, SG-2) had ideal clocks and
+no repair, and its figures are estimates. The reader also ran the frozen
+and grade lanes and rounding side by side on 30,254 vectors, with the
+corners, rounding ties and saturation at both ends, and found no difference;
+that run was seen to fail with the imaginary corrections ORed and with the
+rounding constant left out.

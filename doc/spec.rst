@@ -1074,3 +1074,167 @@ removed, with ``ready_current`` dropped from the FIFO gate's term and with
 control survivors lie in the logic of ``guard_active``, whose only effect
 that the ports cannot see is the lane gate enables, which the gate-enable
 check covers.
+
+17 Speed grade at 100 MHz
+=========================
+
+17.1 Targets
+------------
+
+The speed grade ``sifnos_bhp_100`` is the base revision (no guard) with
+sym_clk at 10.0 ns, for modulators that run each beam at 12.5 Mbaud. Its
+function at every port is the base revision's, cycle for cycle: a vector
+every 8 cycles, a latency of at most 19 cycles and the same register map.
+The top module keeps the name ``sifnos_bhp`` and the port order, pin sides
+and outline of the 80 MHz revisions, so the grade can replace the base block
+in place. Its limits differ from the base revision's only as listed below.
+
+==================================  ==================  ==================
+Item                                80 MHz revisions    100 MHz grade
+==================================  ==================  ==================
+sym_clk, functional mode            12.5 ns             10.0 ns
+Crossings and asynchronous inputs   at most 12.5 ns     at most 10.0 ns
+SRAM power for the drop             6 mW each           7.5 mW each
+Block share of the static drop      1.8 %               derived in 17.6
+Outline                             from utilization    the 80 MHz outline
+==================================  ==================  ==================
+
+The hclk period, the shift mode, the uncertainties, the port budgets in ns,
+the idle-power limit, the cell limit and the throughput and latency limits
+are unchanged.
+
+17.2 Budgets at 10 ns
+---------------------
+
+A cut from 12.5 to 10 ns takes 2.5 ns from every full-cycle path and 1.25
+ns from the half-cycle SRAM reads. The port budgets keep their external
+delays in ns, so the time left inside the block shrinks as listed below.
+
+==============================  ========  ===============  ===============
+Ports                           External  Left at 12.5 ns  Left at 10.0 ns
+==============================  ========  ===============  ===============
+sym_valid, sym_data, sym_ready  5.0 ns    7.1 ns           4.6 ns
+sf_strobe                       6.5 ns    5.6 ns           3.1 ns
+vec_data, vec_lit, vec_strobe   5.6 ns    6.5 ns           4.0 ns
+AHB-Lite and irq (hclk)         9.0 ns    10.4 ns          10.4 ns
+==============================  ========  ===============  ===============
+
+The budgets on the latency chain of section 7.3 and on the host read become
+those below. The SRAM figures rest on its typical model and are estimates.
+
+==============================  ===========================================  ========
+Path                            Arithmetic                                   Budget
+==============================  ===========================================  ========
+decision to SRAM address        10.0 - 0.4 uncertainty - 1.1 x 0.103 setup   9.49 ns
+SRAM read data to lane input    5.0 half period - 1.1 x 0.529 access         4.02 ns
+                                - 0.4 uncertainty
+SRAM port 0 to host response    as the lane input, half a period             4.02 ns
+lane multiply-accumulate        10.0 - 0.4 uncertainty                       9.60 ns
+accumulator to vec_data         10.0 - 0.4 uncertainty                       9.60 ns
+held address to the counters    maximum delay, clock latency ignored         10.00 ns
+==============================  ===========================================  ========
+
+Each budget is further reduced by clock skew and by the capturing
+register's setup. The accumulator path must also hold the addition that the
+carry-save lane moves out of its loop (17.3).
+
+17.3 RTL changes
+----------------
+
+The grade's RTL is the frozen RTL of section 14.5 with the patch in
+``grade/``, applied to a copy in the build folder, as the guard revision's
+is. Each change answers a path of release 1.1's sign-off timing (run r19, ss,
+extracted) that fails or nearly fails at 10 ns, or a review finding. They are
+listed below with the slack of that path at 12.5 ns and its estimate at 10 ns.
+
+==========================================  ==========  ==============================================  ================
+Change                                      Unit        Path of run r19                                 Slack, 12.5 / 10
+==========================================  ==========  ==============================================  ================
+Accumulators in carry-save form, loaded     bhp_lane    ``u_lane[0].symbol[1]`` to                      +1.22 / -1.28 ns
+with the rounding constant at column 0                  ``u_lane[0].accumulator_real[18]``
+Sum and carry added beside the lane, and    bhp_lane,   ``u_lane[2].accumulator_real[10]`` to           +3.14 / +0.64 ns
+the rounding reduced to a shift             bhp_output  ``u_output.vec_data[51]``
+Register writes decoded on hclk and held    bhp_ahb,    ``u_ahb.hold_address[6]`` to                    +1.52 / -0.98 ns
+with the address (six ``hold_*_write``      bhp_regs    ``u_regs.drop_count[15]`` (maximum delay)
+flops)
+Underflow count formed ahead, the event     bhp_regs    ``u_scheduler.phase[1]`` to                     +1.98 / -0.52 ns
+its last select; the interrupt level ORs                ``u_regs.underflow_count[15]``
+the event in last
+Carry word bit 0 not stored (always 0)      bhp_lane    review finding G-1 to G-12 list, G-9            none
+==========================================  ==========  ==============================================  ================
+
+The multiply-accumulate stays in one cycle and the latency chain of section
+7.2 gains no register. The host decode is loaded with ``hold_address`` when
+the request rises and is still while it is high, so the crossing scheme of
+section 2.4 and its constraints cover the new flops by their ``hold_`` names.
+A table write is still refused while CTRL.EN is set.
+
+17.4 Lane arithmetic
+--------------------
+
+Each part of a lane sums two 12 x 12 signed products and the accumulator.
+The grade forms each product as twelve partial-product rows of the
+accumulator's 28 bits: row j is the sign-extended symbol part shifted by j
+where coefficient bit j is set. The top coefficient bit weighs -2^11, so its
+row is negated, and so is every row of the subtracted product of the real
+part. A negated row is taken as the inverted shifted operand, and its +2^j
+is collected into one correction row, because the corrections of a part sit
+at distinct bits (real) or add as two bits at bit 11 (imaginary).
+
+With the two accumulator words each part has 27 rows, which seven levels of
+3:2 compressors reduce to a sum and a carry word, both registered. No carry
+propagates inside the loop. At column 0 the sum word loads 1024 and the
+carry word 0, so after eight columns sum + carry is the frozen accumulator
+plus 1024, modulo 2^28. The 28-bit addition of sum and carry stands in the
+lane, and the output stage takes bits 27:11 of its result, which is the
+frozen ``(acc + 1024) >>> 11``, and saturates as before. Bit 0 of a carry
+word is always 0 and is not stored, so the lanes add 432 flops.
+
+17.5 Layout
+-----------
+
+The grade is laid out by the base revision's scripts. They read one
+revision file after their own settings, and the grade's file changes only
+two values: the core is given as the 80 MHz core (2,447.66 x 1,882.24 um,
+die 2,467.90 x 1,904.00 um) instead of being derived from the utilization,
+and every SRAM is fed at both ends of its bars (17.6). The macros, the
+bands, the pins, the clock root and the scan chains are placed as in
+sections 9, 10 and 13. The base revision reads no revision file, and its
+routed DEF is that of release 1.1 byte for byte. ``make signoff`` checks it
+against the committed SHA-256 digest.
+
+The grade has about 13,400 synthesized cells more than the base revision,
+almost all in the lanes' compressor rows, so its utilization at the given
+core is about 48.8 % against 46 %. The floorplan check holds a given core to
+its size and to at most 50 % utilization.
+
+17.6 Power and drop share
+-------------------------
+
+At 100 MHz the standard cells draw 52.9 mW at full load at the typical
+corner (run r21, idle-power check), against 33.5 mW for the base revision
+in run r12. The larger part of the rise is the lanes' compressor rows, which
+all switch at full load. The SRAMs are taken at 7.5 mW each. The chip grid
+of section 11 is loaded at this density, and its drop is derived below.
+
+=====================================  ==========================================
+Item                                   Value
+=====================================  ==========================================
+Block at full load                     52.9 mW standard cells (r21) and
+                                       9 x 7.5 mW SRAMs, 66.9 mA at 1.80 V
+Current density                        66.9 mA over 4.699 mm2, 14.2 mA/mm2
+Current drawn from one strap           2.14 uA per um of its length
+Strap resistance                       2.85 mohm per um
+Drop at the middle of the core         i r L^2 / 8 = 27.4 mV, 1.52 %
+=====================================  ==========================================
+
+The block therefore has 3 - 1.52 = 1.48 % of the drop, and the grade's
+sign-off configuration holds it to 1.45 % (26.1 mV). With the base
+revision's grid the grade dropped 1.51 % on VDD, with its FIFO SRAMs fed at
+both ends (run r20). The worst points were then the coefficient and dwell
+SRAMs' supply pins, at 24 to 27 mV, at the ends of their bars away from the
+feed, while the FIFO SRAMs' had fallen to 16 mV. Every SRAM is therefore fed
+at both ends: beside each edge a second met3 bus of the other net stands 3
+um beyond the first, with met4 stubs from the bar ends into it. The drop is
+then 0.89 % on VDD and 0.87 % on VSS (run r21). Both figures rest on the
+SRAMs' assumed 7.5 mW and are estimates.
