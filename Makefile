@@ -33,6 +33,7 @@ RTL        := $(sort $(wildcard rtl/*.sv))
 RTL_READY  :=
 DESIGN_JSON := design.json
 GATE_ENABLE_FLAGS :=
+REVISION_CHECKS :=
 BENCH_TOP  := bhp_tb
 BENCH      := model/bhp_model.sv tb/bhp_tb.sv
 FUNC_SDC   := constraints/$(REVISION)_func.sdc
@@ -228,7 +229,8 @@ check-floorplan: $(PLACE).odb
 # Every check runs, whatever fails first
 ci:
 	$(MAKE) --keep-going bench gate-enables eco-bench eco-gate-enables check-floorplan early equiv \
-	    grade-bench grade-check-floorplan grade-early grade-equiv
+	    grade-bench grade-phase-checks grade-lane-formal grade-check-floorplan grade-early grade-equiv \
+	    PHASE_CHECKS=design,bench,coverage,mutants
 
 # ======================================================================
 # Own checks of the targets that sign-off does not measure
@@ -324,7 +326,8 @@ picture: $(FINAL_DEF)
 
 # Every check runs, whatever fails first
 checks:
-	$(MAKE) --keep-going scan-flush four-state gate-enables idle-power clock-tree-report power-sources check-floorplan
+	$(MAKE) --keep-going scan-flush four-state gate-enables idle-power clock-tree-report power-sources check-floorplan \
+	    $(REVISION_CHECKS)
 
 # The whole sign-off from a clean checkout: both revisions to GDS with
 # their views, the command on each and the own checks.

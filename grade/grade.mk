@@ -111,3 +111,18 @@ host-formal: $(RTL_READY) $(wildcard $(FORMAL_TESTS)/host_*)
 	$(call run_formal,$(HOST_DIR)/host_check.sby,,$(HOST_DIR)/pdr)
 
 .PHONY: rtl-equiv lane-formal host-formal
+
+# ======================================================================
+# Function checks with the phase testbench
+# ======================================================================
+
+PHASE_CONFIG := signoff/$(GRADE)_phase.toml
+PHASE_CHECKS ?= design,bench,coverage,mutants,gatesim
+
+phase-checks: $(RTL_READY)
+	signoff run $(PHASE_CONFIG) --only $(PHASE_CHECKS) -j $(THREADS)
+
+# Own checks that only the grade has
+REVISION_CHECKS := phase-checks lane-formal host-formal
+
+.PHONY: phase-checks
