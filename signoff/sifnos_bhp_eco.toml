@@ -47,12 +47,12 @@ built     = "build/sifnos_bhp_eco/power.toml"
 
 # SRAM placement and every other start cell, the clock tree, the pins and
 # the outline are held to the base revision's routed layout. The list of
-# exceptions, the cells that the ECO removes and the flops that it adds to
-# the tree's leaves, is written by the ECO script and included above.
+# exceptions, the flops that the ECO adds to the tree's leaves, is written
+# by the ECO script and included above. The ECO removes no cell.
 [frozen]
 start  = "build/sifnos_bhp/final.def"
 keep   = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the removed cells are the dead logic of the changed registers' cones, and the added flops are the guard's, which join existing clock leaves and scan chains"
+reason = "the added flops are the guard's nine, which join existing clock leaves and scan chain 1; no start cell is removed or moved"
 
 [[rebuilt]]
 committed = "signoff/sifnos_bhp_eco.frozen.toml"
