@@ -9,8 +9,9 @@ Sifnos-BHP precoder: integration notes
 1 Revisions
 ===========
 
-``sifnos_bhp`` is delivered in two revisions with the same outline, pins,
-supplies, clocks and port budgets. They are listed below.
+``sifnos_bhp`` is delivered in two revisions at 80 MHz and a speed grade at
+100 MHz, with the same outline, pins, supplies and port budgets. They are
+listed below.
 
 =========  ===========================  ========================================
 Revision   Build folder and views       Difference
@@ -18,6 +19,8 @@ Revision   Build folder and views       Difference
 Base       ``build/sifnos_bhp``         CTRL[11:8] reserved, reads 0
 Guard      ``build/sifnos_bhp_eco``     switching guard of GUARD vector periods
                                         (CTRL[11:8]) at each dwell switch
+Grade      ``build/sifnos_bhp_100``     the base function with sym_clk at
+                                        10.0 ns (section 9)
 =========  ===========================  ========================================
 
 The guard revision is the base revision changed by one functional ECO on its
@@ -239,8 +242,53 @@ File                                        Contents
 modes to flat timing (section 5), and the stand-alone constraints to the
 sign-off constraints.
 
-9 Not checked
-=============
+9 Speed grade at 100 MHz
+========================
+
+The grade ``sifnos_bhp_100`` runs sym_clk at 10.0 ns with the base
+revision's function, cycle for cycle, for modulators that run each beam at
+12.5 Mbaud. Its top module is ``sifnos_bhp``, with the base revision's
+outline, pins, port order, supplies, hclk and port budgets in ns, so a chip
+takes either block in the same place. The differences are listed below,
+with the figures of run r21.
+
+=========================  ==================================================
+Item                       Grade
+=========================  ==================================================
+Build folder and views     ``build/sifnos_bhp_100``, ``make grade-views``
+Constraints                ``constraints/sifnos_bhp_100_func.sdc`` and
+                           ``_shift.sdc``: sym_clk 10.0 ns, crossings and
+                           ``sym_rst_n`` bounded to 10.0 ns
+Setup and hold             +0.97 ns at ss, +0.11 ns at ff (flow); sign-off
+                           figures in the README
+sym_clk insertion delay    3.09 ns at ss, 1.13 ns at ff, skew 0.24 ns at ss
+                           (own clock tree report)
+hclk insertion delay       1.12 ns at ss, 0.43 ns at ff
+Static drop                0.89 % VDD, 0.87 % VSS against a block share of
+                           1.45 % (estimates)
+Full-load and idle power   52.9 mW and 4.06 mW of standard cells at tt
+                           (7.67 %)
+Scan chains                271 flops in chains 0 to 5, 270 in chain 6 and
+                           111 in chain 7
+=========================  ==================================================
+
+The block's share of the drop is smaller than the 80 MHz revisions' 1.8 %,
+because the chip grid carries more current at the grade's full-load power
+(specification, section 17.6). A chip that places the grade must assume
+that power in its own grid. Every SRAM of the grade is fed at both ends of
+its bars, so the grade's supply wiring beside the SRAMs differs from the base
+revision's, while the met4 straps and the feed points of the chip grid are
+the same.
+
+The scan chains are longer than the base revision's, so test programs
+differ. The stand-alone constraints of the grade are up to 0.14 ns more
+pessimistic than the sign-off constraints on output paths at ss (0.04 ns at
+ff). The timing models agree with flat timing at all 16 arcs of each mode
+and corner, setup and hold within 0.1 ps and outputs within 53 % of the
+1 % + 2 ps tolerance (``make grade-check-views``, run r21).
+
+10 Not checked
+==============
 
 The items below were not checked by the block, and are left to the chip or
 stand as estimates.
