@@ -1160,7 +1160,7 @@ flops)
 Underflow count formed ahead, the event     bhp_regs    ``u_scheduler.phase[1]`` to                     +1.98 / -0.52 ns
 its last select; the interrupt level ORs                ``u_regs.underflow_count[15]``
 the event in last
-Carry word bit 0 not stored (always 0)      bhp_lane    review finding G-1 to G-12 list, G-9            none
+Carry word bit 0 not stored (always 0)      bhp_lane    design review, finding SG-9                     none
 ==========================================  ==========  ==============================================  ================
 
 The multiply-accumulate stays in one cycle and the latency chain of section
@@ -1238,3 +1238,71 @@ at both ends: beside each edge a second met3 bus of the other net stands 3
 um beyond the first, with met4 stubs from the bar ends into it. The drop is
 then 0.89 % on VDD and 0.87 % on VSS (run r21). Both figures rest on the
 SRAMs' assumed 7.5 mW and are estimates.
+
+17.7 Verification
+-----------------
+
+The testbench and reference model are those of release 1.1 and run with
+``+period_ns=10``. Nine of their twelve runs pass on the grade's RTL and
+netlists. The runs blank, host and superframe fail on the frozen RTL as on
+the grade's, because at 10 ns the testbench's hclk of 20 ns is exactly twice
+sym_clk and in a fixed phase. Host writes then reach sym_clk edges of one
+parity only, and each of these runs waits in vain for a write that lands on
+a decision edge, an underflow or a superframe switch. Sign-off's coverage,
+mutant and gate-level checks need every run to pass, so they cannot judge
+the grade either. These items are listed as open, with this reason, in the
+sign-off configuration's pending list.
+
+The phase testbench (``tests/phase_tb.sv``) runs the same testbench under a
+top that replaces its hclk by one of the same 20 ns, moved by one sym_clk
+period (phase 13.141 ns instead of 3.141 ns). All twelve runs then reach
+their cases and pass, on the grade's RTL and on the frozen RTL. The phase
+testbench was seen to fail with the original phase, with a phase on an even
+picosecond and on RTL whose underflow increment ignores a clear at the same
+edge. The grade's sign-off configuration runs its three runs as a second
+testbench, and a configuration of its own (``sifnos_bhp_100_phase``) runs
+sign-off's coverage, mutant and gate-level checks on the grade with it. Its
+results are listed below; they stand beside the sign-off and sign nothing
+off.
+
+==========================  ===================================================
+Check                       Result with the phase testbench
+==========================  ===================================================
+Coverage                    100 % of lines, 98.5 % of branches
+Mutants                     30 of 30, and 18 of 20 in control logic
+Gate level                  24 of 24 runs, synthesized and final netlists
+==========================  ===================================================
+
+The two control survivors are ``u_scheduler.stepping`` stuck at 1 and the
+FIFO gate term ``write_enable || stepping`` stuck at 1. Both only keep the
+FIFO clock gate open, which no port shows. The gate-enable check, which runs
+with the same moved hclk, holds the FIFO gate closed where the
+specification requires it, so it covers both.
+
+The equivalence tool was asked to prove the grade's RTL equal to the frozen
+RTL at the ports, with registers free. It gave no answer (exit 2) on the
+whole design, in its modes reset, twoway and replace with budgets of 200 to
+300 s, and none on the lane with the rounding or on the host side alone. In
+its place stand the own checks below, each seen to fail on a bad input.
+
+===================  ===============================================  ========================
+Check                Content                                          Seen to fail with
+===================  ===============================================  ========================
+Host proof           ``bhp_ahb`` and ``bhp_regs`` of the grade        table writes not refused
+                     against the frozen ones, every output, from a    while CTRL.EN is set
+                     reset with all registers at 0 (property
+                     directed reachability, unbounded)
+Lane lemmas          a 3:2 compressor keeps the sum and its carry     carry not shifted; one
+                     bit 0 is 0; the reduction takes each of the 27   row taken twice
+                     rows once (proved over all inputs)
+Partial products     rows and corrections give +/-a x b for all       the negated row moved
+                     4,096 x 4,096 operand pairs of both signs        to bit 10
+Lane random run      grade lane and rounding against the frozen       rounding constant 1023
+                     ones, 2,000,000 cycles, accumulators and words
+===================  ===============================================  ========================
+
+The host proof covers what the three locked runs cannot reach at 10 ns: a
+clear and an increment of UNDERFLOW_COUNT at one edge, a set and a clear of
+IRQ_STATUS at one edge, and the saturation at 0xFFFF. Sign-off's own rtl
+check proves the grade's final netlist equal to the grade's RTL, and ``make
+grade-equiv`` proves the placed netlist.

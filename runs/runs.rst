@@ -14,36 +14,41 @@ record says what differed. Setup slack is at ss_100C_1v60 with 5% OCV and
 and give hold at ss. The routed and sign-off rows use extracted parasitics and give
 hold at ff_n40C_1v95. The DRC column counts router markers on the routed row
 and the DRC deck's markers on sign-off rows. The idle-power rows
-give their ratio in the record (r07 19.99%, r08 9.80%, r12 10.22%).
+give their ratio in the record (r07 19.99%, r08 9.80%, r12 10.22%, r21
+7.67%). Grade rows are timed at 10 ns.
 Area is standard-cell area with taps, SRAMs excluded.
 
-=====  =========  ============  ========  =======  ========  ========  =====  =========  ======================================
-Run    Commit     Stage         WNS (ns)  TNS      Hold      Overflow  DRC    Area um2   Record
-=====  =========  ============  ========  =======  ========  ========  =====  =========  ======================================
-r01    (ece7f21)  synthesis     +1.41     0        \-        \-        \-     159,801    `r01-first-synthesis.rst`_
-r02    40d39c7    synthesis     +1.27     0        \-        \-        \-     161,081    `r01-first-synthesis.rst`_
-r03    (16193ba)  placement     \-        \-       \-        514       \-     \-         `r03-placement-channels.rst`_
-r04    (16193ba)  placement     +0.455    0        -0.447    3         \-     205,912    `r03-placement-channels.rst`_
-r05    40d39c7    placement     +0.679    0        -0.062    5         \-     213,577    `r03-placement-channels.rst`_
-r06    ca0024e    routed        +1.526    0        +0.085    0         0      229,740    `r06-clock-tree-and-route.rst`_
-r07    (149c95e)  idle power    \-        \-       \-        \-        \-     \-         `r07-idle-power.rst`_
-r08    ca0024e    idle power    \-        \-       \-        \-        \-     \-         `r07-idle-power.rst`_
-r09    ca0024e    sign-off      +1.687    0        +0.082    \-        0      229,740    `r09-whole-signoff.rst`_
-r10    ca0024e    sign-off      +1.687    0        +0.082    \-        0      229,740    `r09-whole-signoff.rst`_
-r11    38b6e03    sign-off      +1.687    0        +0.082    \-        0      229,740    `r09-whole-signoff.rst`_
-r12    2bbc21e    sign-off      +1.216    0        +0.125    \-        0      214,417    `r12-base-freeze.rst`_
-r13    f90c6a7    ECO routed    +0.777    0        +0.127    0         0      \-         `r13-guard-eco.rst`_
-r14    f90c6a7    ECO sign-off  +0.826    0        +0.100    \-        0      229,043    `r13-guard-eco.rst`_
-r15    b03ab17    release base  +1.216    0        +0.125    \-        0      214,417    `r13-guard-eco.rst`_
-r15    b03ab17    release ECO   +0.826    0        +0.100    \-        0      229,043    `r13-guard-eco.rst`_
-r16    14b2b52    release base  +1.216    0        +0.125    \-        0      214,417    `r13-guard-eco.rst`_
-r16    14b2b52    release ECO   +1.214    0        +0.124    \-        0      216,519    `r13-guard-eco.rst`_
-r17    c9d75b3    ECO routed    +0.980    0        +0.129    0         0      215,139    `r17-guard-eco-points.rst`_
-r17    c9d75b3    ECO sign-off  +1.216    0        +0.125    \-        0      215,139    `r17-guard-eco-points.rst`_
-r18    7fee751    ECO sign-off  +1.216    0        +0.125    \-        0      215,139    `r17-guard-eco-points.rst`_
-r19    25afb9e    release base  +1.216    0        +0.125    \-        0      214,417    `r17-guard-eco-points.rst`_
-r19    25afb9e    release ECO   +1.216    0        +0.125    \-        0      215,139    `r17-guard-eco-points.rst`_
-=====  =========  ============  ========  =======  ========  ========  =====  =========  ======================================
+=====  =========  ==============  ========  =======  ========  ========  =====  =========  ======================================
+Run    Commit     Stage           WNS (ns)  TNS      Hold      Overflow  DRC    Area um2   Record
+=====  =========  ==============  ========  =======  ========  ========  =====  =========  ======================================
+r01    (ece7f21)  synthesis       +1.41     0        \-        \-        \-     159,801    `r01-first-synthesis.rst`_
+r02    40d39c7    synthesis       +1.27     0        \-        \-        \-     161,081    `r01-first-synthesis.rst`_
+r03    (16193ba)  placement       \-        \-       \-        514       \-     \-         `r03-placement-channels.rst`_
+r04    (16193ba)  placement       +0.455    0        -0.447    3         \-     205,912    `r03-placement-channels.rst`_
+r05    40d39c7    placement       +0.679    0        -0.062    5         \-     213,577    `r03-placement-channels.rst`_
+r06    ca0024e    routed          +1.526    0        +0.085    0         0      229,740    `r06-clock-tree-and-route.rst`_
+r07    (149c95e)  idle power      \-        \-       \-        \-        \-     \-         `r07-idle-power.rst`_
+r08    ca0024e    idle power      \-        \-       \-        \-        \-     \-         `r07-idle-power.rst`_
+r09    ca0024e    sign-off        +1.687    0        +0.082    \-        0      229,740    `r09-whole-signoff.rst`_
+r10    ca0024e    sign-off        +1.687    0        +0.082    \-        0      229,740    `r09-whole-signoff.rst`_
+r11    38b6e03    sign-off        +1.687    0        +0.082    \-        0      229,740    `r09-whole-signoff.rst`_
+r12    2bbc21e    sign-off        +1.216    0        +0.125    \-        0      214,417    `r12-base-freeze.rst`_
+r13    f90c6a7    ECO routed      +0.777    0        +0.127    0         0      \-         `r13-guard-eco.rst`_
+r14    f90c6a7    ECO sign-off    +0.826    0        +0.100    \-        0      229,043    `r13-guard-eco.rst`_
+r15    b03ab17    release base    +1.216    0        +0.125    \-        0      214,417    `r13-guard-eco.rst`_
+r15    b03ab17    release ECO     +0.826    0        +0.100    \-        0      229,043    `r13-guard-eco.rst`_
+r16    14b2b52    release base    +1.216    0        +0.125    \-        0      214,417    `r13-guard-eco.rst`_
+r16    14b2b52    release ECO     +1.214    0        +0.124    \-        0      216,519    `r13-guard-eco.rst`_
+r17    c9d75b3    ECO routed      +0.980    0        +0.129    0         0      215,139    `r17-guard-eco-points.rst`_
+r17    c9d75b3    ECO sign-off    +1.216    0        +0.125    \-        0      215,139    `r17-guard-eco-points.rst`_
+r18    7fee751    ECO sign-off    +1.216    0        +0.125    \-        0      215,139    `r17-guard-eco-points.rst`_
+r19    25afb9e    release base    +1.216    0        +0.125    \-        0      214,417    `r17-guard-eco-points.rst`_
+r19    25afb9e    release ECO     +1.216    0        +0.125    \-        0      215,139    `r17-guard-eco-points.rst`_
+r20    90c0986    grade routed    +0.852    0        +0.078    0         0      314,537    `r20-speed-grade.rst`_
+r20    90c0986    grade sign-off  +0.905    0        +0.076    \-        0      314,537    `r20-speed-grade.rst`_
+r21    a553dcf    grade routed    +0.973    0        +0.112    0         0      312,123    `r20-speed-grade.rst`_
+r21    a553dcf    grade sign-off  +0.961    0        +0.112    \-        0      312,123    `r20-speed-grade.rst`_
+=====  =========  ==============  ========  =======  ========  ========  =====  =========  ======================================
 
 .. _r01-first-synthesis.rst: r01-first-synthesis.rst
 .. _r03-placement-channels.rst: r03-placement-channels.rst
@@ -53,3 +58,4 @@ r19    25afb9e    release ECO   +1.216    0        +0.125    \-        0      21
 .. _r12-base-freeze.rst: r12-base-freeze.rst
 .. _r13-guard-eco.rst: r13-guard-eco.rst
 .. _r17-guard-eco-points.rst: r17-guard-eco-points.rst
+.. _r20-speed-grade.rst: r20-speed-grade.rst

@@ -19,6 +19,26 @@ sifnos_bhp,setup_slack_ns,1.21629
 sifnos_bhp,synth_cells,17441
 sifnos_bhp,timed_endpoints,9079
 sifnos_bhp,wire_length_um,1.64574e+06
+sifnos_bhp_100,bench_cycles,4679
+sifnos_bhp_100,bench_full_end_ns,27845
+sifnos_bhp_100,bench_full_start_ns,11845
+sifnos_bhp_100,bench_idle_end_ns,46467
+sifnos_bhp_100,bench_idle_start_ns,29667
+sifnos_bhp_100,bench_latency_cycles,19
+sifnos_bhp_100,bench_vector_cycles,8
+sifnos_bhp_100,cell_area_um2,312123
+sifnos_bhp_100,core_area_um2,4.60708e+06
+sifnos_bhp_100,die_area_um2,4.69888e+06
+sifnos_bhp_100,excepted_endpoints,2622
+sifnos_bhp_100,exceptions,28
+sifnos_bhp_100,hold_slack_ns,0.112086
+sifnos_bhp_100,max_delays_ns,10
+sifnos_bhp_100,period_ns,10
+sifnos_bhp_100,power_mw,129.102
+sifnos_bhp_100,setup_slack_ns,0.961371
+sifnos_bhp_100,synth_cells,30848
+sifnos_bhp_100,timed_endpoints,10811
+sifnos_bhp_100,wire_length_um,1.87528e+06
 sifnos_bhp_eco,bench_cycles,4471
 sifnos_bhp_eco,bench_full_end_ns,32206.2
 sifnos_bhp_eco,bench_full_start_ns,12206.2
