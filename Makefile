@@ -341,7 +341,9 @@ signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(BUILD_DIR)/power.toml
 	$(MAKE) -j 3 --keep-going base-def-digest base-signoff eco-signoff grade-signoff
 
 # The base revision's routed DEF is that of release 1.1, byte for byte.
-base-def-digest: $(FINAL_DEF)
+# The DEF is built above; a prerequisite here would have this job check the
+# stages' stamps while the base revision's own checks do.
+base-def-digest:
 	sha256sum --check signoff/$(DESIGN).def.sha256
 
 # Each revision's sign-off run and own checks, whatever fails first

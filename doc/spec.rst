@@ -1205,8 +1205,9 @@ against the committed SHA-256 digest.
 
 The grade has about 13,400 synthesized cells more than the base revision,
 almost all in the lanes' compressor rows, so its utilization at the given
-core is about 48.8 % against 46 %. The floorplan check holds a given core to
-its size and to at most 50 % utilization.
+core is 48.8 % placed and 49.0 % routed against 46 % (run r21). The
+floorplan check holds a given core to its size and to at most 50 %
+utilization.
 
 17.6 Power and drop share
 -------------------------
