@@ -471,9 +471,11 @@ described in the specification, sections 14.2 and 17.7.
      - The lanes and output grow from about 20,800 to 27,000 cells, and
        the utilization at the given core to about 48 %.
      - medium
-     - Accepted: 30,857 synthesized cells against 35,000, utilization
-       48.8 % against the floorplan check's 50 % for a given core, and no
-       global-route overflow.
+     - Accepted: 30,848 synthesized cells against the 35,000 planned,
+       utilization 48.8 % placed and 49.0 % routed against the floorplan
+       check's 50 % for a given core. Global routing ends with 3 gcell
+       edges over by one track in the host band (the base revision has 5),
+       and the router leaves no marker (r21).
      - floorplan check; synthesis cell count (r21)
    * - SG-8
      - The drop estimate leaves out the larger lane logic; at a full load

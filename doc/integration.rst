@@ -82,8 +82,9 @@ Guard      1.57 % (28.2 mV)   1.30 % (23.3 mV)    r18
 
 At full load the standard cells draw 33.5 mW at the typical corner (r12) and
 the nine SRAMs are assumed to draw 54 mW, 48.6 mA in all. In the idle state
-of the specification the standard cells draw 10.2 % of their full-load power
-in the base revision and 10.4 % in the guard revision at GUARD = 0.
+of the specification the standard cells draw 10.0 % of their full-load power
+in the base revision and 10.1 % in the guard revision at GUARD = 0 (run r23,
+with the power windows run in two states).
 
 4 Clocks and resets
 ===================

@@ -1214,7 +1214,7 @@ utilization.
 
 At 100 MHz the standard cells draw 52.9 mW at full load at the typical
 corner (run r21, idle-power check), against 33.5 mW for the base revision
-in run r12. The larger part of the rise is the lanes' compressor rows, which
+(runs r12 and r22). The larger part of the rise is the lanes' compressor rows, which
 all switch at full load. The SRAMs are taken at 7.5 mW each. The chip grid
 of section 11 is loaded at this density, and its drop is derived below.
 
@@ -1274,11 +1274,13 @@ Mutants                     30 of 30, and 18 of 20 in control logic
 Gate level                  24 of 24 runs, synthesized and final netlists
 ==========================  ===================================================
 
-The two control survivors are ``u_scheduler.stepping`` stuck at 1 and the
-FIFO gate term ``write_enable || stepping`` stuck at 1. Both only keep the
-FIFO clock gate open, which no port shows. The gate-enable check, which runs
-with the same moved hclk, holds the FIFO gate closed where the
-specification requires it, so it covers both.
+The two control survivors are the scheduler's ``stepping`` stuck at 1 and
+the FIFO gate term ``write_enable || stepping`` stuck at 1, neither of which
+changes a port. The gate-enable check, which runs with the same moved hclk,
+fails on a copy of the grade's RTL with the FIFO gate term stuck at 1,
+because that gate then stays open with no write, step or filled slot. It
+passes on a copy with the scheduler's ``stepping`` stuck at 1, so that
+survivor has no covering test.
 
 The equivalence tool was asked to prove the grade's RTL equal to the frozen
 RTL at the ports, with registers free. It gave no answer (exit 2) on the
@@ -1307,3 +1309,29 @@ clear and an increment of UNDERFLOW_COUNT at one edge, a set and a clear of
 IRQ_STATUS at one edge, and the saturation at 0xFFFF. Sign-off's own rtl
 check proves the grade's final netlist equal to the grade's RTL, and ``make
 grade-equiv`` proves the placed netlist.
+
+17.8 Results
+------------
+
+The grade's figures from the release run r23 are listed below against its
+targets. The drop and the paths that touch the SRAMs rest on their typical
+model and are estimates.
+
+====================================  ==================  ====================
+Figure                                Target              Grade
+====================================  ==================  ====================
+sym_clk setup at ss, extracted        at least 0          +0.961 ns
+Hold at ff                            at least 0          +0.112 ns
+Static drop, VDD and VSS              at most 1.45 %      0.89 % and 0.87 %
+Idle against full-load cell power     at most 15 %        7.67 %
+Vector period, latency                8, at most 19       8, 19 cycles
+Synthesized cells                     at most 52,500      30,848
+Die area                              4.65 to 4.75 mm2    4.699 mm2
+Utilization, routed                   at most 50 %        49.03 %
+DRC and LVS                           clean               clean
+====================================  ==================  ====================
+
+The run record r20 gives the worst path of each class of section 17.3
+before and after. Every sign-off check of the grade passed except the eight
+items of section 17.7 that the locked testbench cannot reach at 10 ns, so
+the grade is not signed off.

@@ -97,8 +97,10 @@ Run r21
 -------
 
 The second layout feeds every SRAM at both ends and stores no carry bit 0
-(16 flops fewer). Its figures against release 1.1's base revision are
-listed below.
+(16 flops fewer). Global routing ends with 3 gcell edges over by one track,
+in the host band south of u_coef1 where the AHB pins enter (the base
+revision ends with 5), and detailed routing leaves no marker. Its figures
+against release 1.1's base revision are listed below.
 
 ====================================  ================  ================
 Figure                                r19 base          r21 grade
@@ -109,7 +111,7 @@ Hold at ff, sign-off                  +0.125 ns         +0.112 ns
 Static drop VDD, VSS (estimates)      1.57 %, 1.30 %    0.89 %, 0.87 %
 Block share of the drop               1.8 %             1.45 %
 Full-load, idle cell power (tt)       33.5 mW, 10.22 %  52.9 mW, 7.67 %
-Synthesized cells, registers          17,441, 1,569     30,857, 2,007
+Synthesized cells, registers          17,441, 1,569     30,848, 2,007
 Placed cells, utilization             23,608, 46.91 %   36,606, 49.03 %
 Scan chains (sym_clk)                 204 to 210        270 to 271
 sym_clk insertion at ss, skew         3.13 ns, 0.29 ns  3.09 ns, 0.24 ns
@@ -119,6 +121,34 @@ The run also recorded the grade's figures (``--record``). Its verdict was
 SIGNOFF OPEN: every failing item was one of the eight pending rows, the
 three locked runs and the coverage, mutant and gate-level items that need
 them.
+
+Release runs r22 and r23
+------------------------
+
+Run r22 was ``make release`` from a clean checkout of commit 27a657d with an
+empty HOME, the three sign-off runs side by side at six threads each (65
+minutes). The base and guard revisions gave SIGNOFF PASS under the release
+bars, and the grade SIGNOFF FAIL, whose failing items were all of the
+pending list. Every own check of the three passed, the base DEF's digest
+matched release 1.1's, and the guard revision's rebuilt DEF was again that
+of release 1.1. The digest check then had the DEF as its prerequisite, so it
+checked the stages' content stamps when it ran, which could coincide with
+the base revision's own checks doing the same. Commit 81e437e drops that
+prerequisite, and run r23 repeated the release from a clean checkout of it.
+
+.. code-block:: text
+
+   SIGNOFF PASS sifnos_bhp: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS sifnos_bhp_eco: 31 passed; not applicable: lock, levels, faults
+   build/sifnos_bhp/final.def: OK
+   SIGNOFF FAIL sifnos_bhp_100 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; ...
+   SIGNOFF PARTIAL sifnos_bhp_100_phase (not signed off): 5 passed; ...
+
+Run r23 took 43 minutes and gave the same verdicts and figures as r22, with
+every own check passed. Its digest check ran first and passed, and the
+grade's final DEF is byte for byte that of r22. The release is commit
+81e437e (release 1.2), and later commits change only documents and run
+records.
 
 Not checked
 -----------

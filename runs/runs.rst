@@ -44,10 +44,16 @@ r17    c9d75b3    ECO sign-off    +1.216    0        +0.125    \-        0      
 r18    7fee751    ECO sign-off    +1.216    0        +0.125    \-        0      215,139    `r17-guard-eco-points.rst`_
 r19    25afb9e    release base    +1.216    0        +0.125    \-        0      214,417    `r17-guard-eco-points.rst`_
 r19    25afb9e    release ECO     +1.216    0        +0.125    \-        0      215,139    `r17-guard-eco-points.rst`_
-r20    90c0986    grade routed    +0.852    0        +0.078    0         0      314,537    `r20-speed-grade.rst`_
+r20    90c0986    grade routed    +0.852    0        +0.078    \-        0      314,537    `r20-speed-grade.rst`_
 r20    90c0986    grade sign-off  +0.905    0        +0.076    \-        0      314,537    `r20-speed-grade.rst`_
-r21    a553dcf    grade routed    +0.973    0        +0.112    0         0      312,123    `r20-speed-grade.rst`_
+r21    a553dcf    grade routed    +0.973    0        +0.112    3         0      312,123    `r20-speed-grade.rst`_
 r21    a553dcf    grade sign-off  +0.961    0        +0.112    \-        0      312,123    `r20-speed-grade.rst`_
+r22    27a657d    release base    +1.216    0        +0.125    \-        0      214,417    `r20-speed-grade.rst`_
+r22    27a657d    release ECO     +1.216    0        +0.125    \-        0      215,139    `r20-speed-grade.rst`_
+r22    27a657d    release grade   +0.961    0        +0.112    \-        0      312,123    `r20-speed-grade.rst`_
+r23    81e437e    release base    +1.216    0        +0.125    \-        0      214,417    `r20-speed-grade.rst`_
+r23    81e437e    release ECO     +1.216    0        +0.125    \-        0      215,139    `r20-speed-grade.rst`_
+r23    81e437e    release grade   +0.961    0        +0.112    \-        0      312,123    `r20-speed-grade.rst`_
 =====  =========  ==============  ========  =======  ========  ========  =====  =========  ======================================
 
 .. _r01-first-synthesis.rst: r01-first-synthesis.rst
