@@ -86,8 +86,8 @@ run r21.
 
 The idle-power check itself failed on its first try at 10 ns: the netlist's
 workload run in four states showed ``sym_ready`` as X from cycle 1,000 on.
-The base revision's released netlist does the same at 10.2 ns and below, and
-passes above. The scheduler's reads of table words that the testbench never
+The base revision's released netlist does the same at 10.1 ns and below, and
+passes at 10.2 ns and above. The scheduler's reads of table words that the testbench never
 wrote stay X in four-state gate-level simulation, where the RTL's if and
 case statements resolve them, and at the shorter period that X reached a
 port. The power windows now run in two states from a random start, as
