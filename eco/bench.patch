@@ -1,6 +1,6 @@
 --- a/tb/bhp_tb.sv
 +++ b/tb/bhp_tb.sv
-@@ -294,7 +294,7 @@
+@@ -311,7 +311,7 @@
      sym_half_ns   = real'(2 * $rtoi(sym_period_ns * 250.0 + 0.5)) / 1000.0;
      hclk_half_ns  = 10.0;
      hclk_phase_ns = 3.141;
@@ -9,9 +9,9 @@
        hclk_half_ns  = real'(10000 + 2 * random_range(-40, 40)) / 1000.0;
        hclk_phase_ns = real'(2 * random_range(0, 9999) + 1) / 1000.0;
      end
-@@ -842,15 +842,27 @@
-   localparam logic [12:0] TABLE_BASE  = 13'h400;
-   localparam logic [12:0] COEF_BASE   = 13'h1000;
+@@ -907,15 +907,27 @@
+       clear_window_decisions++;
+   end
  
 -  bit ctrl_enable;
 +  bit         ctrl_enable;
@@ -40,7 +40,7 @@
    endtask
  
    task automatic write_entry(input int entry, input logic [7:0] lit, input logic [3:0] pattern,
-@@ -1008,6 +1020,7 @@
+@@ -1073,6 +1085,7 @@
      sym_valid = 1'b0;
      sym_reset_release();
      ctrl_enable = 1'b0;
@@ -48,7 +48,7 @@
      wait_host_ready();
    endtask
  
-@@ -1023,6 +1036,346 @@
+@@ -1088,6 +1101,346 @@
    endtask
  
    // ====================================================================
@@ -395,7 +395,7 @@
    // Run: workload
    // ====================================================================
  
-@@ -1813,9 +2166,9 @@
+@@ -1925,9 +2278,9 @@
      expect_read(IRQ_ENABLE, 32'h0000_001F);
      write_ok(IRQ_ENABLE, 32'h0000_0000);
      write_ok(CTRL, 32'hFFFF_FFFC);
@@ -407,8 +407,8 @@
      expect_read(STATUS, 32'h0);
      write_ok(CTRL, 32'h0);
      write_ok(STATUS, 32'hFFFF_FFFF);
-@@ -2011,8 +2364,11 @@
-       data = data % 10;
+@@ -2132,8 +2485,11 @@
+       data[19:18] = 2'b00;
      id = post(XFER_NORMAL, write, addr, data, size, random_range(0, 2), 1'b0);
      wait_xfer(id);
 -    if (write && addr == CTRL && xfer_result(id) == 0)
@@ -420,7 +420,7 @@
    endtask
  
    task automatic random_host_access();
-@@ -2042,6 +2398,7 @@
+@@ -2163,6 +2519,7 @@
      repeat (random_range(0, 12)) @(posedge sym_clk);
      sym_reset_release();
      ctrl_enable = 1'b0;
@@ -428,7 +428,7 @@
    endtask
  
    task automatic random_ahb_reset();
-@@ -2110,6 +2467,501 @@
+@@ -2231,6 +2588,508 @@
    endtask
  
    // ====================================================================
@@ -751,13 +751,20 @@
 +    set_enable(1'b1);
 +    write_ok(IRQ_STATUS, 32'h1F);
 +    strobe_in_phase(2);
-+    for (int i = 0; i < 800 && !(walk_index == 8'd1 && walk_in_guard); i++)
-+      wait_cycles(1);
-+    if (long_guard) begin
-+      expect_read(UNDERFLOW, 32'h0);
-+      expect_read(IRQ_STATUS, 32'h0, 32'h11);
++
++    // The periodic strobes of the rounds above go on, and one in entry 1's
++    // guard restarts the walk at entry 0, so the guard is awaited again.
++    for (int restart = 0; restart < 8; restart++) begin
++      for (int i = 0; i < 800 && !(walk_index == 8'd1 && walk_in_guard); i++)
++        wait_cycles(1);
++      if (long_guard && restart == 0) begin
++        expect_read(UNDERFLOW, 32'h0);
++        expect_read(IRQ_STATUS, 32'h0, 32'h11);
++      end
++      wait_guard_end();
++      if (walk_index == 8'd1)
++        break;
 +    end
-+    wait_guard_end();
 +    wait_periods(2);
 +    expect_read(IRQ_STATUS, 32'h1, 32'h1);
 +    for (int i = 0; i < 800 && !(walk_index == 8'd2 && (walk_in_guard || guard == 0)); i++)
@@ -930,7 +937,7 @@
    // Main
    // ====================================================================
  
-@@ -2135,6 +2987,8 @@
+@@ -2256,6 +3115,8 @@
      bus_noise        = 1'b0;
      access_count     = 0;
      ctrl_enable      = 1'b0;
@@ -939,7 +946,7 @@
      for (int i = 0; i < 6; i++)
        for (int j = 0; j < 2; j++) begin
          sym_reset_stages[i][j] = 0;
-@@ -2164,6 +3018,8 @@
+@@ -2285,6 +3146,8 @@
        "arithmetic":   test_arithmetic();
        "host":         test_host();
        "random":       test_random();

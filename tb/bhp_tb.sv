@@ -11,7 +11,7 @@
 typedef enum int {DATA_RANDOM, DATA_SMALL, DATA_EXTREME} data_kind_t;
 
 typedef enum int {COEF_RANDOM, COEF_SMALL, COEF_EXTREME, COEF_DIAGONAL, COEF_BOUND_REAL,
-                  COEF_BOUND_IMAG, COEF_ZERO, COEF_MOST_NEGATIVE} coef_kind_t;
+                  COEF_BOUND_IMAG, COEF_ZERO, COEF_MOST_NEGATIVE, COEF_LOW_BIT} coef_kind_t;
 
 // Own generator, so that every simulator draws the same stimulus.
 class bench_random;
@@ -95,6 +95,7 @@ class bench_random;
       end
       COEF_ZERO: return 24'h0;
       COEF_MOST_NEGATIVE: return {12'h800, 12'h800};
+      COEF_LOW_BIT: return {12'h000, column == 0 ? 12'd2 : 12'd1};
       default:   return 24'(next());
     endcase
   endfunction
@@ -226,6 +227,7 @@ module bhp_tb;
   // ====================================================================
 
   bench_random rng;
+  bench_random clock_rng;
 
   function automatic logic [31:0] random32();
     return rng.next();
@@ -252,6 +254,7 @@ module bhp_tb;
       return;
     finished = 1'b1;
     $display("FIGURE cycles %0d", sym_cycles);
+    report_met_cases();
     $display("INFO run %s ended at %0.1f ns: %0d mismatches, %0d bench errors, %0d model errors (%s)",
              test_name, $realtime, mismatch_count, bench_errors, model.errors, reason);
     if (mismatch_count == 0 && bench_errors == 0 && model.errors == 0 && reason == "done")
@@ -281,6 +284,19 @@ module bhp_tb;
   // Clocks
   // ====================================================================
 
+  // hclk is asynchronous to sym_clk in fact. About one low phase in
+  // HCLK_JUMP_ONE_IN is stretched by a random time of up to one vector
+  // period, so the phase of hclk against sym_clk takes every value during
+  // the attempts of each case, at any ratio of the two periods. The
+  // stretches come from a generator of their own, which the stimulus does
+  // not draw from.
+  localparam int  HCLK_JUMP_ONE_IN    = 16;
+
+  // With hclk stretched at random, the sym_clk edge on which a host write
+  // lands moves from one attempt to the next, so a one-edge case keeps
+  // trying until it is met, up to this many attempts.
+  localparam int  MEETING_ATTEMPTS    = 96;
+
   initial begin
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
@@ -289,6 +305,7 @@ module bhp_tb;
     sym_period_ns = 12.5;
     void'($value$plusargs("period_ns=%f", sym_period_ns));
     rng = new(64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(test_name.len()));
+    clock_rng = new(64'hC2B2_AE3D_27D4_EB4F ^ (64'(seed) << 23) ^ (64'(test_name.len()) << 5));
 
     // even picoseconds on sym_clk, odd ones on hclk
     sym_half_ns   = real'(2 * $rtoi(sym_period_ns * 250.0 + 0.5)) / 1000.0;
@@ -324,6 +341,8 @@ module bhp_tb;
       hclk = 1'b1;
       #(hclk_half_ns);
       hclk = 1'b0;
+      if (clock_rng.range(1, HCLK_JUMP_ONE_IN) == 1)
+        #(real'(2 * clock_rng.range(1, $rtoi(8000.0 * sym_half_ns))) / 1000.0);
     end
   end
 
@@ -422,6 +441,31 @@ module bhp_tb;
     $display("INFO %s asserted with the front end idle %0d/%0d, waiting %0d/%0d, requesting %0d/%0d, completing %0d/%0d (without/with acknowledge)",
              name, stages[0][0], stages[0][1], stages[1][0], stages[1][1], stages[2][0], stages[2][1],
              stages[3][0] + stages[4][0] + stages[5][0], stages[3][1] + stages[4][1] + stages[5][1]);
+  endtask
+
+  // One-edge cases met in this run, as counted by the model and by the
+  // reset monitors above
+  task automatic report_met_cases();
+    string stage_names [4] = '{"idle", "waiting", "requesting", "completing"};
+    int    sym_count;
+    int    ahb_count;
+
+    $display("FIGURE met_enable_at_decision %0d", model.met_enable_at_decision);
+    $display("FIGURE met_irq_set_clear %0d", model.met_irq_set_clear);
+    $display("FIGURE met_counter_clear %0d", model.met_counter_clear);
+    $display("FIGURE met_swap_at_switch %0d", model.met_swap_at_switch);
+    $display("FIGURE met_coef_read_at_flip %0d", model.met_coef_read_at_flip);
+    for (int stage = 0; stage < 4; stage++)
+      for (int ack = 0; ack < 2; ack++) begin
+        sym_count = sym_reset_stages[stage][ack];
+        ahb_count = ahb_reset_stages[stage][ack];
+        if (stage == 3) begin
+          sym_count += sym_reset_stages[4][ack] + sym_reset_stages[5][ack];
+          ahb_count += ahb_reset_stages[4][ack] + ahb_reset_stages[5][ack];
+        end
+        $display("FIGURE met_sym_reset_%s_ack%0d %0d", stage_names[stage], ack, sym_count);
+        $display("FIGURE met_ahb_reset_%s_ack%0d %0d", stage_names[stage], ack, ahb_count);
+      end
   endtask
 
   // ====================================================================
@@ -842,6 +886,27 @@ module bhp_tb;
   localparam logic [12:0] TABLE_BASE  = 13'h400;
   localparam logic [12:0] COEF_BASE   = 13'h1000;
 
+  // Decision edges from the one that serves a write of UNDERFLOW_COUNT to
+  // the last one before its next read is served. The read can count an
+  // underflow at each of them and at no other edge.
+  int clear_window_decisions;
+  bit clear_window_open;
+
+  always @(posedge sym_clk) begin : clear_window
+    bit served;
+
+    served = sym_rst_n && !model.unready && model.serve_state == 2'd0 && model.request_stage2 &&
+             model.hold_addr == UNDERFLOW;
+    if (served && !model.hold_write)
+      clear_window_open = 1'b0;
+    if (served && model.hold_write) begin
+      clear_window_open      = 1'b1;
+      clear_window_decisions = 0;
+    end
+    if (clear_window_open && model.phase == 3'd7)
+      clear_window_decisions++;
+  end
+
   bit ctrl_enable;
 
   task automatic set_enable(input bit value);
@@ -1048,7 +1113,9 @@ module bhp_tb;
     repeat (200) wait_phase(2);
     full_end   = $realtime - DRIVE_NS;
     lit_window = lit_vector_count - lit_start;
-    cycles     = (full_end - full_start) / sym_period_ns;
+    // whole cycles of the clock as generated, which can differ from
+    // +period_ns by up to 2 ps
+    cycles     = real'($rtoi((full_end - full_start) / (2.0 * sym_half_ns) + 0.5));
     if (lit_window == 0) begin
       bench_error("no lit vector in the full-load window");
       lit_window = 1;
@@ -1327,7 +1394,7 @@ module bhp_tb;
 
     // SWAP written at the switch itself
     met = model.met_swap_at_switch;
-    for (int delay = 0; delay < 40 && model.met_swap_at_switch < met + 2; delay++) begin
+    for (int delay = 0; delay < MEETING_ATTEMPTS && model.met_swap_at_switch < met + 2; delay++) begin
       strobe_in_phase(0);
       id = post(XFER_NORMAL, 1'b1, CTRL, {30'b0, 1'b1, ctrl_enable}, 3'd2, 0);
       wait_xfer(id);
@@ -1342,7 +1409,7 @@ module bhp_tb;
 
     // coefficient read at the bank flip
     met = model.met_coef_read_at_flip;
-    for (int delay = 0; delay < 40 && model.met_coef_read_at_flip == met; delay++) begin
+    for (int delay = 0; delay < MEETING_ATTEMPTS && model.met_coef_read_at_flip == met; delay++) begin
       request_swap();
       strobe_in_phase(0);
       wait_cycles(delay % 9);
@@ -1469,7 +1536,7 @@ module bhp_tb;
 
     // step followed by EN cleared, with the write in every phase
     met = model.met_enable_at_decision;
-    for (int delay = 0; delay < 16; delay++) begin
+    for (int delay = 0; delay < 16 || (delay < MEETING_ATTEMPTS && model.met_enable_at_decision == met); delay++) begin
       stream_start(8'hFF, 100, DATA_RANDOM);
       set_enable(1'b1);
       strobe_in_phase(delay % 7);
@@ -1678,6 +1745,40 @@ module bhp_tb;
     end
   endtask
 
+  // Coefficient 2 in column 0 and 1 in columns 1 to 7, with odd symbols
+  // in slots 1 to 7, make the partial sums even, odd, even and so on. A
+  // fault that inverts the lowest sum bit in each column then moves the
+  // accumulator by 8, across the rounding boundary next to these sums.
+  task automatic check_low_bit_rounding();
+    longint      count_before;
+    longint      acc_i, acc_q;
+    int          first [6][2];
+    int          other [6];
+    logic [23:0] expected;
+    first = '{'{485, 485}, '{-490, -490}, '{484, 488}, '{-487, -490}, '{485, -537}, '{-3, 3}};
+    other = '{1, -1, 1, -1, 1, 1};
+    for (int v = 0; v < 6; v++) begin
+      count_before = lit_vector_count;
+      queue_symbol({4'd0, 12'(first[v][1]), 12'(first[v][0])});
+      for (int k = 1; k < 8; k++)
+        queue_symbol({4'(k), 12'(other[v] * (2 * k - 1)), 12'(other[v] * (2 * k - 1))});
+      for (int i = 0; i < 200 && lit_vector_count == count_before; i++)
+        @(posedge sym_clk);
+      #(DRIVE_NS);
+      if (lit_vector_count != count_before + 1) begin
+        bench_error($sformatf("low-bit rounding case %0d gave %0d vectors", v, lit_vector_count - count_before));
+        continue;
+      end
+      acc_i = 2 * longint'(first[v][0]) + 49 * longint'(other[v]);
+      acc_q = 2 * longint'(first[v][1]) + 49 * longint'(other[v]);
+      expected = {expected_part(acc_q), expected_part(acc_i)};
+      for (int b = 0; b < 8; b++)
+        if (last_vector_data[24*b +: 24] !== expected)
+          bench_error($sformatf("low-bit rounding case %0d (sums %0d, %0d) beam %0d: %0h, expected %0h", v, acc_i,
+                                acc_q, b, last_vector_data[24*b +: 24], expected));
+    end
+  endtask
+
   task automatic test_arithmetic();
     coef_kind_t kinds [16];
 
@@ -1744,6 +1845,17 @@ module bhp_tb;
     wait_periods(60);
     stream_start(8'hFF, 100, DATA_EXTREME);
     wait_periods(40);
+    stop_walk();
+
+    // rounding from the lowest accumulator bit
+    stream_stop();
+    empty_fifos();
+    load_pattern(0, COEF_LOW_BIT);
+    swap_banks();
+    write_entry(0, 8'hFF, 4'd0, 16'd0);
+    write_ok(TABLE_LAST, 32'd0);
+    start_walk(4);
+    check_low_bit_rounding();
     stop_walk();
   endtask
 
@@ -1932,14 +2044,14 @@ module bhp_tb;
     start_walk(0);
     write_ok(IRQ_STATUS, 32'h1E);
     met = model.met_irq_set_clear;
-    for (int delay = 0; delay < 24 && model.met_irq_set_clear == met; delay++) begin
+    for (int delay = 0; delay < MEETING_ATTEMPTS && model.met_irq_set_clear == met; delay++) begin
       wait_cycles(delay % 8);
       write_ok(IRQ_STATUS, 32'h01);
     end
     if (model.met_irq_set_clear == met)
       bench_error("no IRQ_STATUS clear landed on an underflow");
     met = model.met_counter_clear;
-    for (int delay = 0; delay < 24 && model.met_counter_clear == met; delay++) begin
+    for (int delay = 0; delay < MEETING_ATTEMPTS && model.met_counter_clear == met; delay++) begin
       wait_cycles(delay % 8);
       write_ok(UNDERFLOW, 32'h0);
     end
@@ -1950,8 +2062,11 @@ module bhp_tb;
     read_ok(UNDERFLOW, data);
     write_ok(UNDERFLOW, 32'hFFFF);
     read_ok(UNDERFLOW, data);
-    if (data > 2)
-      bench_error($sformatf("UNDERFLOW_COUNT %0d just after its clear", data));
+    $display("INFO UNDERFLOW_COUNT %0d just after its clear, %0d decision edges between them", data,
+             clear_window_decisions);
+    if (data > clear_window_decisions)
+      bench_error($sformatf("UNDERFLOW_COUNT %0d just after its clear, with %0d decision edges between them",
+                            data, clear_window_decisions));
     stop_walk();
 
     // FIFO levels
@@ -2009,6 +2124,12 @@ module bhp_tb;
     addr = loaded_address(addr);
     if (addr == TABLE_LAST)
       data = data % 10;
+
+    // Entries name only the loaded patterns 0 to 3. A walk over a pattern
+    // that was never loaded reads undefined coefficients (block interface,
+    // section 7.3), which the model reports as an error.
+    if (addr >= TABLE_BASE && addr < 13'h800)
+      data[19:18] = 2'b00;
     id = post(XFER_NORMAL, write, addr, data, size, random_range(0, 2), 1'b0);
     wait_xfer(id);
     if (write && addr == CTRL && xfer_result(id) == 0)
