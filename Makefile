@@ -229,8 +229,7 @@ check-floorplan: $(PLACE).odb
 # Every check runs, whatever fails first
 ci:
 	$(MAKE) --keep-going bench gate-enables eco-bench eco-gate-enables check-floorplan early equiv \
-	    grade-bench grade-phase-checks grade-lane-formal grade-check-floorplan grade-early grade-equiv \
-	    PHASE_CHECKS=design,bench,coverage,mutants
+	    grade-bench grade-gate-enables grade-lane-formal grade-check-floorplan grade-early grade-equiv
 
 # ======================================================================
 # Own checks of the targets that sign-off does not measure

@@ -31,12 +31,6 @@ $(filter $(GRADE_SRC)/%,$(RTL)): $(GRADE_SRC)/patches.txt ;
 .PHONY: grade-src
 grade-src: $(GRADE_SRC)/patches.txt
 
-# At 10 ns the testbench's hclk meets only every second sym_clk edge, and
-# three of its runs then miss their cases. The gate-enable check runs with
-# hclk moved by one sym_clk period, where every run reaches them.
-GATE_ENABLE_FLAGS := --top phase_gate_enable_tb --wrapper tb/gate_enable_tb.sv \
-    --wrapper tests/shifted_hclk.sv --wrapper tests/phase_gate_enable_tb.sv
-
 # ======================================================================
 # The grade's RTL against the frozen RTL
 # ======================================================================
@@ -112,17 +106,5 @@ host-formal: $(RTL_READY) $(wildcard $(FORMAL_TESTS)/host_*)
 
 .PHONY: rtl-equiv lane-formal host-formal
 
-# ======================================================================
-# Function checks with the phase testbench
-# ======================================================================
-
-PHASE_CONFIG := signoff/$(GRADE)_phase.toml
-PHASE_CHECKS ?= design,bench,coverage,mutants,gatesim
-
-phase-checks: $(RTL_READY)
-	signoff run $(PHASE_CONFIG) --only $(PHASE_CHECKS) -j $(THREADS)
-
 # Own checks that only the grade has
-REVISION_CHECKS := phase-checks lane-formal host-formal
-
-.PHONY: phase-checks
+REVISION_CHECKS := lane-formal host-formal

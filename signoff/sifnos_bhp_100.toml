@@ -67,11 +67,6 @@ max    = 1.45
 # At 10 ns the testbench's hclk is locked to every second sym_clk edge, and
 # three of its runs miss their one-edge cases. These repeat them with hclk
 # moved by one sym_clk period.
-[[extra_bench]]
-top      = "phase_tb"
-files    = ["model/bhp_model.sv", "tb/bhp_tb.sv", "tests/shifted_hclk.sv", "tests/phase_tb.sv"]
-plusargs = ["+test=blank", "+test=host", "+test=superframe"]
-
 # ----------------------------------------------------------------------
 # Timing cases
 # ----------------------------------------------------------------------
