@@ -329,8 +329,10 @@ checks:
 	    $(REVISION_CHECKS)
 
 # The whole sign-off from a clean checkout: both revisions to GDS with
-# their views, the command on each and the own checks.
-SIGNOFF_FLAGS ?=
+# their views, the command on each and the own checks. The three sign-off
+# runs go side by side, five threads each on the machine's 15 cores.
+SIGNOFF_FLAGS   ?=
+SIGNOFF_THREADS ?= 5
 
 signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(BUILD_DIR)/power.toml
 	$(MAKE) eco-final eco-gds $(ECO_DIR)/power.toml
@@ -365,7 +367,7 @@ eco-signoff:
 	exit $$status
 
 signoff-run:
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # Release: the same, with the command's release bars
 release:
@@ -454,7 +456,7 @@ eco-checks:
 	    eco-power-sources eco-grid eco-check-floorplan eco-frozen eco-equiv
 
 eco-signoff-run:
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # ======================================================================
 # Hand-off views
