@@ -156,8 +156,9 @@ GATE_SIM := $(SIM) sim --top @TOP@ --seed 1 --timescale 1ns/1ps --threads $(SIM_
 FOUR_STATE_SIM := $(GATE_SIM)
 
 # The power windows run the netlist in two states from a random start, as
-# silicon starts. In four states the scheduler's reads of unwritten table
-# words stay X, which the RTL's if and case statements hide, and at a 10 ns
-# period that X reached sym_ready.
+# silicon starts. In four states the FIFO gate's enable is X until the entry
+# registers are loaded, and the kit's flop model turns a symbol write under
+# that unknown gated clock into X on sym_ready, although every value of the
+# registers closes the gate.
 POWER_SIM := $(GATE_SIM) --two-state=random:1 --two-state-module $(DESIGN)
 export GATE_SIM FOUR_STATE_SIM POWER_SIM
