@@ -1,10 +1,31 @@
 name,figure,value
-sifnos_bhp,bench_cycles,4471
-sifnos_bhp,bench_full_end_ns,32206.2
-sifnos_bhp,bench_full_start_ns,12206.2
-sifnos_bhp,bench_idle_end_ns,55483.2
-sifnos_bhp,bench_idle_start_ns,34483.2
+sifnos_bhp,bench_cycles,4607
+sifnos_bhp,bench_full_end_ns,33906.2
+sifnos_bhp,bench_full_start_ns,13906.2
+sifnos_bhp,bench_idle_end_ns,57183.2
+sifnos_bhp,bench_idle_start_ns,36183.2
 sifnos_bhp,bench_latency_cycles,19
+sifnos_bhp,bench_met_ahb_reset_completing_ack0,0
+sifnos_bhp,bench_met_ahb_reset_completing_ack1,0
+sifnos_bhp,bench_met_ahb_reset_idle_ack0,0
+sifnos_bhp,bench_met_ahb_reset_idle_ack1,0
+sifnos_bhp,bench_met_ahb_reset_requesting_ack0,0
+sifnos_bhp,bench_met_ahb_reset_requesting_ack1,0
+sifnos_bhp,bench_met_ahb_reset_waiting_ack0,0
+sifnos_bhp,bench_met_ahb_reset_waiting_ack1,0
+sifnos_bhp,bench_met_coef_read_at_flip,0
+sifnos_bhp,bench_met_counter_clear,0
+sifnos_bhp,bench_met_enable_at_decision,0
+sifnos_bhp,bench_met_irq_set_clear,0
+sifnos_bhp,bench_met_swap_at_switch,0
+sifnos_bhp,bench_met_sym_reset_completing_ack0,0
+sifnos_bhp,bench_met_sym_reset_completing_ack1,0
+sifnos_bhp,bench_met_sym_reset_idle_ack0,0
+sifnos_bhp,bench_met_sym_reset_idle_ack1,0
+sifnos_bhp,bench_met_sym_reset_requesting_ack0,0
+sifnos_bhp,bench_met_sym_reset_requesting_ack1,0
+sifnos_bhp,bench_met_sym_reset_waiting_ack0,0
+sifnos_bhp,bench_met_sym_reset_waiting_ack1,0
 sifnos_bhp,bench_vector_cycles,8
 sifnos_bhp,cell_area_um2,214417
 sifnos_bhp,core_area_um2,4.60708e+06
@@ -19,12 +40,33 @@ sifnos_bhp,setup_slack_ns,1.21629
 sifnos_bhp,synth_cells,17441
 sifnos_bhp,timed_endpoints,9079
 sifnos_bhp,wire_length_um,1.64574e+06
-sifnos_bhp_100,bench_cycles,4679
-sifnos_bhp_100,bench_full_end_ns,27845
-sifnos_bhp_100,bench_full_start_ns,11845
-sifnos_bhp_100,bench_idle_end_ns,46467
-sifnos_bhp_100,bench_idle_start_ns,29667
+sifnos_bhp_100,bench_cycles,4815
+sifnos_bhp_100,bench_full_end_ns,29205
+sifnos_bhp_100,bench_full_start_ns,13205
+sifnos_bhp_100,bench_idle_end_ns,47827
+sifnos_bhp_100,bench_idle_start_ns,31027
 sifnos_bhp_100,bench_latency_cycles,19
+sifnos_bhp_100,bench_met_ahb_reset_completing_ack0,0
+sifnos_bhp_100,bench_met_ahb_reset_completing_ack1,0
+sifnos_bhp_100,bench_met_ahb_reset_idle_ack0,0
+sifnos_bhp_100,bench_met_ahb_reset_idle_ack1,0
+sifnos_bhp_100,bench_met_ahb_reset_requesting_ack0,0
+sifnos_bhp_100,bench_met_ahb_reset_requesting_ack1,0
+sifnos_bhp_100,bench_met_ahb_reset_waiting_ack0,0
+sifnos_bhp_100,bench_met_ahb_reset_waiting_ack1,0
+sifnos_bhp_100,bench_met_coef_read_at_flip,0
+sifnos_bhp_100,bench_met_counter_clear,0
+sifnos_bhp_100,bench_met_enable_at_decision,0
+sifnos_bhp_100,bench_met_irq_set_clear,0
+sifnos_bhp_100,bench_met_swap_at_switch,0
+sifnos_bhp_100,bench_met_sym_reset_completing_ack0,0
+sifnos_bhp_100,bench_met_sym_reset_completing_ack1,0
+sifnos_bhp_100,bench_met_sym_reset_idle_ack0,0
+sifnos_bhp_100,bench_met_sym_reset_idle_ack1,0
+sifnos_bhp_100,bench_met_sym_reset_requesting_ack0,0
+sifnos_bhp_100,bench_met_sym_reset_requesting_ack1,0
+sifnos_bhp_100,bench_met_sym_reset_waiting_ack0,0
+sifnos_bhp_100,bench_met_sym_reset_waiting_ack1,0
 sifnos_bhp_100,bench_vector_cycles,8
 sifnos_bhp_100,cell_area_um2,312123
 sifnos_bhp_100,core_area_um2,4.60708e+06
@@ -39,14 +81,35 @@ sifnos_bhp_100,setup_slack_ns,0.961371
 sifnos_bhp_100,synth_cells,30848
 sifnos_bhp_100,timed_endpoints,10811
 sifnos_bhp_100,wire_length_um,1.87528e+06
-sifnos_bhp_eco,bench_cycles,4471
-sifnos_bhp_eco,bench_full_end_ns,32206.2
-sifnos_bhp_eco,bench_full_start_ns,12206.2
+sifnos_bhp_eco,bench_cycles,4607
+sifnos_bhp_eco,bench_full_end_ns,33906.2
+sifnos_bhp_eco,bench_full_start_ns,13906.2
 sifnos_bhp_eco,bench_guard_hold_periods,15
-sifnos_bhp_eco,bench_guard_periods,1480
-sifnos_bhp_eco,bench_idle_end_ns,55483.2
-sifnos_bhp_eco,bench_idle_start_ns,34483.2
+sifnos_bhp_eco,bench_guard_periods,1552
+sifnos_bhp_eco,bench_idle_end_ns,57183.2
+sifnos_bhp_eco,bench_idle_start_ns,36183.2
 sifnos_bhp_eco,bench_latency_cycles,19
+sifnos_bhp_eco,bench_met_ahb_reset_completing_ack0,0
+sifnos_bhp_eco,bench_met_ahb_reset_completing_ack1,0
+sifnos_bhp_eco,bench_met_ahb_reset_idle_ack0,0
+sifnos_bhp_eco,bench_met_ahb_reset_idle_ack1,0
+sifnos_bhp_eco,bench_met_ahb_reset_requesting_ack0,0
+sifnos_bhp_eco,bench_met_ahb_reset_requesting_ack1,0
+sifnos_bhp_eco,bench_met_ahb_reset_waiting_ack0,0
+sifnos_bhp_eco,bench_met_ahb_reset_waiting_ack1,0
+sifnos_bhp_eco,bench_met_coef_read_at_flip,0
+sifnos_bhp_eco,bench_met_counter_clear,0
+sifnos_bhp_eco,bench_met_enable_at_decision,0
+sifnos_bhp_eco,bench_met_irq_set_clear,0
+sifnos_bhp_eco,bench_met_swap_at_switch,0
+sifnos_bhp_eco,bench_met_sym_reset_completing_ack0,0
+sifnos_bhp_eco,bench_met_sym_reset_completing_ack1,0
+sifnos_bhp_eco,bench_met_sym_reset_idle_ack0,0
+sifnos_bhp_eco,bench_met_sym_reset_idle_ack1,0
+sifnos_bhp_eco,bench_met_sym_reset_requesting_ack0,0
+sifnos_bhp_eco,bench_met_sym_reset_requesting_ack1,0
+sifnos_bhp_eco,bench_met_sym_reset_waiting_ack0,0
+sifnos_bhp_eco,bench_met_sym_reset_waiting_ack1,0
 sifnos_bhp_eco,bench_vector_cycles,8
 sifnos_bhp_eco,cell_area_um2,215139
 sifnos_bhp_eco,core_area_um2,4.60708e+06
