@@ -376,7 +376,8 @@ in it, who worked concrete cases through the arithmetic and the register
 logic and synthesized the lanes alone, before any layout of the grade
 existed. Its findings are SG-1 to SG-12. Runs r20 and r21 are the grade's
 first two layouts with their sign-off runs, and the runs named below are
-described in the specification, sections 14.2 and 17.7.
+described in the specification, sections 14.2 and 17.7. Row S-5 was found
+by the grade's first sign-off run, r20, and not by a review.
 
 .. list-table::
    :header-rows: 1
@@ -395,8 +396,8 @@ described in the specification, sections 14.2 and 17.7.
      - The cleared and incremented counts are formed ahead and the event
        is the last select; the interrupt level ORs the event in last.
        +1.89 ns at 10 ns in run r20 (flow parasitics).
-     - sign-off setup at ss (r20, r21); host proof; phase testbench
-       host run
+     - sign-off setup at ss (r20, r21); host proof; host run at 10 ns
+       (r24)
    * - S-2
      - Carry-save accumulation moves the carry-propagate addition into the
        output path, which has +0.64 ns left at 10 ns.
@@ -420,6 +421,25 @@ described in the specification, sections 14.2 and 17.7.
      - Every SRAM is fed at both ends of its bars, and the share is
        derived again from the grade's full-load power (section 17.6).
      - sign-off IR (r20, r21); idle-power check
+   * - S-5
+     - The testbench ran hclk at exactly 20 ns with a phase of 3.141 ns in
+       its directed runs. At 10 ns that is twice sym_clk and in phase, so
+       host writes reach sym_clk edges of one parity only, and the runs
+       blank, host and superframe never met their EN write on a decision
+       edge, IRQ_STATUS clear on an underflow and SWAP write on a
+       superframe switch, on the frozen RTL as on the grade's. At 12.5 ns
+       the same clocks give five relative phases only. The review had taken
+       the testbench as independent of the period.
+     - high
+     - The testbench's hclk is stretched at random, about one low phase in
+       16 by up to one vector period, so that its phase moves through whole
+       sym_clk periods at any period, and each one-edge case is tried until
+       it is met, up to 96 attempts. The runs print the cases met as
+       figures. The testbench change adds stimulus and changes three
+       checks, each named in run record r24.
+     - the twelve runs at 10 ns on the grade and at 12.5, 11 and 10 ns on
+       the frozen RTL (r24); sign-off's coverage, mutant and gate-level
+       checks of the grade (r24)
    * - SG-1
      - In synthesis of the lanes alone at 10 ns, the grade's loop was
        -0.29 ns against the frozen -0.39 ns, so the carry-save form showed
@@ -443,10 +463,9 @@ described in the specification, sections 14.2 and 17.7.
        switch) on the frozen and the grade RTL alike. These are the cases
        that the register change rewrote.
      - high
-     - The three runs stay in the sign-off configuration and are pending.
-       A phase testbench runs them with hclk moved by one sym_clk period,
-       and the host side is proved equal to the frozen one.
-     - phase testbench (blank, host, superframe); host proof
+     - The testbench's hclk was made asynchronous in fact (row S-5), and
+       the host side is proved equal to the frozen one.
+     - blank, host and superframe runs at 10 ns (r24); host proof
    * - SG-4
      - The rewritten saturation of UNDERFLOW_COUNT at 0xFFFF is reached by
        no run.

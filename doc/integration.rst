@@ -250,8 +250,9 @@ The grade ``sifnos_bhp_100`` runs sym_clk at 10.0 ns with the base
 revision's function, cycle for cycle, for modulators that run each beam at
 12.5 Mbaud. Its top module is ``sifnos_bhp``, with the base revision's
 outline, pins, port order, supplies, hclk and port budgets in ns, so a chip
-takes either block in the same place. The differences are listed below,
-with the figures of run r21.
+takes either block in the same place. It is signed off from release 1.3
+(run r24), whose layout inputs are those of run r21. The differences are
+listed below, with the figures of run r21.
 
 =========================  ==================================================
 Item                       Grade

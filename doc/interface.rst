@@ -389,6 +389,13 @@ is {coef5, ..., coef0}, and beam b takes bits [24b+23:24b]. Host word w of the
 coefficient range (byte address 0x1000 + 4w, w = 0 to 767) is word w mod 128
 of memory w / 128 in the shadow bank, which is the bank that is not active.
 
+The memories power up with undefined contents and keep them through both
+resets. Before it sets CTRL.EN, the host must write every dwell entry from 0
+to TABLE_LAST, and all eight columns of each pattern that these entries name
+in the bank that will be active. A step over an entry or a coefficient word
+that was never written gives undefined ``vec_lit`` and ``vec_data``, and a
+host read of such a word returns undefined data.
+
 8 Guard revision
 ================
 

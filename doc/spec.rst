@@ -206,7 +206,10 @@ A superframe switch takes entry 0 from the register copy, because the SRAM
 cannot deliver entry 0 within the decision cycle. The active bank flips at the
 decision edge of a superframe switch with a swap pending, not inside a
 period. While the scheduler runs, the next entry is read from u_dwell at D+1
-after a switch and is held in registers from D+2.
+after a switch and is held in registers from D+2. In the last entry of the
+walk this reads entry TABLE_LAST + 1 (entry 0 after entry 255), which the
+host need not have written. Its content can only open the FIFO clock gate in
+a decision cycle and reaches no port, because the walk never takes it.
 
 4.2 Cycle table
 ---------------
@@ -744,6 +747,27 @@ host          address map, ERROR responses, refused writes, collision cases
 random        random traffic, tables, strobes and host accesses
 ============  ================================================================
 
+hclk has a nominal period of 20 ns in the directed runs, and of 19.84 to
+20.16 ns in the random runs. It is asynchronous to sym_clk in fact: about one
+low phase in 16, drawn by a generator of its own, is stretched by a random
+time of up to one vector period. The phase of hclk against sym_clk then moves
+through whole sym_clk periods during the attempts of every case, at any
+sym_clk period, integer ratios included. A case in which a host access must
+land on one sym_clk edge is tried until it is met, up to 96 attempts, and a
+case that is not met is a testbench error. These cases are an EN write on a
+decision edge, an IRQ_STATUS clear and an UNDERFLOW_COUNT clear on an
+underflow, a SWAP write on a superframe switch and a coefficient read at a
+bank flip. Each run prints how often it met each of them, and how often each
+reset was asserted in each state of the AHB front end, with and without an
+acknowledge, as figures named ``met_*``.
+
+The random run writes dwell entries that name the loaded patterns 0 to 3
+only, because a walk over a pattern that was never loaded reads undefined
+coefficients (block interface, section 7.3). The arithmetic run ends with
+vectors whose partial sums alternate between even and odd values next to a
+rounding boundary, so that a fault in the lowest bit of an accumulator
+changes the rounded result.
+
 14.3 Scripts and flow checks
 ----------------------------
 
@@ -780,14 +804,21 @@ The weaknesses below are known, and each is listed with its reason.
 Weakness                                   Reason
 =========================================  ===================================
 A ``running`` flag without reset survives  The flag is cleared at the first
-the mutant runs                            decision edge after a reset, and no
-                                           host access can be served before
-                                           the edge that ends cycle 8 at a
-                                           20 ns ``hclk``. A faster ``hclk``
-                                           (under 18.75 ns) would show it. The
+the mutant runs                            decision edge after a reset. A read
+                                           served before that edge is one that
+                                           the reset interrupted, which ends
+                                           with ERROR, and a new access is
+                                           served only after it at an ``hclk``
+                                           of 20 ns or longer. The gate-enable
+                                           check catches it, because it
+                                           compares STATUS.RUNNING during the
+                                           reset.
+The grade's ``stepping`` stuck at 1        It only issues coefficient reads
+survives the mutant runs                   that no lane takes and a column 0
+                                           flag for gated lanes. The
                                            gate-enable check catches it,
-                                           because it compares STATUS.RUNNING
-                                           during the reset.
+                                           because the step read selects are
+                                           then high outside a step window.
 The FIFO gate's enable stuck at 1          The gate then only stays open,
 survives the mutant runs                   which changes no port or register,
                                            and the testbench may not read
@@ -799,6 +830,16 @@ cycle while a slot holds a symbol          the model allows no tighter rule.
                                            unknown enable there, because the
                                            ready terms are formed from entry
                                            registers that hold X until loaded.
+Four-state runs of a netlist can show      The enable above is X in decision
+``sym_ready`` as X when the first symbol   cycles until the first switch loads
+arrives just after a decision cycle        the entry registers, and the kit's
+                                           flop model sets Q to X when D
+                                           changes under an unknown clock.
+                                           Every value of the entry registers
+                                           gives a closed gate there, so no
+                                           port of the silicon can differ.
+                                           The power windows therefore run in
+                                           two states.
 UNDERFLOW_COUNT saturation is not reached  It needs about 524,000 cycles,
                                            beyond the runs' time budget.
                                            DROP_COUNT saturation is checked.
@@ -1243,44 +1284,25 @@ SRAMs' assumed 7.5 mW and are estimates.
 17.7 Verification
 -----------------
 
-The testbench and reference model are those of release 1.1 and run with
-``+period_ns=10``. Nine of their twelve runs pass on the grade's RTL and
-netlists. The runs blank, host and superframe fail on the frozen RTL as on
-the grade's, because at 10 ns the testbench's hclk of 20 ns is exactly twice
-sym_clk and in a fixed phase. Host writes then reach sym_clk edges of one
-parity only, and each of these runs waits in vain for a write that lands on
-a decision edge, an underflow or a superframe switch. Sign-off's coverage,
-mutant and gate-level checks need every run to pass, so they cannot judge
-the grade either. These items are listed as open, with this reason, in the
-sign-off configuration's pending list.
+The reference model is that of release 1.1, and the testbench is that of
+section 14.2, both run with ``+period_ns=10``. All twelve runs pass on the
+grade's RTL and on its synthesized and final netlists, and sign-off's
+coverage, mutant and gate-level checks run on them. Before release 1.3 the
+testbench kept hclk at exactly 20 ns with a fixed phase in its directed
+runs. At 10 ns that is twice sym_clk and in phase, so the runs blank, host
+and superframe never met the one-edge cases that they wait for, on the
+frozen RTL as on the grade's (run r20). Moved to any other whole-nanosecond
+phase, the same testbench either passed or missed a case, and never showed
+a mismatch against the model (run r24).
 
-The phase testbench (``tests/phase_tb.sv``) runs the same testbench under a
-top that replaces its hclk by one of the same 20 ns, moved by one sym_clk
-period (phase 13.141 ns instead of 3.141 ns). All twelve runs then reach
-their cases and pass, on the grade's RTL and on the frozen RTL. The phase
-testbench was seen to fail with the original phase, with a phase on an even
-picosecond and on RTL whose underflow increment ignores a clear at the same
-edge. The grade's sign-off configuration runs its three runs as a second
-testbench, and a configuration of its own (``sifnos_bhp_100_phase``) runs
-sign-off's coverage, mutant and gate-level checks on the grade with it. Its
-results are listed below; they stand beside the sign-off and sign nothing
-off.
-
-==========================  ===================================================
-Check                       Result with the phase testbench
-==========================  ===================================================
-Coverage                    100 % of lines, 98.5 % of branches
-Mutants                     30 of 30, and 18 of 20 in control logic
-Gate level                  24 of 24 runs, synthesized and final netlists
-==========================  ===================================================
-
-The two control survivors are the scheduler's ``stepping`` stuck at 1 and
-the FIFO gate term ``write_enable || stepping`` stuck at 1, neither of which
-changes a port. The gate-enable check, which runs with the same moved hclk,
-fails on a copy of the grade's RTL with the FIFO gate term stuck at 1,
-because that gate then stays open with no write, step or filled slot. It
-passes on a copy with the scheduler's ``stepping`` stuck at 1, so that
-survivor has no covering test.
+The grade's mutant draw leaves three survivors. The scheduler's ``stepping``
+stuck at 1 and the FIFO gate term ``write_enable || stepping`` stuck at 1
+change no port (section 14.4), and the gate-enable check fails on a copy of
+the grade's RTL with either of them. Bit 0 of a constant row inverted in a
+lane's compressor tree survived the arithmetic run of release 1.2, because
+the accumulator's lowest bit then toggles and the error cancels over an
+even number of columns. The low-bit rounding vectors of section 14.2 were
+written for it, and the arithmetic run fails on that mutant.
 
 The equivalence tool was asked to prove the grade's RTL equal to the frozen
 RTL at the ports, with registers free. It gave no answer (exit 2) on the
@@ -1304,16 +1326,15 @@ Lane random run      grade lane and rounding against the frozen       rounding c
                      ones, 2,000,000 cycles, accumulators and words
 ===================  ===============================================  ========================
 
-The host proof covers what the three locked runs cannot reach at 10 ns: a
-clear and an increment of UNDERFLOW_COUNT at one edge, a set and a clear of
-IRQ_STATUS at one edge, and the saturation at 0xFFFF. Sign-off's own rtl
-check proves the grade's final netlist equal to the grade's RTL, and ``make
-grade-equiv`` proves the placed netlist.
+The host proof also covers the saturation of UNDERFLOW_COUNT at 0xFFFF,
+which no run reaches. Sign-off's own rtl check proves the grade's final
+netlist equal to the grade's RTL, and ``make grade-equiv`` proves the placed
+netlist.
 
 17.8 Results
 ------------
 
-The grade's figures from the release run r23 are listed below against its
+The grade's figures from the release run r24 are listed below against its
 targets. The drop and the paths that touch the SRAMs rest on their typical
 model and are estimates.
 
@@ -1323,7 +1344,7 @@ Figure                                Target              Grade
 sym_clk setup at ss, extracted        at least 0          +0.961 ns
 Hold at ff                            at least 0          +0.112 ns
 Static drop, VDD and VSS              at most 1.45 %      0.89 % and 0.87 %
-Idle against full-load cell power     at most 15 %        7.67 %
+Idle against full-load cell power     at most 15 %        8.04 %
 Vector period, latency                8, at most 19       8, 19 cycles
 Synthesized cells                     at most 52,500      30,848
 Die area                              4.65 to 4.75 mm2    4.699 mm2
@@ -1332,6 +1353,6 @@ DRC and LVS                           clean               clean
 ====================================  ==================  ====================
 
 The run record r20 gives the worst path of each class of section 17.3
-before and after. Every sign-off check of the grade passed except the eight
-items of section 17.7 that the locked testbench cannot reach at 10 ns, so
-the grade is not signed off.
+before and after. The release run r24 gave SIGNOFF PASS for the grade under
+the release bars, with every own check passed, so the grade is signed off
+from release 1.3. Its layout inputs are those of release 1.2.
