@@ -91,7 +91,10 @@ passes at 10.2 ns and above. The scheduler's reads of table words that the testb
 wrote stay X in four-state gate-level simulation, where the RTL's if and
 case statements resolve them, and at the shorter period that X reached a
 port. The power windows now run in two states from a random start, as
-silicon starts and as sign-off's gate-level runs do.
+silicon starts and as sign-off's gate-level runs do. Run r24 found that
+cause wrong: the X comes from the FIFO gate enable, unknown until the entry
+registers are loaded, and appears where the first symbol falls just after a
+decision cycle (10.1 ns passes, 11.6 and 11.8 ns fail).
 
 Run r21
 -------

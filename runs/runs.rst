@@ -15,7 +15,7 @@ and give hold at ss. The routed and sign-off rows use extracted parasitics and g
 hold at ff_n40C_1v95. The DRC column counts router markers on the routed row
 and the DRC deck's markers on sign-off rows. The idle-power rows
 give their ratio in the record (r07 19.99%, r08 9.80%, r12 10.22%, r21
-7.67%). Grade rows are timed at 10 ns.
+7.67%, r24 10.02% base and 8.04% grade). Grade rows are timed at 10 ns.
 Area is standard-cell area with taps, SRAMs excluded.
 
 =====  =========  ==============  ========  =======  ========  ========  =====  =========  ======================================
@@ -54,6 +54,9 @@ r22    27a657d    release grade   +0.961    0        +0.112    \-        0      
 r23    81e437e    release base    +1.216    0        +0.125    \-        0      214,417    `r20-speed-grade.rst`_
 r23    81e437e    release ECO     +1.216    0        +0.125    \-        0      215,139    `r20-speed-grade.rst`_
 r23    81e437e    release grade   +0.961    0        +0.112    \-        0      312,123    `r20-speed-grade.rst`_
+r24    c6e8df8    release base    +1.216    0        +0.125    \-        0      214,417    `r24-testbench-clocks.rst`_
+r24    c6e8df8    release ECO     +1.216    0        +0.125    \-        0      215,139    `r24-testbench-clocks.rst`_
+r24    c6e8df8    release grade   +0.961    0        +0.112    \-        0      312,123    `r24-testbench-clocks.rst`_
 =====  =========  ==============  ========  =======  ========  ========  =====  =========  ======================================
 
 .. _r01-first-synthesis.rst: r01-first-synthesis.rst
@@ -65,3 +68,4 @@ r23    81e437e    release grade   +0.961    0        +0.112    \-        0      
 .. _r13-guard-eco.rst: r13-guard-eco.rst
 .. _r17-guard-eco-points.rst: r17-guard-eco-points.rst
 .. _r20-speed-grade.rst: r20-speed-grade.rst
+.. _r24-testbench-clocks.rst: r24-testbench-clocks.rst
