@@ -60,6 +60,7 @@ NETLIST       := $(SYNTH_DIR)/$(DESIGN).v
 FLOORPLAN     := $(BUILD_DIR)/floorplan
 PDN           := $(BUILD_DIR)/pdn
 PLACE         := $(BUILD_DIR)/place
+SPARES        := $(BUILD_DIR)/spares
 EQUIV_DIR     := $(BUILD_DIR)/equivalence
 EQUIV_NETLIST := $(EQUIV_DIR)/$(DESIGN)_place.v
 CTS           := $(BUILD_DIR)/cts
@@ -71,6 +72,9 @@ FINAL_GDS     := $(FINAL).gds
 # Layout settings of a revision, read after flow/settings.tcl
 REVISION_SETTINGS :=
 
+# The base revision adds spare cells between placement and the clock tree.
+SPARE_STAGE := yes
+
 ifeq ($(REVISION),$(GRADE))
 include grade/grade.mk
 else ifneq ($(REVISION),$(DESIGN))
@@ -79,7 +83,7 @@ endif
 
 export REVISION_SETTINGS
 FLOORPLAN_FLAGS := --settings flow/settings.tcl $(REVISION_SETTINGS:%=--settings %) \
-    --limits signoff/$(REVISION).limits.toml
+    --limits signoff/$(REVISION).limits.toml $(if $(filter yes,$(SPARE_STAGE)),--spares doc/spec.rst)
 
 include tools/tools.mk
 
@@ -145,16 +149,29 @@ $(PLACE).sha256: $(PDN).odb FORCE
 $(PLACE).odb: $(PLACE).sha256
 	$(call run_layout,flow/place.tcl,$(PDN),$(PLACE))
 
+# The placed design that the clock tree and the placement checks take
+ifeq ($(SPARE_STAGE),yes)
+PLACED := $(SPARES)
+
+$(SPARES).sha256: $(PLACE).odb FORCE
+	$(call stamp,$(PLACE).odb $(wildcard $(BUILD_DIR)/views/*.lib) $(FUNC_SDC) $(SDC_HELPER) $(call stage_files,spares))
+
+$(SPARES).odb: $(SPARES).sha256
+	$(call run_layout,flow/spares.tcl,$(PLACE),$(SPARES))
+else
+PLACED := $(PLACE)
+endif
+
 # The router's result depends on the thread count, so the stages from
 # the clock tree on run on a fixed one.
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 $(CTS).odb $(ROUTE).odb $(FINAL).odb: override THREADS := 8
 
-$(CTS).sha256: $(PLACE).odb FORCE
-	$(call stamp,$(PLACE).odb $(wildcard $(BUILD_DIR)/views/*.lib) $(FUNC_SDC) $(SDC_HELPER) $(LAYOUT_HOOKS) $(call stage_files,cts))
+$(CTS).sha256: $(PLACED).odb FORCE
+	$(call stamp,$(PLACED).odb $(wildcard $(BUILD_DIR)/views/*.lib) $(FUNC_SDC) $(SDC_HELPER) $(LAYOUT_HOOKS) $(call stage_files,cts))
 
 $(CTS).odb: $(CTS).sha256
-	$(call run_layout,flow/cts.tcl,$(PLACE),$(CTS))
+	$(call run_layout,flow/cts.tcl,$(PLACED),$(CTS))
 
 $(ROUTE).sha256: $(CTS).odb FORCE
 	$(call stamp,$(CTS).odb $(FUNC_SDC) $(SDC_HELPER) $(LAYOUT_HOOKS) $(call stage_files,route))
@@ -172,7 +189,7 @@ $(FINAL_DEF): $(FINAL).odb ;
 
 floorplan: $(FLOORPLAN).odb
 pdn: $(PDN).odb
-place: $(PLACE).odb
+place: $(PLACED).odb
 cts: $(CTS).odb
 route: $(ROUTE).odb
 final: $(FINAL_DEF) $(FINAL_GDS)
@@ -198,9 +215,9 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 # Equivalence of the placed netlist
 # ======================================================================
 
-$(EQUIV_NETLIST): $(PLACE).odb $(EXPORT_SCRIPT)
+$(EQUIV_NETLIST): $(PLACED).odb $(EXPORT_SCRIPT)
 	@mkdir -p $(@D)
-	$(call run_export,$(PLACE).odb,$@)
+	$(call run_export,$(PLACED).odb,$@)
 
 $(EQUIV_DIR)/inputs.sha256: $(EQUIV_NETLIST) $(NETLIST) FORCE
 	$(call stamp,$(EQUIV_NETLIST) $(NETLIST) $(RTL) $(SRAM_LIBS) $(EQUIV_JOB))
@@ -220,11 +237,11 @@ bench: $(RTL_READY)
 sim:
 	$(run_simulation)
 
-early: $(PLACE).odb
-	signoff run $(CONFIG) --early $(PLACE).def
+early: $(PLACED).odb
+	signoff run $(CONFIG) --early $(PLACED).def
 
-check-floorplan: $(PLACE).odb
-	python3 scripts/check_floorplan.py $(PLACE).def $(FLOORPLAN_FLAGS)
+check-floorplan: $(PLACED).odb
+	python3 scripts/check_floorplan.py $(PLACED).def $(FLOORPLAN_FLAGS)
 
 # Every check runs, whatever fails first
 ci:
@@ -257,7 +274,7 @@ CHECK_DEF     := $(FINAL_DEF)
 CHECK_NETLIST := $(FINAL_NETLIST)
 CHECK_INPUTS  := $(FINAL_DEF)
 else
-CHECK_DEF     := $(PLACE).def
+CHECK_DEF     := $(PLACED).def
 CHECK_NETLIST := $(CHECK_DIR)/place.v
 CHECK_INPUTS  := $(CHECK_NETLIST)
 endif
@@ -265,9 +282,9 @@ endif
 .PHONY: scan-flush four-state gate-enables idle-power clock-tree-report checks picture path-table
 
 # Netlist of the placed design with its scan ports
-$(CHECK_DIR)/place.v: $(PLACE).odb scripts/scan_flush.tcl
+$(CHECK_DIR)/place.v: $(PLACED).odb scripts/scan_flush.tcl
 	@mkdir -p $(@D)
-	env LEFS="$(KIT_LEFS) $(SRAM_LEFS)" DEF=$(PLACE).def NETLIST_OUT=$@ \
+	env LEFS="$(KIT_LEFS) $(SRAM_LEFS)" DEF=$(PLACED).def NETLIST_OUT=$@ \
 	    $(REPORT_TOOL) -exit -no_init -no_splash scripts/scan_flush.tcl > $(@:.v=.log) 2>&1 \
 	    || { tail -n 5 $(@:.v=.log); exit 1; }
 
@@ -339,16 +356,22 @@ signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(BUILD_DIR)/power.toml
 	$(MAKE) REVISION=$(GRADE) final build/$(GRADE)/power.toml
 	$(MAKE) views eco-views
 	$(MAKE) REVISION=$(GRADE) views
-	$(MAKE) -j 3 --keep-going base-def-digest base-signoff eco-signoff grade-signoff
+	$(MAKE) -j 3 --keep-going def-digest grade-def-digest base-pins base-signoff eco-signoff grade-signoff
 
-# The base revision's routed DEF is that of release 1.1, byte for byte.
-# The DEF is built above; a prerequisite here would have this job check the
-# stages' stamps while the base revision's own checks do.
-base-def-digest:
-	sha256sum --check signoff/$(DESIGN).def.sha256
+# Each revision's routed DEF is that of its release, byte for byte: the
+# base revision's that of release 1.4, which added the spare cells, and the
+# grade's that of release 1.3. The DEFs are built above; a prerequisite here
+# would have this job check the stages' stamps while the own checks do.
+def-digest:
+	sha256sum --check signoff/$(REVISION).def.sha256
+
+# The base revision's pins are those of release 1.3, whose PINS section
+# the digest holds.
+base-pins:
+	sed -n '/^PINS /,/^END PINS/p' $(FINAL_DEF) | sha256sum --check signoff/$(DESIGN).pins.sha256
 
 # Each revision's sign-off run and own checks, whatever fails first
-.PHONY: base-def-digest base-signoff eco-signoff grade-signoff revision-signoff
+.PHONY: def-digest base-pins base-signoff eco-signoff grade-signoff revision-signoff
 base-signoff: revision-signoff
 
 grade-signoff:
@@ -401,7 +424,7 @@ ECO_DESIGN    := eco/design.json
 ECO_CHECK_DIR := $(ECO_DIR)/checks
 
 .PHONY: eco-bench eco-gate-enables eco-checks eco-signoff-run eco-scan-flush eco-four-state eco-idle-power \
-    eco-clock-tree-report eco-power-sources eco-grid
+    eco-clock-tree-report eco-power-sources eco-grid eco-check-floorplan eco-wiring eco-gds-layers
 
 eco-bench: $(ECO_SRC)/patches.txt
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
@@ -410,8 +433,9 @@ eco-gate-enables: $(ECO_SRC)/patches.txt
 	python3 scripts/gate_enables.py --design $(ECO_DESIGN) --wrapper $(ECO_SRC)/tb/gate_enable_tb.sv \
 	    --work $(ECO_CHECK_DIR)/gate_enables
 
+# The chains are the base revision's.
 eco-scan-flush: $(ECO_FINAL).def
-	python3 scripts/scan_flush.py --netlist $(ECO_FINAL).v --chains $(ECO_REPORTS)/scan_chains.rpt \
+	python3 scripts/scan_flush.py --netlist $(ECO_FINAL).v --chains $(SCAN_REPORT) \
 	    --work $(ECO_CHECK_DIR)/scan_flush
 
 eco-four-state: $(ECO_SRC)/patches.txt
@@ -442,18 +466,27 @@ eco-power-sources: $(ECO_DIR)/power.toml
 eco-grid: $(ECO_FINAL).def
 	python3 scripts/check_frozen_grid.py --start $(FINAL_DEF) --final $(ECO_FINAL).def
 
-# The routed ECO database before its fill, whose cells the utilization counts
+# The spares are those of the base, the guard's ones among them.
 eco-check-floorplan: $(ECO_FINAL).def
-	python3 scripts/check_floorplan.py $(ECO_ROUTE).def --views $(BUILD_DIR)/views
+	python3 scripts/check_floorplan.py $(ECO_FINAL).def --views $(BUILD_DIR)/views --spares doc/spec.rst
 
-# The frozen table that the ECO wrote, against the committed copy
-eco-frozen: $(ECO_REPORTS)/eco.rpt
-	cmp $(ECO_DIR)/frozen.toml signoff/$(DESIGN)_eco.frozen.toml
+# Every net outside the changed set, clock nets included, keeps the base
+# revision's wiring.
+eco-wiring: $(ECO_FINAL).def
+	@mkdir -p $(ECO_CHECK_DIR)
+	python3 scripts/check_held_wiring.py --base $(FINAL_DEF) --revised $(ECO_FINAL).def --changed $(ECO_CHANGED) \
+	    --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --report $(ECO_CHECK_DIR)/held_wiring.rpt
+
+# The masks that the guard revision changes, none up to li1
+eco-gds-layers: $(ECO_FINAL).gds
+	@mkdir -p $(ECO_CHECK_DIR)
+	$(PYTHON_EXE) scripts/check_gds_layers.py --base $(FINAL_GDS) --revised $(ECO_FINAL).gds --top $(DESIGN) \
+	    --threads 4 --report $(ECO_CHECK_DIR)/gds_layers.rpt
 
 # Every check runs, whatever fails first
 eco-checks:
 	$(MAKE) --keep-going eco-scan-flush eco-four-state eco-gate-enables eco-idle-power eco-clock-tree-report \
-	    eco-power-sources eco-grid eco-check-floorplan eco-frozen eco-equiv
+	    eco-power-sources eco-grid eco-check-floorplan eco-wiring eco-gds-layers eco-equiv
 
 eco-signoff-run:
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)

@@ -1356,3 +1356,66 @@ The run record r20 gives the worst path of each class of section 17.3
 before and after. The release run r24 gave SIGNOFF PASS for the grade under
 the release bars, with every own check passed, so the grade is signed off
 from release 1.3. Its layout inputs are those of release 1.2.
+
+18 Spare cells
+==============
+
+18.1 Islands
+------------
+
+From release 1.4 the base revision carries spare cells, so that a late change
+of its function, such as the guard revision of section 16, needs new masks
+only from mcon upward. A spare stage adds them after placement and before the
+clock tree. The spares are grouped in islands beside the logic that a late
+change is likely to touch. Each island is anchored at the median position of
+the registers listed below, and its cells take the free sites nearest to the
+anchor.
+
+=========  ====================================================  =====================
+Island     Anchor registers                                      Flop domains
+=========  ====================================================  =====================
+scheduler  the decision registers of ``u_scheduler``: ``ready_*``,  sym_clk
+           ``running``, ``dwell_last``, ``switched``, ``phase``
+fifo       ``u_fifo_ctrl``                                       sym_clk
+root       the ten root clock gates                              sym_clk
+regs       ``u_regs`` in the lane band                           sym_clk
+host       ``u_regs`` and ``u_ahb`` in the host band             sym_clk, hclk
+lanes01    ``u_lane[0]`` and ``u_lane[1]``                       sym_clk
+lanes23    ``u_lane[2]`` and ``u_lane[3]``                       sym_clk
+lanes45    ``u_lane[4]`` and ``u_lane[5]``                       sym_clk
+lanes67    ``u_lane[6]`` and ``u_lane[7]``                       sym_clk
+=========  ====================================================  =====================
+
+18.2 Contents
+-------------
+
+The spares of each island are listed below by kit master (prefix
+sky130_fd_sc_hd\_\_ left out). The flops are sdfrtp_1, listed by clock domain.
+
+=============  =========  ====  ====  ====  ====  =======  =======  =======  =======  =====
+Master         scheduler  fifo  root  regs  host  lanes01  lanes23  lanes45  lanes67  Total
+=============  =========  ====  ====  ====  ====  =======  =======  =======  =======  =====
+a21o_1         0          0     0     8     0     0        0        0        0        8
+a21oi_1        2          2     2     2     2     2        2        2        2        18
+a22o_1         10         0     0     0     0     0        0        0        0        10
+and2_1         4          2     2     2     2     2        2        2        2        20
+and2b_1        6          0     0     2     0     0        0        0        0        8
+buf_8          4          1     1     8     1     1        1        1        1        19
+diode_2        2          2     2     2     2     2        2        2        2        18
+dlygate4sd3_1  2          2     2     2     2     2        2        2        2        18
+inv_1          5          3     3     3     3     3        3        3        3        29
+mux2_1         12         2     2     10    2     2        2        2        2        36
+nand2_1        3          3     3     3     3     3        3        3        3        27
+nor2_1         3          3     3     5     3     3        3        3        3        29
+nor4_1         0          0     0     2     0     0        0        0        0        2
+o21ai_1        2          2     2     2     2     2        2        2        2        18
+o31a_1         2          0     0     0     0     0        0        0        0        2
+or2_1          8          2     18    2     2     2        2        2        2        40
+or3_1          2          0     0     0     0     0        0        0        0        2
+or4_1          2          0     0     2     0     0        0        0        0        4
+xnor2_1        7          1     1     1     1     1        1        1        1        15
+xor2_1         1          1     1     1     1     1        1        1        1        9
+sym_clk flop   14         4     4     12    4     4        4        4        4        54
+hclk flop      0          0     0     0     4     0        0        0        0        4
+Total          91         30    46    69    34    30       30       30       30       390
+=============  =========  ====  ====  ====  ====  =======  =======  =======  =======  =====

@@ -134,6 +134,45 @@ set sync_pattern      {*sync*}
 set layer_adjustment  {met1 0.45 met2 0.30 met3 0.10 met4 0.10}
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# Islands with the registers whose median anchors them, and their spares
+# by master and by flop domain. Islands without their own lists take the
+# basic ones. A revision runs the spare stage only if its make file says so.
+set spare_islands     {scheduler fifo root regs host lanes01 lanes23 lanes45 lanes67}
+set spare_tie_share   4
+
+# bhp_regs lies in two places: its register file in the lane band and its
+# side of the host crossing in the host band, below the south macro row.
+set spare_host_band   {host}
+set spare_lane_band   {regs}
+
+set spare_anchor(scheduler) {u_scheduler.ready_* u_scheduler.running* u_scheduler.dwell_last* u_scheduler.switched* u_scheduler.phase*}
+set spare_anchor(fifo)      {u_fifo_ctrl.*}
+set spare_anchor(root)      {}
+set spare_anchor(regs)      {u_regs.*}
+set spare_anchor(host)      {u_regs.* u_ahb.*}
+set spare_anchor(lanes01)   {{u_lane\[0\].*} {u_lane\[1\].*}}
+set spare_anchor(lanes23)   {{u_lane\[2\].*} {u_lane\[3\].*}}
+set spare_anchor(lanes45)   {{u_lane\[4\].*} {u_lane\[5\].*}}
+set spare_anchor(lanes67)   {{u_lane\[6\].*} {u_lane\[7\].*}}
+
+set spare_cells(scheduler) {a22o_1 10 and2_1 4 and2b_1 6 a21oi_1 2 buf_8 4 diode_2 2 dlygate4sd3_1 2 inv_1 5
+                            mux2_1 12 nand2_1 3 nor2_1 3 o31a_1 2 o21ai_1 2 or2_1 8 or3_1 2 or4_1 2 xnor2_1 7 xor2_1 1}
+set spare_cells(regs)      {a21o_1 8 a21oi_1 2 and2_1 2 and2b_1 2 buf_8 8 diode_2 2 dlygate4sd3_1 2 inv_1 3
+                            mux2_1 10 nand2_1 3 nor2_1 5 nor4_1 2 o21ai_1 2 or2_1 2 or4_1 2 xnor2_1 1 xor2_1 1}
+set spare_cells(root)      {and2_1 2 a21oi_1 2 buf_8 1 diode_2 2 dlygate4sd3_1 2 inv_1 3 mux2_1 2 nand2_1 3
+                            nor2_1 3 o21ai_1 2 or2_1 18 xnor2_1 1 xor2_1 1}
+set spare_basic            {and2_1 2 a21oi_1 2 buf_8 1 diode_2 2 dlygate4sd3_1 2 inv_1 3 mux2_1 2 nand2_1 3
+                            nor2_1 3 o21ai_1 2 or2_1 2 xnor2_1 1 xor2_1 1}
+
+set spare_flops(scheduler) {sym_clk 14}
+set spare_flops(regs)      {sym_clk 12}
+set spare_flops(host)      {sym_clk 4 hclk 4}
+set spare_flops_basic      {sym_clk 4}
+
+# ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
 

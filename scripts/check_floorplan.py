@@ -5,8 +5,10 @@
 
 import argparse
 import fnmatch
+import math
 import os
 import re
+import statistics
 import sys
 import tomllib
 
@@ -22,6 +24,28 @@ CLOCK_MIDDLE_SHARE = 0.05
 SOUTH_ROW = ["u_fifo1", "u_coef0", "u_coef1", "u_coef2"]
 NORTH_ROW = ["u_fifo0", "u_coef3", "u_coef4", "u_coef5"]
 DWELL = "u_dwell"
+
+KIT_PREFIX = "sky130_fd_sc_hd__"
+SPARE_FLOP = "sdfrtp_1"
+FILLER = re.compile(r"__(fill|decap)_[0-9]+$")
+SPARE_TIE = "conb_1"
+SPARE_REACH = 120.0
+ROOT_GATES = ["*__sdlclkp_*", "*__dlclkp_*"]
+ROOT_GATE_COUNT = 10
+HOST_BAND_ISLANDS = ["host"]
+LANE_BAND_ISLANDS = ["regs"]
+ISLAND_REGISTERS = {
+    "scheduler": ["u_scheduler.ready_", "u_scheduler.running", "u_scheduler.dwell_last", "u_scheduler.switched",
+                  "u_scheduler.phase"],
+    "fifo": ["u_fifo_ctrl."],
+    "root": [],
+    "regs": ["u_regs."],
+    "host": ["u_regs.", "u_ahb."],
+    "lanes01": ["u_lane[0].", "u_lane[1]."],
+    "lanes23": ["u_lane[2].", "u_lane[3]."],
+    "lanes45": ["u_lane[4].", "u_lane[5]."],
+    "lanes67": ["u_lane[6].", "u_lane[7]."],
+}
 
 
 class InputError(Exception):
@@ -274,11 +298,14 @@ def check_outline(design, library, settings, report):
     width = core[2] - core[0]
     height = core[3] - core[1]
 
+    # Fill and decap cells of a finished layout take what the others leave.
     area = 0.0
     for component in design["components"].values():
         master = library["macros"].get(component["master"])
         if master is None:
             raise InputError(f"no LEF view of {component['master']}")
+        if FILLER.search(component["master"]):
+            continue
         area += master["size"][0] * master["size"][1]
     utilization = 100.0 * area / (width * height)
     aspect = width / height
@@ -667,6 +694,172 @@ def check_drivers(design, library, settings, macros, report):
 
 
 # ======================================================================
+# Spare cells
+# ======================================================================
+
+def read_spare_table(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    heading = next((number for number, line in enumerate(lines) if line.strip() == "18.2 Contents"), None)
+    if heading is None:
+        raise InputError(f"{path} has no section 18.2 Contents")
+    borders = [number for number in range(heading, len(lines)) if re.fullmatch(r"=+( +=+)+ *", lines[number])][:3]
+    if len(borders) < 3 or borders[1] != borders[0] + 2:
+        raise InputError(f"{path}: no simple table after 18.2 Contents")
+    starts = [match.start() for match in re.finditer(r"=+", lines[borders[0]])]
+
+    def cells(number):
+        return [lines[number][left:right].strip() for left, right in zip(starts, starts[1:] + [None])]
+
+    header = cells(borders[0] + 1)
+    islands = header[1:-1]
+    if header[-1] != "Total" or set(islands) != set(ISLAND_REGISTERS):
+        raise InputError(f"{path}:{borders[0] + 2}: spare table columns are not the islands and Total")
+    table = {}
+    for number in range(borders[1] + 1, borders[2]):
+        row = cells(number)
+        if row[0] in table or not all(re.fullmatch(r"\d+", value) for value in row[1:]):
+            raise InputError(f"{path}:{number + 1}: unreadable spare table row")
+        table[row[0]] = dict(zip(header[1:], (int(value) for value in row[1:])))
+    if list(table)[-1:] != ["Total"]:
+        raise InputError(f"{path}:{borders[2]}: spare table has no Total row")
+    return islands, table
+
+
+def island_anchors(design, library, south_bottom):
+    groups = {island: [] for island in ISLAND_REGISTERS}
+    for name, component in design["components"].items():
+        location = component["location"]
+        if location is None:
+            continue
+        if any(fnmatch.fnmatchcase(component["master"], pattern) for pattern in ROOT_GATES):
+            groups["root"].append(location)
+        if "SCD" not in library["macros"][component["master"]]["pins"]:
+            continue
+        plain = re.sub(r"\\(.)", r"\1", name)
+        for island, prefixes in ISLAND_REGISTERS.items():
+            in_host_band = location[1] < south_bottom
+            if island in HOST_BAND_ISLANDS and not in_host_band or island in LANE_BAND_ISLANDS and in_host_band:
+                continue
+            if prefixes and plain.startswith(tuple(prefixes)):
+                groups[island].append(location)
+    anchors = {island: (statistics.median(x for x, _ in group), statistics.median(y for _, y in group))
+               for island, group in groups.items() if group}
+    return anchors, {island: len(group) for island, group in groups.items()}
+
+
+def print_spare_tables(islands, expected, counted):
+    columns = islands + ["Total"]
+    label = max(len(master) for master in expected)
+
+    def half(values):
+        return " ".join(f"{value:>{max(len(column), 3)}}" for column, value in zip(columns, values))
+
+    width = len(half(columns))
+    print(f"      {'':{label}}  {'expected':{width}}    counted")
+    print(f"      {'Master':{label}}  {half(columns)}    {half(columns)}")
+    for master in expected:
+        print(f"      {master:{label}}  {half(expected[master][column] for column in columns)}"
+              f"    {half(counted[master][column] for column in columns)}")
+
+
+def check_spares(design, library, boxes, core, path, report):
+    islands, expected = read_spare_table(path)
+    masters = [master for master in expected if master != "Total"]
+    columns = islands + ["Total"]
+    unbalanced = [f"{master} row" for master in expected
+                  if sum(expected[master][island] for island in islands) != expected[master]["Total"]]
+    unbalanced += [f"{column} column" for column in columns
+                   if sum(expected[master][column] for master in masters) != expected["Total"][column]]
+    report.item("spare table totals", not unbalanced,
+                ", ".join(unbalanced) or f"{expected['Total']['Total']} spares in {len(islands)} islands")
+    logic = [master for master in masters if not master.endswith(" flop")]
+    foreign = [master for master in logic + [SPARE_FLOP, SPARE_TIE] if KIT_PREFIX + master not in library["macros"]]
+    report.item("spare masters in the cell library", not foreign, ", ".join(foreign) or f"{len(logic)} logic masters")
+
+    # Spares by name
+    components = design["components"]
+    spares = [name for name in components if name.startswith("spare_")]
+    counted = {master: dict.fromkeys(columns, 0) for master in expected}
+    members = {island: [] for island in islands}
+    unreadable = []
+    wrong_flops = []
+    for name in spares:
+        match = re.fullmatch(r"spare_([^_]+)_(\w+)_(\d+)", name)
+        master = components[name]["master"].removeprefix(KIT_PREFIX)
+        if not match or match.group(1) not in members:
+            unreadable.append(name)
+            continue
+        island, cell = match.group(1), match.group(2)
+        members[island].append(name)
+        if cell == "tie":
+            if master != SPARE_TIE:
+                unreadable.append(f"{name} ({master})")
+            continue
+        if cell.endswith("_flop"):
+            row = cell.removesuffix("_flop") + " flop"
+            if master.rsplit("_", 1)[0] != SPARE_FLOP.rsplit("_", 1)[0]:
+                wrong_flops.append(f"{name} ({master})")
+        elif cell == master:
+            row = master
+        else:
+            unreadable.append(f"{name} ({master})")
+            continue
+        if row not in masters:
+            unreadable.append(name)
+            continue
+        for column in (island, "Total"):
+            counted[row][column] += 1
+            counted["Total"][column] += 1
+
+    # Counts against the table
+    print_spare_tables(islands, expected, counted)
+    mismatches = [f"{island}/{master} {counted[master][island]} of {expected[master][island]}"
+                  for master in masters for island in islands if counted[master][island] != expected[master][island]]
+    report.item("spare counts by island and master", not mismatches,
+                f"{len(mismatches)} mismatched: " + ", ".join(mismatches[:5]) if mismatches else
+                f"{counted['Total']['Total']} spares")
+    empty = [island for island in islands if counted["Total"][island] == 0]
+    for island in empty:
+        report.item(f"island {island} missing", False, f"none of its {expected['Total'][island]} spares")
+    if not empty:
+        report.item("every island populated", True, f"{len(islands)} islands")
+    flops = sum(counted[master]["Total"] for master in masters if master.endswith(" flop"))
+    report.item(f"spare flops {SPARE_FLOP.rsplit('_', 1)[0]}", not wrong_flops, ", ".join(wrong_flops[:5]) or f"{flops} flops")
+    report.item("spare names", not unreadable, ", ".join(unreadable[:5]) or
+                f"{len(spares)} cells with {len(spares) - counted['Total']['Total']} tie cells")
+
+    # Distance to the island anchors
+    south_bottom = min(boxes[unit][1] for unit in SOUTH_ROW)
+    anchors, registers = island_anchors(design, library, south_bottom)
+    unanchored = [island for island in islands if island not in anchors]
+    report.item("island anchors", not unanchored and registers["root"] == ROOT_GATE_COUNT,
+                " ".join(f"{island}:{count}" for island, count in registers.items()))
+    far = []
+    distances = []
+    for island in [island for island in islands if island in anchors]:
+        for name in members[island]:
+            location = components[name]["location"]
+            if location is None:
+                far.append(f"{name} unplaced")
+                continue
+            distances.append((math.dist(location, anchors[island]), island))
+            if distances[-1][0] > SPARE_REACH:
+                far.append(f"{name} {distances[-1][0]:.0f} um")
+    worst = max(distances, default=None)
+    report.item(f"spares within {SPARE_REACH:g} um of anchors", not far,
+                ", ".join(far[:5]) or (f"worst {worst[0]:.1f} um ({worst[1]})" if worst else "no spares"))
+
+    # Empty west part of the lane band
+    band = (core[0], min(boxes[unit][3] for unit in SOUTH_ROW),
+            boxes[DWELL][0], max(boxes[unit][1] for unit in NORTH_ROW))
+    stray = [name for name in spares
+             if components[name]["location"] and overlaps(box_of(components[name], library), band)]
+    report.item("west lane band free of spares", not stray, ", ".join(stray[:5]) or
+                f"x below {band[2]:.2f} um, y {band[1]:.2f} to {band[3]:.2f} um")
+
+
+# ======================================================================
 # Main
 # ======================================================================
 
@@ -677,6 +870,7 @@ def main():
                         help="settings files in the order the flow reads them; default flow/settings.tcl")
     parser.add_argument("--limits", default="signoff/sifnos_bhp.limits.toml")
     parser.add_argument("--views", help="run-time SRAM LEFs; default the views folder beside the DEF")
+    parser.add_argument("--spares", help="specification whose section 18.2 lists the spare cells")
     arguments = parser.parse_args()
 
     os.environ.setdefault("BUILD_DIR", os.path.dirname(os.path.abspath(arguments.def_file)))
@@ -706,6 +900,10 @@ def main():
         check_layers(design, library, settings, limits, report)
         check_scan(design, library, settings, report)
         check_drivers(design, library, settings, macros, report)
+        if arguments.spares:
+            check_spares(design, library, boxes, core, arguments.spares, report)
+        else:
+            report.item("spare cells", True, "not checked without --spares")
     except (InputError, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"ERROR {error}")
         return 2

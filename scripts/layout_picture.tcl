@@ -38,6 +38,7 @@ set units {
   fifo_ctrl    {^u_fifo_ctrl\.}                                  2  "FIFO control"
   output       {^u_output\.}                                     1  "output"
   host         {^u_(regs|ahb)\.}                                 12 "host"
+  spares       {^spare_}                                         15 "spare cells"
   clock_tree   {}                                                4  "clock tree"
   clock_gates  {^u_(lane_gate\[[0-7]\]|output_gate|fifo_gate)\.} 10 "clock gates"
 }
@@ -197,6 +198,23 @@ if {[llength $gate_x] > 0} {
   set x [expr {[tcl::mathop::+ {*}$gate_x] / [llength $gate_x]}]
   set y [expr {[tcl::mathop::+ {*}$gate_y] / [llength $gate_y]}]
   add_label -position [list $x $y] -anchor center -color white -size 26 "\u25cb"
+}
+
+# A ring and the island's name mark each island of spare cells.
+set island_x [dict create]
+set island_y [dict create]
+dict for {inst unit} $unit_of {
+  if {$unit ne "spares" || ![regexp {^spare_([a-z0-9]+)_} [$inst getName] -> island]} { continue }
+  set box [$inst getBBox]
+  dict lappend island_x $island [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  dict lappend island_y $island [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+dict for {island xs} $island_x {
+  set ys [dict get $island_y $island]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  add_label -position [list $x $y] -anchor center -color #40e0d0 -size 40 "\u25cb"
+  add_label -position [list [expr {$x + 40}] [expr {$y + 40}]] -anchor "left center" -color #40e0d0 -size 9 $island
 }
 
 # Data flow, at the middle of each port group's pins

@@ -1,0 +1,357 @@
+# ----------------------------------------------------------------------
+# spares.tcl  Spare cell islands of sifnos_bhp
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/scan_stitch.tcl
+
+# Database, views and constraints
+read_db $::env(STAGE_IN).odb
+read_timing_views
+read_sdc $::env(SDC)
+source $rc_script
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+set_placement_padding -masters $tie_cells -left 1 -right 1
+
+# ----------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------
+
+proc plain_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc master_of {name} {
+  global db
+  set master [$db findMaster sky130_fd_sc_hd__$name]
+  if {$master eq "NULL"} { error "no master $name" }
+  return $master
+}
+
+# Scan flops by their RTL names
+set registers {}
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} { lappend registers $inst }
+}
+
+# The host band lies below the south macro row.
+set host_band_top [[[find_macro $block u_fifo1] getBBox] yMin]
+
+proc anchor_registers {island} {
+  global registers spare_anchor host_band_top block spare_host_band spare_lane_band
+  if {$spare_anchor($island) eq {}} { return [root_gates $block] }
+  set found {}
+  foreach inst $registers {
+    set name [plain_name $inst]
+    set in_host_band [expr {[lindex [$inst getLocation] 1] < $host_band_top}]
+    if {$island in $spare_host_band && !$in_host_band} { continue }
+    if {$island in $spare_lane_band && $in_host_band} { continue }
+    foreach pattern $spare_anchor($island) {
+      if {[string match $pattern $name]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  if {[llength $found] == 0} { error "island $island has no anchor registers" }
+  return $found
+}
+
+proc anchor_of {insts} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [median $xs] [median $ys]]
+}
+
+# Reset of a domain beside a point: the RESET_B net of the nearest
+# register of that clock port, the island's own registers first
+proc local_reset {domain candidates x y} {
+  global registers
+  foreach pool [list $candidates $registers] {
+    set best ""
+    set best_distance inf
+    foreach inst $pool {
+      if {![is_scan_flop $inst]} { continue }
+      set reset [$inst findITerm RESET_B]
+      if {$reset eq "NULL" || [$reset getNet] eq "NULL"} { continue }
+      if {[clock_port [$inst findITerm CLK]] ne $domain} { continue }
+      lassign [$inst getLocation] ix iy
+      set d [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {$d < $best_distance} {
+        set best $reset
+        set best_distance $d
+      }
+    }
+    if {$best ne ""} { return [$best getNet] }
+  }
+  error "no $domain register with a reset near [microns $x] [microns $y]"
+}
+
+# ----------------------------------------------------------------------
+# Scan chains as stitched
+# ----------------------------------------------------------------------
+
+# The chain's next scan input on a net, through port buffers
+proc next_scan_flop {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      if {[[$iterm getMTerm] getName] eq "SCD"} { return [$iterm getInst] }
+      if {[regexp {__(buf|clkbuf)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq ""} { return "" }
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+    }
+  }
+  return ""
+}
+
+proc reaches_port {net port} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} { return 1 }
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal]} { set next [$output getNet] }
+        }
+      }
+    }
+    if {$next eq ""} { return 0 }
+    set net $next
+  }
+  return 0
+}
+
+proc chain_members {block chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set members {}
+  while {[set next [next_scan_flop $net]] ne ""} {
+    lappend members $next
+    set net [[data_output $next] getNet]
+  }
+  if {[llength $members] == 0 || ![reaches_port $net "scan_out\[$chain\]"]} {
+    error "chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]"
+  }
+  return $members
+}
+
+set chains [concat $chains_sym_clk $chains_hclk]
+foreach chain $chains_sym_clk { set chain_port($chain) sym_clk }
+foreach chain $chains_hclk { set chain_port($chain) hclk }
+
+# Each chain's stripe spans its functional flops.
+foreach chain $chains {
+  set members($chain) [chain_members $block $chain]
+  set xs [lmap inst $members($chain) { lindex [$inst getLocation] 0 }]
+  set stripe($chain) [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+
+proc stripe_chain {domain x} {
+  global chains chain_port stripe
+  set best ""
+  set best_distance inf
+  foreach chain $chains {
+    if {$chain_port($chain) ne $domain} { continue }
+    lassign $stripe($chain) west east
+    set d [expr {$x < $west ? $west - $x : ($x > $east ? $x - $east : 0)}]
+    if {$d < $best_distance} {
+      set best $chain
+      set best_distance $d
+    }
+  }
+  return $best
+}
+
+# A spare flop goes after the nearest flop of its chain that is neither
+# the last nor a synchronizer, so the chain's ends stay where they were.
+proc join_chain {block spare chain} {
+  global members sync_pattern
+  lassign [$spare getLocation] x y
+  set list $members($chain)
+  set best -1
+  set best_distance inf
+  for {set index 0} {$index < [llength $list] - 1} {incr index} {
+    set inst [lindex $list $index]
+    if {[string match $sync_pattern [$inst getName]]} { continue }
+    lassign [$inst getLocation] ix iy
+    set d [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$d < $best_distance} {
+      set best $index
+      set best_distance $d
+    }
+  }
+  set before [lindex $list $best]
+  set after  [lindex $list [expr {$best + 1}]]
+  set chain_net [[data_output $before] getNet]
+  set successor [$after findITerm SCD]
+  $successor disconnect
+  [$spare findITerm SCD] connect $chain_net
+  [$spare findITerm SCE] connect [[$before findITerm SCE] getNet]
+  $successor connect [net_of $block [data_output $spare] "scan_q_[$spare getId]"]
+  set members($chain) [linsert $list [expr {$best + 1}] $spare]
+}
+
+# ----------------------------------------------------------------------
+# Islands
+# ----------------------------------------------------------------------
+
+# Cells start in rows around the anchor, a tie cell ahead of each group
+# of spares that it serves, and legalizing then takes each to the nearest
+# free sites. Every cell of the placement is held meanwhile.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set island_width [dbu 40.0]
+set gap [dbu 1.38]
+
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend held $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+set tie_master [master_of conb_1]
+set flop_master [master_of sdfrtp_1]
+set logic_spares {}
+set tie_insts {}
+set tie_nets {}
+set flop_spares {}
+set summary {}
+
+foreach island $spare_islands {
+  set anchors [anchor_registers $island]
+  lassign [anchor_of $anchors] anchor_x anchor_y
+  set cells [expr {[info exists spare_cells($island)] ? $spare_cells($island) : $spare_basic}]
+  set flops [expr {[info exists spare_flops($island)] ? $spare_flops($island) : $spare_flops_basic}]
+
+  # Names and masters in island order
+  set items {}
+  foreach {cell count} $cells {
+    for {set index 0} {$index < $count} {incr index} {
+      lappend items [list spare_${island}_${cell}_$index $cell logic]
+    }
+  }
+  foreach {domain count} $flops {
+    for {set index 0} {$index < $count} {incr index} {
+      lappend items [list spare_${island}_${domain}_flop_$index sdfrtp_1 $domain]
+    }
+  }
+
+  set x [expr {$anchor_x - $island_width / 2}]
+  set y [expr {$anchor_y - 4 * $row_height}]
+  set tie_index 0
+  set in_group $spare_tie_share
+  set tie_net ""
+  foreach item $items {
+    lassign $item name cell kind
+    set tied [expr {![string match diode_* $cell]}]
+    if {$tied && $in_group == $spare_tie_share} {
+      set tie [odb::dbInst_create $block $tie_master spare_${island}_tie_$tie_index]
+      set tie_net [odb::dbNet_create $block spare_${island}_tie_$tie_index]
+      $tie_net setSigType SIGNAL
+      [$tie findITerm LO] connect $tie_net
+      lappend tie_insts $tie
+      lappend tie_nets $tie_net
+      incr tie_index
+      set in_group 0
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      set x [expr {$x + [$tie_master getWidth] + $gap}]
+    }
+
+    set master [expr {$kind eq "logic" ? [master_of $cell] : $flop_master}]
+    set inst [odb::dbInst_create $block $master $name]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} { continue }
+      if {$kind eq "logic" && $tied} { $iterm connect $tie_net }
+    }
+    if {$kind ne "logic"} {
+      [$inst findITerm D] connect $tie_net
+      [$inst findITerm CLK] connect [[$block findBTerm $kind] getNet]
+      [$inst findITerm RESET_B] connect [local_reset $kind $anchors $anchor_x $anchor_y]
+      lappend flop_spares [list $inst $kind]
+    } else {
+      lappend logic_spares $inst
+    }
+    if {$tied} { incr in_group }
+
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [$master getWidth] + $gap}]
+    if {$x > $anchor_x + $island_width / 2} {
+      set x [expr {$anchor_x - $island_width / 2}]
+      set y [expr {$y + 2 * $row_height}]
+    }
+  }
+  lappend summary [list $island [microns $anchor_x] [microns $anchor_y] [llength $items] $tie_index]
+}
+
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement -verbose -report_file_name $report_dir/spares_placement.rpt
+
+# Logic spares and their ties are held from here on. The flops stay free,
+# because the tree builder refuses held sinks.
+foreach inst [concat $logic_spares $tie_insts] { $inst setDoNotTouch 1 }
+foreach net $tie_nets { $net setDoNotTouch 1 }
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+foreach entry $flop_spares {
+  lassign $entry inst domain
+  join_chain $block $inst [stripe_chain $domain [lindex [$inst getLocation] 0]]
+}
+
+# Chain listing for the shift simulation, as the placement writes it
+set report [open $report_dir/scan_chains.rpt w]
+foreach chain $chains {
+  set list $members($chain)
+  if {[llength $list] > $max_chain_length} {
+    error "chain $chain has [llength $list] flops, more than $max_chain_length"
+  }
+  puts $report "chain $chain $chain_port($chain) [llength $list] [[lindex $list 0] getName] [[lindex $list end] getName]"
+  foreach inst $list { puts $report "  [$inst getName]" }
+  puts [format "scan chain %d  %-7s %4d flops" $chain $chain_port($chain) [llength $list]]
+}
+close $report
+
+# ----------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------
+
+# Island anchors and the spread of each island after legalizing
+set report [open $report_dir/spares.rpt w]
+puts $report [format "%-10s %9s %9s %6s %5s %9s" island "anchor x" "anchor y" spares ties "reach um"]
+foreach entry $summary {
+  lassign $entry island anchor_x anchor_y count ties
+  set reach 0.0
+  foreach inst [$block getInsts] {
+    if {![string match spare_${island}_* [$inst getName]]} { continue }
+    lassign [$inst getLocation] x y
+    set reach [expr {max($reach, hypot([microns $x] - $anchor_x, [microns $y] - $anchor_y))}]
+  }
+  puts $report [format "%-10s %9.1f %9.1f %6d %5d %9.1f" $island $anchor_x $anchor_y $count $ties $reach]
+}
+close $report
+
+write_stage
