@@ -14,9 +14,12 @@ ECO_RTL       := $(sort $(RTL:%=$(ECO_SRC)/%) $(addprefix $(ECO_SRC)/,$(filter r
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(DESIGN).v
 ECO_EDITS     := eco/guard_edits.tcl
+ECO_EDIT      := $(ECO_DIR)/edit
+ECO_WIRING    := $(ECO_DIR)/wiring
 ECO_ROUTE     := $(ECO_DIR)/route
 ECO_FINAL     := $(ECO_DIR)/final
 ECO_REPORTS   := $(ECO_DIR)/reports
+ECO_CHANGED   := $(ECO_REPORTS)/eco_changed_nets.txt
 ECO_EQUIV_DIR := $(ECO_DIR)/equivalence
 ECO_VIEWS     := $(SRAM_MACROS:%=$(ECO_DIR)/views/%.lef) $(SRAM_MACROS:%=$(ECO_DIR)/views/%_TT_1p8V_25C.lib)
 
@@ -24,7 +27,6 @@ ECO_VIEWS     := $(SRAM_MACROS:%=$(ECO_DIR)/views/%.lef) $(SRAM_MACROS:%=$(ECO_D
 # it must exist (make final) before the ECO targets run.
 BASE_DB       := $(FINAL).odb
 BASE_DEF      := $(FINAL_DEF)
-BASE_CHAINS   := $(SCAN_REPORT)
 
 # The router's result depends on the thread count.
 ECO_THREADS   := 4
@@ -32,7 +34,7 @@ ECO_THREADS   := 4
 .PHONY: eco-src eco-synth eco-final eco-gds eco-equiv eco-check-base
 
 eco-check-base:
-	@test -s $(BASE_DB) && test -s $(BASE_DEF) && test -s $(BASE_CHAINS) \
+	@test -s $(BASE_DB) && test -s $(BASE_DEF) \
 	    || { echo "the ECO needs the base revision's routed database: make final"; exit 1; }
 
 # ======================================================================
@@ -79,17 +81,35 @@ $(ECO_DIR)/views/%: $(BUILD_DIR)/views/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(ECO_ROUTE).odb $(ECO_FINAL).odb: override THREADS := $(ECO_THREADS)
-$(ECO_ROUTE).odb $(ECO_FINAL).odb: BUILD_DIR := $(ECO_DIR)
-$(ECO_ROUTE).odb $(ECO_FINAL).odb: NETLIST := $(ECO_NETLIST)
-$(ECO_ROUTE).odb: export SCAN_CHAINS_IN := $(BASE_CHAINS)
+ECO_STAGES := $(ECO_EDIT) $(ECO_WIRING) $(ECO_ROUTE) $(ECO_FINAL)
+$(ECO_STAGES:%=%.odb): override THREADS := $(ECO_THREADS)
+$(ECO_STAGES:%=%.odb): BUILD_DIR := $(ECO_DIR)
+$(ECO_STAGES:%=%.odb): NETLIST := $(ECO_NETLIST)
 
-$(ECO_ROUTE).sha256: eco-check-base $(ECO_VIEWS) FORCE
-	$(call stamp,$(ECO_EDITS) $(BASE_DB) $(BASE_CHAINS) $(ECO_VIEWS) $(FUNC_SDC) $(SDC_HELPER) $(LAYOUT_HOOKS) \
-	    eco/eco.tcl $(call stage_files,scan_stitch),threads=$(ECO_THREADS))
+# Guard gates and registers on spares, changed nets without their wires
+$(ECO_EDIT).sha256: eco-check-base $(ECO_VIEWS) FORCE
+	$(call stamp,$(ECO_EDITS) $(BASE_DB) $(ECO_VIEWS) $(FUNC_SDC) $(SDC_HELPER) eco/eco.tcl \
+	    $(call stage_files,common) $(call stage_files,scan_stitch),threads=$(ECO_THREADS))
+
+$(ECO_EDIT).odb: $(ECO_EDIT).sha256
+	$(call run_layout,eco/eco.tcl,$(FINAL),$(ECO_EDIT))
+
+# Route of the changed nets alone, every other net held
+$(ECO_WIRING).sha256: $(ECO_EDIT).odb FORCE
+	$(call stamp,$(ECO_EDIT).def $(ECO_CHANGED) $(ECO_VIEWS) eco/eco_route.tcl $(call stage_files,common),threads=$(ECO_THREADS))
+
+$(ECO_WIRING).odb: $(ECO_WIRING).sha256
+	$(call run_layout,eco/eco_route.tcl,$(ECO_EDIT),$(ECO_WIRING))
+
+# The edited layout with the new routes of the changed nets
+$(ECO_ROUTE).sha256: $(ECO_WIRING).odb FORCE
+	$(call stamp,$(ECO_EDIT).def $(ECO_WIRING).def $(ECO_CHANGED) $(ECO_VIEWS) eco/splice_wiring.py eco/eco_import.tcl \
+	    $(call stage_files,common))
 
 $(ECO_ROUTE).odb: $(ECO_ROUTE).sha256
-	$(call run_layout,eco/eco.tcl,$(FINAL),$(ECO_ROUTE))
+	python3 eco/splice_wiring.py --edited $(ECO_EDIT).def --routed $(ECO_WIRING).def --changed $(ECO_CHANGED) \
+	    --out $(ECO_DIR)/spliced.def
+	$(call run_layout,eco/eco_import.tcl,$(ECO_DIR)/spliced,$(ECO_ROUTE))
 
 $(ECO_FINAL).sha256: $(ECO_ROUTE).odb FORCE
 	$(call stamp,$(ECO_ROUTE).odb $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER) $(LAYOUT_HOOKS) $(call stage_files,finish),threads=$(ECO_THREADS))
@@ -99,10 +119,9 @@ $(ECO_FINAL).odb: $(ECO_FINAL).sha256
 
 $(ECO_FINAL).def: $(ECO_FINAL).odb ;
 
-# Cells that the ECO changed, and the names that the frozen check must
-# leave out
+# Cells that the ECO added, removed, moved or resized
 $(ECO_REPORTS)/eco.rpt: $(ECO_FINAL).odb eco/eco_report.py
-	python3 eco/eco_report.py --base $(BASE_DEF) --eco $(ECO_FINAL).def --report $@ --frozen $(ECO_DIR)/frozen.toml
+	python3 eco/eco_report.py --base $(BASE_DEF) --eco $(ECO_FINAL).def --report $@
 
 # The netlist of the patched RTL is the reference of sign-off and of the
 # equivalence job.

@@ -4,7 +4,6 @@
 
 source [file dirname [info script]]/../flow/common.tcl
 source [file dirname [info script]]/../flow/scan_stitch.tcl
-source $layout_hooks
 
 # Database, views and constraints
 read_db $::env(STAGE_IN).odb
@@ -15,12 +14,6 @@ source $rc_script
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set db    [ord::get_db]
-
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters $tie_cells -left 1 -right 1
-foreach {layer adjustment} $layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 
 # ----------------------------------------------------------------------
 # Procedures
@@ -38,39 +31,17 @@ proc find_net {name} {
   return $net
 }
 
-proc touch {net} {
-  global touched
-  if {$net ne "NULL"} { dict set touched [$net getName] 1 }
-}
-
+# Nets that lose a pin are routed again, nets that only gain pins keep
+# their wires and get branches to the new pins.
 proc attach {iterm net} {
-  touch [$iterm getNet]
-  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-  $iterm connect $net
-  touch $net
-}
-
-# Port of the clock or the clock gate that an iterm's clock comes from,
-# through the tree's buffers
-proc clock_source {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] { return [list port [$bterm getName]] }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
-    if {$driver eq ""} { return "" }
-    set inst [$driver getInst]
-    if {[$inst findITerm GCLK] ne "NULL"} { return [list gate [$inst getName]] }
-    set inputs {}
-    foreach candidate [$inst getITerms] {
-      if {[$candidate isInputSignal]} { lappend inputs $candidate }
-    }
-    if {[llength $inputs] != 1} { return "" }
-    set net [[lindex $inputs 0] getNet]
+  global lost gained
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set lost [$old getName] 1
+    $iterm disconnect
   }
-  return ""
+  $iterm connect $net
+  dict set gained [$net getName] 1
 }
 
 proc distance {inst x y} {
@@ -79,96 +50,64 @@ proc distance {inst x y} {
 }
 
 # ----------------------------------------------------------------------
-# Base state
+# Spares of the base
 # ----------------------------------------------------------------------
 
-set status [dict create]
+# Free logic spares by master, and spare flops by island and domain
+set free_cells [dict create]
+set free_flops [dict create]
 foreach inst [$block getInsts] {
-  dict set status [$inst getName] [$inst getPlacementStatus]
+  set name [$inst getName]
+  if {[regexp {^spare_([a-z0-9]+)_(sym_clk|hclk)_flop_[0-9]+$} $name -> island domain]} {
+    dict lappend free_flops $island/$domain $inst
+  } elseif {[regexp {^spare_[a-z0-9]+_tie_[0-9]+$} $name]} {
+    continue
+  } elseif {[string match spare_* $name]} {
+    dict lappend free_cells [string map {sky130_fd_sc_hd__ ""} [[$inst getMaster] getName]] $inst
+  }
 }
+if {[dict size $free_cells] == 0} { error "the base database has no spare cells" }
 
-# The held SRAM pin drivers are released for the edits and held again
-# after repair.
-set held_cells {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    lappend held_cells $inst
-    $inst setDoNotTouch 0
+# The spares and their tie nets are held in the base. They are released
+# for the edits and held again at the end.
+set held_spares {}
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[string match spare_* [$object getName]] && [$object isDoNotTouch]} {
+    lappend held_spares [$object getName]
+    $object setDoNotTouch 0
   }
 }
 
-# Scan chains of the base, in shift order
-set chains {}
-set chain_ports [dict create]
-set channel [open $::env(SCAN_CHAINS_IN) r]
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {^chain (\S+) (\S+)} $line -> chain port]} {
-    lappend chains $chain
-    dict set chain_ports $chain $port
-    dict set chain_members $chain {}
-  } elseif {[regexp {^  (\S+)$} $line -> member]} {
-    dict lappend chain_members $chain $member
-  }
-}
-close $channel
-
-proc chain_of {name} {
-  global chains chain_members
-  foreach chain $chains {
-    set index [lsearch -exact [dict get $chain_members $chain] $name]
-    if {$index >= 0} { return [list $chain $index] }
+# A reset net's source, through the buffers of its tree
+proc reset_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+    }
   }
   return ""
 }
 
-# Net that the flop after this chain position reads, and the pin or port
-# that reads it
-proc chain_successor {chain index} {
-  global chain_members block
-  set members [dict get $chain_members $chain]
-  if {$index + 1 < [llength $members]} {
-    return [list iterm [[find_inst [lindex $members [expr {$index + 1}]]] findITerm SCD]]
-  }
-  return [list bterm [$block findBTerm "scan_out\[$chain\]"]]
-}
-
-proc reconnect_successor {successor net} {
-  lassign $successor kind term
-  touch [$term getNet]
-  $term disconnect
-  $term connect $net
-  touch $net
-}
-
-# ----------------------------------------------------------------------
-# Edits
-# ----------------------------------------------------------------------
-
-# The decap cells of the finish are core cells to the placer, which
-# remove_fillers leaves, so fill and decap go by master. The finish lays
-# them again, by the same names in every row that the ECO leaves alone.
-set physical [concat $decap_cells $fill_cells]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $physical} {
-    dict unset status [$inst getName]
-    odb::dbInst_destroy $inst
-  }
-}
-# Every cell of the base stays where it is: only the new cells move, here
-# and in repair.
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-}
-
-global_route -start_incremental
-
-set touched [dict create]
-set added {}
-set flops {}
-
 # ----------------------------------------------------------------------
 # Queries and edits for the guard script
 # ----------------------------------------------------------------------
+
+set lost    [dict create]
+set gained  [dict create]
+set created [dict create]
+set pending {}
+set flop_map {}
+set assigned [dict create]
 
 # Registers of the base by their RTL names, without the escapes and the
 # suffix that synthesis gives them
@@ -220,6 +159,16 @@ proc driver {net} {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
   return "NULL"
+}
+
+# The net ahead of the buffers that repair put on a net
+proc source_net {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set inst [driver $net]
+    if {$inst eq "NULL" || ![regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]} { return $net }
+    set net [only "buffer input" [input_nets $inst]]
+  }
+  error "no source of [$net getName] within 16 buffers"
 }
 
 # Inputs that a net drives, scan data and enable pins aside
@@ -301,38 +250,36 @@ proc dwell_enables {iterm} {
   return [expr {$reached > 0 ? $reached : -1000}]
 }
 
-# A new cell and its output net, named after the function
+# A gate of the guard logic and its output net, named after the function.
+# The spare that takes it is chosen once all its taps are known.
 proc gate {name master args} {
-  global block db added
-  set cell [$db findMaster sky130_fd_sc_hd__$master]
-  if {$cell eq "NULL"} { error "no master $master" }
-  set inst [odb::dbInst_create $block $cell eco_$name]
-  set net [odb::dbNet_create $block eco_${name}_out]
+  global block created pending
+  set net [odb::dbNet_create $block eco_$name]
   $net setSigType SIGNAL
-  foreach {pin input} $args { connect $inst $pin $input }
-  foreach mterm [$cell getMTerms] {
-    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
-      connect $inst [$mterm getName] $net
-    }
-  }
-  lappend added $inst
+  dict set created [$net getName] 1
+  lappend pending [list $name $master $args $net]
   return $net
 }
 
-# A new register under the name that synthesis gives it. Its clock and
-# scan follow once it is placed.
+# A guard register on a free spare flop of the island beside its module,
+# with the same reset source. Its clock and scan stay as the base has them.
 proc flop {name module reset} {
-  global block db added flops
-  set escaped [string map {\[ \\[ \] \\]} $name]
-  set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__sdfrtp_1] "$escaped\$_DFFE_PP0P_"]
-  set net [odb::dbNet_create $block $escaped]
-  $net setSigType SIGNAL
-  connect $inst Q $net
-  connect $inst RESET_B $reset
-  lappend added $inst
-  lappend flops [list $inst port sym_clk $module]
-  return $inst
+  global free_flops flop_map spare_island assigned
+  set key $spare_island($module)/sym_clk
+  set source [reset_source $reset]
+  set candidates [expr {[dict exists $free_flops $key] ? [dict get $free_flops $key] : {}}]
+  foreach inst $candidates {
+    if {[reset_source [pin_net $inst RESET_B]] eq $source} {
+      dict set free_flops $key [lsearch -all -inline -exact -not $candidates $inst]
+      lappend flop_map [list $name $inst $source]
+      dict set assigned [$inst getName] 1
+      return $inst
+    }
+  }
+  error "no free spare flop in $key on the reset from $source for $name"
 }
+set spare_island(u_regs)      regs
+set spare_island(u_scheduler) scheduler
 
 proc connect {inst pin net} {
   set iterm [$inst findITerm $pin]
@@ -347,204 +294,261 @@ proc connect_loads {iterms net} {
 
 source [file dirname [info script]]/guard_edits.tcl
 
-# Each new cell with the nets on its pins
-set report [open $report_dir/eco_edits.rpt w]
-foreach inst $added {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      lappend pins "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
-    }
-  }
-  puts $report [format "%-44s %-28s %s" [$inst getName] [[$inst getMaster] getName] [join $pins " "]]
-}
-close $report
+# ----------------------------------------------------------------------
+# Spares for the guard gates
+# ----------------------------------------------------------------------
 
-# Each new cell starts at the median of the cells that share its nets,
-# those of the base first, then the new ones placed so far.
 proc median {values} {
   set sorted [lsort -integer $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
-set unplaced $added
-for {set pass 0} {$pass < 4 && [llength $unplaced] > 0} {incr pass} {
-  set left {}
-  foreach inst $unplaced {
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} { continue }
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} { continue }
-        lassign [$neighbour getLocation] x y
-        lappend xs $x
-        lappend ys $y
+# Places of the cells that a gate's nets reach: the drivers of its inputs
+# and the loads of its output, once they have a place
+proc tap_points {pins output} {
+  global assigned
+  set points {}
+  set nets [list $output]
+  foreach {pin net} $pins { lappend nets $net }
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match spare_* [$inst getName]] && ![dict exists $assigned [$inst getName]]} { continue }
+      if {$net ne $output && ![$iterm isOutputSignal]} { continue }
+      if {$net eq $output && ![$iterm isInputSignal]} { continue }
+      lappend points [$inst getLocation]
+    }
+  }
+  return $points
+}
+
+# A signal that repair buffered has copies behind its buffers and inverter
+# pairs. A gate reads the copy that passes nearest to its spare, so that no
+# long branch loads the original net.
+proc buffer_copies {net} {
+  set copies [list $net]
+  set seen [list $net]
+  set queue [list [list $net 0]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue entry]
+    lassign $entry current inverted
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [$inst isDoNotTouch]} { continue }
+      set master [[$inst getMaster] getName]
+      if {[regexp {__(clk)?buf_[0-9]+$} $master]} {
+        set parity $inverted
+      } elseif {[regexp {__(clk)?inv_[0-9]+$} $master]} {
+        set parity [expr {!$inverted}]
+      } else {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        set copy [$output getNet]
+        if {![$output isOutputSignal] || $copy eq "NULL" || [$copy getSigType] ne "SIGNAL" || $copy in $seen} { continue }
+        lappend seen $copy
+        lappend queue [list $copy $parity]
+        if {!$parity} { lappend copies $copy }
       }
     }
-    if {[llength $xs] == 0} {
-      lappend left $inst
+  }
+  return $copies
+}
+
+proc nearest_copy {net spare} {
+  lassign [$spare getLocation] x y
+  set best $net
+  set best_distance inf
+  foreach copy [buffer_copies $net] {
+    foreach iterm [$copy getITerms] {
+      if {[$iterm getInst] eq $spare} { continue }
+      set d [distance [$iterm getInst] $x $y]
+      if {$d < $best_distance} {
+        set best $copy
+        set best_distance $d
+      }
+    }
+  }
+  return $best
+}
+
+set mapping {}
+set waiting $pending
+for {set pass 0} {$pass < 8 && [llength $waiting] > 0} {incr pass} {
+  set next {}
+  foreach entry $waiting {
+    lassign $entry name master pins net
+    set points [tap_points $pins $net]
+    if {[llength $points] == 0} {
+      lappend next $entry
       continue
     }
-    $inst setLocation [median $xs] [median $ys]
-    $inst setPlacementStatus PLACED
+    set x [median [lmap point $points { lindex $point 0 }]]
+    set y [median [lmap point $points { lindex $point 1 }]]
+
+    # Nearest free spare of the master
+    if {![dict exists $free_cells $master]} { error "no spare $master for $name" }
+    set best ""
+    set best_distance inf
+    foreach inst [dict get $free_cells $master] {
+      set d [distance $inst $x $y]
+      if {$d < $best_distance} {
+        set best $inst
+        set best_distance $d
+      }
+    }
+    if {$best eq ""} { error "no free spare $master for $name" }
+    dict set free_cells $master [lsearch -all -inline -exact -not [dict get $free_cells $master] $best]
+    dict set assigned [$best getName] 1
+
+    foreach {pin input} $pins {
+      if {![dict exists $created [$input getName]]} { set input [nearest_copy $input $best] }
+      connect $best $pin $input
+    }
+    foreach iterm [$best getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL"} { continue }
+      if {[$mterm getIoType] eq "OUTPUT"} { attach $iterm $net }
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getName] ni [dict keys $pins]} {
+        error "pin [$mterm getName] of $master is not mapped for $name"
+      }
+    }
+    lappend mapping [list $name $master [$best getName] [microns $best_distance]]
   }
-  set unplaced $left
+  set waiting $next
 }
-if {[llength $unplaced] > 0} { error "no place found for [llength $unplaced] new cells" }
+if {[llength $waiting] > 0} { error "[llength $waiting] guard gates have no taps" }
 
 # ----------------------------------------------------------------------
-# Legal places for the new cells
+# Slew repair with spare buffers
 # ----------------------------------------------------------------------
 
-detailed_placement
-check_placement -verbose -report_file_name $report_dir/eco_placement.rpt
+# The spares are of the smallest drive. A guard register or gate whose
+# output slew, estimated from the placement, exceeds the limit drives its
+# loads through a free spare buffer beside it, and a register's scan
+# successor stays on its Q. The limit is 80 % of the constraints' 0.75 ns,
+# because the estimate is not the extracted wire. A net with one or two
+# loads within the reach is slow because of its driver, and a buffer would
+# only load it more.
+set slew_limit 0.6
+set buffer_reach [dbu 100.0]
+estimate_parasitics -placement
 
-# ----------------------------------------------------------------------
-# Clocks and scan of the new flops
-# ----------------------------------------------------------------------
-
-# Each new flop takes the leaf net of the nearest flop of its own module on
-# the same branch of the tree, and joins the scan chain after the nearest
-# scan flop of its clock. The tree itself is frozen.
-set registers {}
-foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst] && [dict exists $status [$inst getName]]} { lappend registers $inst }
+set drivers {}
+foreach entry $flop_map {
+  lassign $entry name inst source
+  lappend drivers [list $name $inst [data_output $inst]]
+}
+foreach entry $mapping {
+  lassign $entry name master spare distance
+  set inst [$block findInst $spare]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend drivers [list $name $inst $iterm] }
+  }
 }
 
-foreach entry $flops {
-  lassign $entry inst clock_kind clock_name module
+foreach entry $drivers {
+  lassign $entry name inst output
+  set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+  set slew [get_property $pin slew_max]
+  if {$slew <= $slew_limit} { continue }
+
   lassign [$inst getLocation] x y
-  set source [list $clock_kind $clock_name]
+  set loads [logic_loads [$output getNet]]
+  set reach 0
+  foreach iterm $loads { set reach [expr {max($reach, [distance [$iterm getInst] $x $y])}] }
+  if {[llength $loads] <= 2 && $reach <= $buffer_reach} { continue }
 
   set best ""
   set best_distance inf
-  foreach other $registers {
-    if {[string first "$module." [$other getName]] != 0} { continue }
-    set clock [$other findITerm CLK]
-    if {[clock_source $clock] ne $source} { continue }
-    if {[$clock getNet] eq "NULL" || [llength [[$clock getNet] getBTerms]] > 0} { continue }
-    set d [distance $other $x $y]
+  foreach spare [dict get $free_cells buf_8] {
+    set d [distance $spare $x $y]
     if {$d < $best_distance} {
-      set best $other
+      set best $spare
       set best_distance $d
     }
   }
-  if {$best eq ""} { error "no clock leaf of $source in $module for [$inst getName]" }
-  attach [$inst findITerm CLK] [[$best findITerm CLK] getNet]
+  if {$best eq ""} { error "no free spare buf_8 for $name" }
+  dict set free_cells buf_8 [lsearch -all -inline -exact -not [dict get $free_cells buf_8] $best]
+  dict set assigned [$best getName] 1
 
-  # Scan neighbour: same clock port, not a synchronizer
-  set port [lindex [clock_port [$best findITerm CLK]] 0]
-  set neighbour ""
-  set best_distance inf
-  foreach other $registers {
-    if {[chain_of [$other getName]] eq "" || [string match $sync_pattern [$other getName]]} { continue }
-    if {[clock_port [$other findITerm CLK]] ne $port} { continue }
-    set d [distance $other $x $y]
-    if {$d < $best_distance} {
-      set neighbour $other
-      set best_distance $d
-    }
+  set net [$output getNet]
+  set buffered [odb::dbNet_create $block [$net getName]_buffered]
+  $buffered setSigType SIGNAL
+  dict set created [$buffered getName] 1
+  connect $best A $net
+  connect $best X $buffered
+  connect_loads $loads $buffered
+  lappend mapping [list "buffer of $name" buf_8 [$best getName] [microns $best_distance]]
+  puts [format "eco: %s slew %.2f ns, buffered by %s" $name $slew [$best getName]]
+}
+
+# Tie nets that no spare reads any more are taken off their tie cells.
+set removed {}
+dict for {name value} $lost {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || ![string match spare_*_tie_* $name]} { continue }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
   }
-  if {$neighbour eq ""} { error "no scan flop of $port near [$inst getName]" }
-  lassign [chain_of [$neighbour getName]] chain index
-  set successor [chain_successor $chain $index]
-  attach [$inst findITerm SCD] [[data_output $neighbour] getNet]
-  attach [$inst findITerm SCE] [[$neighbour findITerm SCE] getNet]
-  reconnect_successor $successor [net_of $block [data_output $inst] "scan_q_[$inst getId]"]
-  dict set chain_members $chain [linsert [dict get $chain_members $chain] [expr {$index + 1}] [$inst getName]]
-  lappend registers $inst
-  puts [format "eco flop %-40s clock %-24s after %s" [$inst getName] [[[$inst findITerm CLK] getNet] getName] [$neighbour getName]]
+  if {$loads == 0} {
+    lappend removed $name
+    odb::dbNet_destroy $net
+  }
 }
 
-# Chain listing of the ECO, in the base's format
-set report [open $report_dir/scan_chains.rpt w]
-foreach chain $chains {
-  set members [dict get $chain_members $chain]
-  puts $report "chain $chain [dict get $chain_ports $chain] [llength $members] [lindex $members 0] [lindex $members end]"
-  foreach member $members { puts $report "  $member" }
-}
-close $report
-
 # ----------------------------------------------------------------------
-# Routes of the changed nets
+# Wires of the changed nets
 # ----------------------------------------------------------------------
 
+# Nets that lost a pin lose their wire, so the router draws them anew.
 set rerouted 0
-dict for {name value} $touched {
+set extended 0
+set changed [lsort -unique [concat [dict keys $lost] [dict keys $gained] [dict keys $created]]]
+foreach name $changed {
   set net [$block findNet $name]
   if {$net eq "NULL"} { continue }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {[$net isSpecial]} { error "the ECO changes the special net $name" }
+  if {[dict exists $lost $name] || [dict exists $created $name]} {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr rerouted
+  } else {
+    incr extended
   }
-  incr rerouted
 }
-puts "eco: [llength $added] cells added, $rerouted nets to route"
 
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-estimate_parasitics -global_routing
-report_corner_timing $report_dir/eco_gr_before.rpt
+foreach name [lsort -unique $held_spares] {
+  foreach object [list [$block findInst $name] [$block findNet $name]] {
+    if {$object ne "NULL"} { $object setDoNotTouch 1 }
+  }
+}
+
+set channel [open $report_dir/eco_changed_nets.txt w]
+puts $channel "# Nets that the guard ECO changed; every other net keeps the base's wiring."
+foreach name $changed { puts $channel $name }
+close $channel
 
 # ----------------------------------------------------------------------
-# Timing repair of what the ECO changed
+# Mapping report
 # ----------------------------------------------------------------------
 
-# The new cells come at their smallest drive strength and may take over
-# nets that repair had buffered. Repair may size and buffer only them and
-# the nets that they touch: every other cell and net of the base is held.
-set held {}
-foreach inst [$block getInsts] {
-  if {[dict exists $status [$inst getName]] && ![$inst isDoNotTouch]} { lappend held $inst }
+set report [open $report_dir/eco_mapping.rpt w]
+puts $report [format "%-34s %-10s %-32s %8s" "guard gate" master spare "um"]
+foreach entry $mapping {
+  lassign $entry name master spare distance
+  puts $report [format "%-34s %-10s %-32s %8.1f" $name $master $spare $distance]
 }
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
-    lappend held $net
-  }
+puts $report ""
+puts $report [format "%-26s %-32s %s" "guard register" spare "reset source"]
+foreach entry $flop_map {
+  lassign $entry name inst source
+  puts $report [format "%-26s %-32s %s" $name [$inst getName] $source]
 }
-foreach object $held { $object setDoNotTouch 1 }
+puts $report ""
+puts $report [format "gates %d, registers %d, nets routed anew %d, nets extended %d, tie nets removed %d" \
+  [llength $mapping] [llength $flop_map] $rerouted $extended [llength $removed]]
+close $report
+puts "eco: [llength $mapping] gates and [llength $flop_map] registers on spares, $rerouted nets to route, $extended to extend"
 
-set before [llength [$block getInsts]]
-global_route -start_incremental
-repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
-detailed_placement
-foreach object $held { $object setDoNotTouch 0 }
-foreach inst $held_cells { $inst setDoNotTouch 1 }
-
-# Nets that repair made or changed
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"} { touch $net }
-}
-dict for {name value} $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-puts "eco: repair added [expr {[llength [$block getInsts]] - $before}] cells"
-
-estimate_parasitics -global_routing
-report_corner_timing $report_dir/eco_gr_timing.rpt
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
-  -format full_clock_expanded > $report_dir/eco_gr_setup_paths.rpt
-report_checks -path_delay min -group_path_count 10 \
-  -format full_clock_expanded > $report_dir/eco_gr_hold_paths.rpt
-
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-
-# Rerouted nets can break the antenna rule again, so the check and its
-# repair repeat until clean.
-for {set round 0} {$round < $antenna_rounds} {incr round} {
-  set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
-  if {$antennas == 0} { break }
-  repair_antennas $antenna_diode -iterations $antenna_rounds -ratio_margin $antenna_margin
-  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-}
-
-foreach inst [$block getInsts] {
-  if {[dict exists $status [$inst getName]]} {
-    $inst setPlacementStatus [dict get $status [$inst getName]]
-  }
-}
 write_stage

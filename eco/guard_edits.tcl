@@ -61,13 +61,13 @@ set underflow_term [output_net [only "underflow NOR" $underflow_gate]]
 
 # Host side: the CTRL write strobe is the term that the enable register's
 # next state and its write-data gate share.
-set enable_next [driver [pin_net [register u_regs.enable] D]]
+set enable_next [driver [source_net [pin_net [register u_regs.enable] D]]]
 set shared {}
 foreach net [input_nets $enable_next] {
-  set inner [driver $net]
-  if {$inner ne "NULL"} { lappend shared {*}[input_nets $inner] }
+  set inner [driver [source_net $net]]
+  if {$inner ne "NULL"} { lappend shared {*}[lmap input [input_nets $inner] { source_net $input }] }
 }
-set ctrl_write [only "CTRL write" [intersection [input_nets $enable_next] $shared]]
+set ctrl_write [only "CTRL write" [intersection [lmap input [input_nets $enable_next] { source_net $input }] $shared]]
 
 # The serve term of the crossing reads the four handshake registers.
 set serve_n [output_net [only "serve" [common_loads [list \
@@ -88,9 +88,11 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 
 # Read back in bits 11:8: the old response holds 0 there for CTRL.
-set ctrl_offset [gate ctrl_offset nor4_1 A [q_net u_ahb.hold_address\[2\]] B [q_net u_ahb.hold_address\[3\]] \
+# A nor4 spare rises too slowly at ss, so the offset decode is an OR that
+# the serve term's NOR inverts.
+set ctrl_other [gate ctrl_other or4_1 A [q_net u_ahb.hold_address\[2\]] B [q_net u_ahb.hold_address\[3\]] \
   C [q_net u_ahb.hold_address\[4\]] D [q_net u_ahb.hold_address\[5\]]]
-set ctrl_serve [gate ctrl_serve and2b_1 A_N $serve_n B $ctrl_offset]
+set ctrl_serve [gate ctrl_serve nor2_1 A $serve_n B $ctrl_other]
 for {set bit 0} {$bit < 4} {incr bit} {
   set response [register "u_regs.response_data\[[expr {$bit + 8}]\]"]
   set old [pin_net $response D]

@@ -2,8 +2,7 @@
 # sifnos_bhp_eco.toml  Sign-off configuration of the guard revision
 # ----------------------------------------------------------------------
 
-include = ["signoff/sifnos_bhp.limits.toml", "signoff/sifnos_bhp.power.toml",
-           "signoff/sifnos_bhp_eco.frozen.toml"]
+include = ["signoff/sifnos_bhp.limits.toml", "signoff/sifnos_bhp.power.toml"]
 design  = "eco/design.json"
 
 [files]
@@ -45,18 +44,15 @@ lef  = "build/sifnos_bhp/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 committed = "signoff/sifnos_bhp.power.toml"
 built     = "build/sifnos_bhp_eco/power.toml"
 
-# SRAM placement and every other start cell, the clock tree, the pins and
-# the outline are held to the base revision's routed layout. The list of
-# exceptions, the flops that the ECO adds to the tree's leaves, is written
-# by the ECO script and included above. The ECO removes no cell.
+# A metal-only change: every cell of the base stays in place with its
+# master, fill included, and the clock tree, the pins, the outline and the
+# met4 layer are those of the base revision's routed layout. The guard
+# takes spare cells that the base already holds.
 [frozen]
 start  = "build/sifnos_bhp/final.def"
-keep   = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the added flops are the guard's nine, which join existing clock leaves and scan chain 1; no start cell is removed or moved"
-
-[[rebuilt]]
-committed = "signoff/sifnos_bhp_eco.frozen.toml"
-built     = "build/sifnos_bhp_eco/frozen.toml"
+keep   = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["met4"]
+reason = "the guard revision may change only the interconnect from mcon upward, and met4 carries the base's long wires and clock trunks"
 
 # The committed stand-alone constraints equal those written from this
 # revision's final database.
@@ -64,11 +60,18 @@ built     = "build/sifnos_bhp_eco/frozen.toml"
 committed = "handoff/eco/*.sdc"
 built     = "build/sifnos_bhp_eco/handoff/*.sdc"
 
-# The requirements allow at most 300 cells added or moved.
+# No cell is added, moved or removed.
 [[goal]]
-figure = "eco_cells"
-value  = "cells_added + cells_moved"
-max    = 300
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
 
 # ----------------------------------------------------------------------
 # Guard targets
