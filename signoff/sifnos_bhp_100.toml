@@ -61,13 +61,6 @@ figure = "ir_drop_pct"
 max    = 1.45
 
 # ----------------------------------------------------------------------
-# Runs beside the locked testbench
-# ----------------------------------------------------------------------
-
-# At 10 ns the testbench's hclk is locked to every second sym_clk edge, and
-# three of its runs miss their one-edge cases. These repeat them with hclk
-# moved by one sym_clk period.
-# ----------------------------------------------------------------------
 # Timing cases
 # ----------------------------------------------------------------------
 
