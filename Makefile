@@ -424,7 +424,7 @@ ECO_DESIGN    := eco/design.json
 ECO_CHECK_DIR := $(ECO_DIR)/checks
 
 .PHONY: eco-bench eco-gate-enables eco-checks eco-signoff-run eco-scan-flush eco-four-state eco-idle-power \
-    eco-clock-tree-report eco-power-sources eco-grid eco-check-floorplan eco-wiring eco-gds-layers
+    eco-clock-tree-report eco-power-sources eco-grid eco-check-floorplan eco-wiring eco-gds-layers eco-guard-paths
 
 eco-bench: $(ECO_SRC)/patches.txt
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
@@ -483,10 +483,24 @@ eco-gds-layers: $(ECO_FINAL).gds
 	$(PYTHON_EXE) scripts/check_gds_layers.py --base $(FINAL_GDS) --revised $(ECO_FINAL).gds --top $(DESIGN) \
 	    --threads 4 --report $(ECO_CHECK_DIR)/gds_layers.rpt
 
+# Worst slack through the guard's cells, one corner a session
+GUARD_PATHS := $(ECO_REPORTS)/guard_paths.rpt
+
+eco-guard-paths: $(ECO_FINAL).def
+	rm -f $(GUARD_PATHS)
+	for corner in ss ff; do \
+	    libs="$(SLOW_LIB)"; [ $$corner = ff ] && libs="$(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib"; \
+	    env LEFS="$(KIT_LEFS) $(SRAM_LEFS)" LIBS="$$libs $(SRAM_TT_LIBS)" DEF=$(ECO_FINAL).def SDC=$(FUNC_SDC) \
+	        SPEF=$(ECO_FINAL)_$$corner.spef CELLS=$(ECO_REPORTS)/eco_guard_cells.txt CORNER=$$corner RESULT=$(GUARD_PATHS) \
+	        $(REPORT_TOOL) -exit -no_init -no_splash scripts/guard_paths.tcl > $(ECO_REPORTS)/guard_paths_$$corner.log 2>&1 \
+	        || { tail -n 5 $(ECO_REPORTS)/guard_paths_$$corner.log; exit 1; }; \
+	done
+	cat $(GUARD_PATHS)
+
 # Every check runs, whatever fails first
 eco-checks:
 	$(MAKE) --keep-going eco-scan-flush eco-four-state eco-gate-enables eco-idle-power eco-clock-tree-report \
-	    eco-power-sources eco-grid eco-check-floorplan eco-wiring eco-gds-layers eco-equiv
+	    eco-power-sources eco-grid eco-check-floorplan eco-wiring eco-gds-layers eco-guard-paths eco-equiv
 
 eco-signoff-run:
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)

@@ -487,7 +487,7 @@ foreach entry $drivers {
 set removed {}
 dict for {name value} $lost {
   set net [$block findNet $name]
-  if {$net eq "NULL" || ![string match spare_*_tie_* $name]} { continue }
+  if {$net eq "NULL" || ![string match spare_*_tied_* $name]} { continue }
   set loads 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} { incr loads }
@@ -550,5 +550,11 @@ puts $report [format "gates %d, registers %d, nets routed anew %d, nets extended
   [llength $mapping] [llength $flop_map] $rerouted $extended [llength $removed]]
 close $report
 puts "eco: [llength $mapping] gates and [llength $flop_map] registers on spares, $rerouted nets to route, $extended to extend"
+
+# The spares that the guard took, for the path report
+set channel [open $report_dir/eco_guard_cells.txt w]
+foreach entry $mapping { puts $channel [lindex $entry 2] }
+foreach entry $flop_map { puts $channel [[lindex $entry 1] getName] }
+close $channel
 
 write_stage

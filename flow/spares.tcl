@@ -264,7 +264,7 @@ foreach island $spare_islands {
     set tied [expr {![string match diode_* $cell]}]
     if {$tied && $in_group == $spare_tie_share} {
       set tie [odb::dbInst_create $block $tie_master spare_${island}_tie_$tie_index]
-      set tie_net [odb::dbNet_create $block spare_${island}_tie_$tie_index]
+      set tie_net [odb::dbNet_create $block spare_${island}_tied_$tie_index]
       $tie_net setSigType SIGNAL
       [$tie findITerm LO] connect $tie_net
       lappend tie_insts $tie
