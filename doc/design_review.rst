@@ -534,3 +534,98 @@ and grade lanes and rounding side by side on 30,254 vectors, with the
 corners, rounding ties and saturation at both ends, and found no difference;
 that run was seen to fail with the imaginary corrections ORed and with the
 rounding constant left out.
+
+Spare cells and the metal-only guard revision
+=============================================
+
+The plan for spare cells in the base revision and a metal-only guard
+revision (specification, section 18) was reviewed by reading and arithmetic
+against the requirements, the plan, the specification and the guard ECO's
+script and run records of releases 1.1 to 1.3, before any spare was placed.
+Its findings are M-1 to M-5. Row M-6 was found by the first layouts with
+spares, in run r25, and not by the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 33 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M-1
+     - The guard's 42 logic cells of release 1.1 use 12 masters, and seven
+       of them (a22o x5, a21o x4, and2b x4, or4, nor4, o31a, or3) were not
+       in the planned mix, so 17 cells had no spare of their function.
+       Rebuilt from basic gates the guard needs about 67 cells, and twice
+       over 42 covers half of that.
+     - medium
+     - The guard logic is mapped onto the spare library first, which holds
+       those AND-OR masters, and the islands in reach hold twice the mapped
+       count of each master on top of a basic stock (specification, section
+       18.2).
+     - floorplan check of both revisions; the ECO script found a spare for
+       each of its 48 gates and 9 flops (r25)
+   * - M-2
+     - GUARD[3:0] are sym_clk flops of bhp_regs on the sym_clk reset. The
+       planned host-band spares were hclk flops on ``hresetn``, so a GUARD
+       bit there would cross domains without a synchronizer, clear on an
+       hclk reset alone and hold through a sym_clk reset, against section
+       2.3. The nearest sym_clk spares were 600 um away.
+     - low
+     - Every island holds spare flops of each clock domain whose logic lies
+       beside it, on that domain's local reset. The host band holds sym_clk
+       flops on the reset of bhp_regs, and GUARD takes sym_clk flops with
+       the reset source of bhp_regs (M-6).
+     - sign-off crossings of the guard revision; each reset alone in the
+       guard testbench; the ECO's register table (r25)
+   * - M-3
+     - The planned frozen keep list compares cells, places, sinks and pin
+       shapes, not wires. A whole-database detailed route moves neighbouring
+       nets and clock trunks, so an ECO that reroutes the sym_clk trunk or
+       changes met4 would pass.
+     - medium
+     - The changed nets are routed with every other net held as special
+       wiring, and an own check compares every net outside the changed set,
+       clock nets included, with the base's routed DEF. met4 could not be
+       held exactly on the changed nets and is left out of the frozen layers
+       with its reason (section 18.5).
+     - own held-wiring check, seen to fail once; frozen check of the guard
+       revision (r25)
+   * - M-4
+     - The ECO's antenna loop called repair_antennas with diode_2, which adds
+       cells that change the base masks, and run r13 shows that sign-off's
+       cell count of the ECO left 37 diodes out (2,461 against 2,498).
+     - medium
+     - No new cell for antennas: the route cures them with metal bridges,
+       and spare diodes lie in every island. The GDS XOR fails on any change
+       up to li1.
+     - own GDS layer XOR, seen to fail once on a GDS with one moved cell;
+       antenna and frozen checks of the guard revision (r25)
+   * - M-5
+     - The requirements keep a frozen design's scripts as they are for an
+       ECO, and the plan added a spare stage to the released base. Spare
+       flops stitched by location would also change the scan stripes
+       (ceil(1,464 / 7) = 210 today), so the chain ends and the scan pins
+       on the south edge would move and the base's abstract would change.
+     - medium
+     - The base's layout scripts are reopened once, for the spare stage,
+       and frozen again at release 1.4. The stripes and the scan pins are
+       set by the functional flops alone, and each spare flop joins the
+       chain of its stripe.
+     - digest of the new base DEF in make signoff; the base's PINS section
+       against release 1.3's, by digest in make signoff; scan flush; chain
+       lengths in section 18.4
+   * - M-6
+     - The plan put GUARD and its read-back in the host band beside
+       bhp_regs. In this layout the CTRL register, its write decode and the
+       read-back multiplexer of bhp_regs sit in the lane band, 600 um north
+       of the host band. Read-back gates from the host island gave -2.91 ns
+       of setup slack at ss and slews of 3.4 ns.
+     - high
+     - A regs island beside bhp_regs's register file holds GUARD and its
+       write and read-back gates. The host island keeps its sym_clk flops on
+       the reset of bhp_regs for changes of the host side.
+     - guard paths' slack at ss and ff; sign-off timing of the guard
+       revision (r25)

@@ -24,13 +24,17 @@ Grade      ``build/sifnos_bhp_100``     the base function with sym_clk at
 =========  ===========================  ========================================
 
 The guard revision is the base revision changed by one functional ECO on its
-routed database. Its SRAMs, clock tree, power grid, pins and outline are
-those of the base, and at GUARD = 0 it behaves exactly as the base at every
-functional port in functional mode. The base revision is the one to build in
-until the payload operator has approved the beam-switching time. After that
-the guard revision is taken, and the host programs GUARD (block interface,
-section 8). Its scan chains are longer by the guard's nine flops, so a test
-program written for one revision does not fit the other.
+routed database. From release 1.4 that ECO changes the interconnect alone:
+the guard takes spare cells that the base already holds, so every cell,
+the SRAMs, the clock tree, the power grid, the pins and the outline are those
+of the base, and only the masks from mcon upward differ (section 10). At
+GUARD = 0 the guard revision behaves exactly as the base at every functional
+port in functional mode. The base revision is the one to build in until the
+payload operator has approved the beam-switching time. After that the guard
+revision is taken as a metal change, and the host programs GUARD (block
+interface, section 8). Both revisions have the same scan chains, so one test
+program fits both. The guard's registers shift in the places that the spare
+flops hold in the chains.
 
 2 Outline and pins
 ==================
@@ -191,21 +195,27 @@ by location, at most 300 flops a chain, so a chain needs no lockup latch.
 ``scan_en`` selects shift, opens the clock gates through their test enable
 and must be held at 0 in operation. ``scan_mode`` bypasses the sym_clk
 reset synchronizer and must be 1 in shift and 0 in operation. Shift runs at
-20 MHz on both clocks. The chains of each revision are listed below.
+20 MHz on both clocks. The chains of release 1.4, the same in both
+revisions, are listed below.
 
-=========  =======  =====================  ===========  ===========
-Chain      Clock    Ports                  Base flops   Guard flops
-=========  =======  =====================  ===========  ===========
-0          sym_clk  scan_in/scan_out[0]    210          210
-1          sym_clk  scan_in/scan_out[1]    210          219
-2 to 5     sym_clk  scan_in/scan_out[5:2]  210 each     210 each
-6          sym_clk  scan_in/scan_out[6]    204          204
-7          hclk     scan_in/scan_out[7]    105          105
-=========  =======  =====================  ===========  ===========
+=========  =======  =====================  =====  ==============
+Chain      Clock    Ports                  Flops  Of them spares
+=========  =======  =====================  =====  ==============
+0          sym_clk  scan_in/scan_out[0]    216    6
+1          sym_clk  scan_in/scan_out[1]    235    25
+2          sym_clk  scan_in/scan_out[2]    221    11
+3          sym_clk  scan_in/scan_out[3]    214    4
+4          sym_clk  scan_in/scan_out[4]    210    0
+5          sym_clk  scan_in/scan_out[5]    218    8
+6          sym_clk  scan_in/scan_out[6]    204    0
+7          hclk     scan_in/scan_out[7]    109    4
+=========  =======  =====================  =====  ==============
 
-The guard revision's nine flops join chain 1 next to the flop nearest each
-of them. The chain report of each build folder (``reports/scan_chains.rpt``)
-gives the order of every chain.
+Each spare flop sits in the chain of the stripe in which it lies, after its
+nearest functional flop, so the chain ends and the scan pins are those of
+release 1.3. In the guard revision nine of the spare flops hold GUARD,
+``guard_active`` and ``guard_count``. The chain report of the base build
+folder (``reports/scan_chains.rpt``) gives the order of every chain.
 
 7 Memories
 ==========
@@ -282,14 +292,69 @@ its bars, so the grade's supply wiring beside the SRAMs differs from the base
 revision's, while the met4 straps and the feed points of the chip grid are
 the same.
 
-The scan chains are longer than the base revision's, so test programs
-differ. The stand-alone constraints of the grade are up to 0.14 ns more
+The grade has no spare cells. Its layout is that of release 1.3, which
+``make signoff`` holds to by the digest of its DEF, so a late change of the
+grade needs a full mask set. The scan chains are longer than the base
+revision's, so test programs differ. The stand-alone constraints of the grade are up to 0.14 ns more
 pessimistic than the sign-off constraints on output paths at ss (0.04 ns at
 ff). The timing models agree with flat timing at all 16 arcs of each mode
 and corner, setup and hold within 0.1 ps and outputs within 53 % of the
 1 % + 2 ps tolerance (``make grade-check-views``, run r21).
 
-10 Not checked
+10 Spare cells and metal changes
+================================
+
+The base revision holds 390 spare cells in nine islands, for a later change
+of its function on metal alone (specification, section 18). Logic spares
+have their inputs tied low through tie cells and their outputs open. Spare
+flops (sdfrtp) are sinks of the ungated tree of their domain, on that
+domain's local reset, with the data input tied low, and they sit in the scan
+chains. The islands are listed below with their anchors in die coordinates
+and their spares before and after the guard revision.
+
+=========  ==================  ======  ==========  =========
+Island     Anchor (um)         Spares  Guard uses  Left
+=========  ==================  ======  ==========  =========
+scheduler  1,220.8, 943.8      91      30          61
+fifo       1,221.8, 856.8      30      0           30
+root       1,323.0, 1,017.3    46      8           38
+regs       1,213.5, 761.6      69      19          50
+host       1,438.4, 108.8      34      0           34
+lanes01    1,547.4, 726.2      30      0           30
+lanes23    2,139.5, 734.4      30      0           30
+lanes45    1,711.7, 1,262.1    30      0           30
+lanes67    2,167.1, 1,248.5    30      0           30
+=========  ==================  ======  ==========  =========
+
+The guard revision uses 57 spares: 42 gates (mux2_1 x9, or2_1 x11, a22o_1
+x5, a21o_1 x4, xnor2_1 x3, and2b_1 x3, or4_1 x2, and one each of nor2_1,
+o31a_1, and2_1, or3_1 and inv_1), six buf_8 for slew and nine sym_clk flops.
+The ECO's mapping report (``reports/eco_mapping.rpt`` of the guard build
+folder) names each spare. A later change of the same size still finds at
+least as many spares of each of these masters in the regs, scheduler and
+root islands, and the other islands keep their basic stock of two-input
+gates, inverters, multiplexers, AOI21 and OAI21, a strong buffer, two delay
+cells, two diodes and four sym_clk flops, with four hclk flops in the host
+island. No delay cell or diode was used.
+
+The guard revision changes the masks listed below, from an XOR of the two
+GDS files by layer. No layer up to li1 changes, so the base's front-end
+masks serve both revisions.
+
+=======================  =================================================
+Layers                   Change
+=======================  =================================================
+mcon, met1, via, met2,   the guard's wiring between the spares and their
+via2, met3               taps
+via3, met4               the dwell counter enable routed anew below met4
+                         (49 um2 of met4 gone), and three new vias where
+                         branches join met4 wires of the AHB hold
+                         registers' copies
+via4, met5, li1 and      none
+below
+=======================  =================================================
+
+11 Not checked
 ==============
 
 The items below were not checked by the block, and are left to the chip or

@@ -701,6 +701,9 @@ The sym_clk estimate counts the lanes (8 x 104 = 832), the output register
 100) and the link register (29). Seven chains hold 2,100, so the limit is
 met with margin. The first synthesis replaces these figures.
 
+From release 1.4 the spare flops of the base revision join the chain of the
+stripe in which they lie, and section 18.4 gives the chain lengths.
+
 The clock gates' test enable is ``scan_en``, so gated flops shift. No chain
 ends on the first stage of a synchronizer, because that flop may go
 metastable in operation and must not drive a port. The SRAMs are not in the
@@ -775,11 +778,15 @@ The project's scripts cover what sign-off does not measure: a scan shift
 simulation through each chain, a short four-state simulation in which no
 control output is unknown after reset, a four-state repeat of the testbench
 runs that checks the root clock gate enables inside the design, the
-idle-power script and the floorplan check. CI runs the flow through global
-placement, which fails on an unconstrained endpoint, a constraint that
-matches nothing, an illegal macro or an unconnected supply. It then proves the
-placed netlist equal to the RTL and runs the early sign-off on the placed
-layout.
+idle-power script and the floorplan check, which also counts the spare
+cells by island and master. For the guard revision, the held-wiring check
+and the GDS layer XOR of section 18.5 stand beside them, and ``make
+signoff`` checks each revision's routed DEF and the base's pins by digest.
+CI runs the flow through global placement and, for the base revision, the
+spare stage. The flow fails on an unconstrained endpoint, a constraint that
+matches nothing, an illegal macro or an unconnected supply. CI then proves
+the placed netlist equal to the RTL and runs the early sign-off on the
+placed layout.
 
 14.4 Known limits of the testbench
 ----------------------------------
@@ -1004,7 +1011,9 @@ with ``first_column``, so no value from the guard is added to it.
 --------------------
 
 The layout ECO is the hand-written script ``eco/guard_edits.tcl`` on the
-routed base database (run record r17). It finds every tap by query from a
+routed base database (run record r17). From release 1.4 it maps these gates
+onto spare cells of the base, so that the guard revision changes the
+interconnect alone (section 18.5). It finds every tap by query from a
 register that synthesis kept by name, and changes the decision at the points
 listed below, ahead of its fan-out, so the sinks of the decision (the dwell
 counter, the table index, the FIFO pointers and occupancy, the step window,
@@ -1035,7 +1044,8 @@ the selected entry equals ``selected_ready & !guard_next``, so ``step`` and
 ready terms, as the patched RTL does. The patched RTL therefore needed no
 restatement.
 
-The ECO adds the cells below, nine flops and 42 logic cells before repair.
+The guard logic takes the cells below, nine flops and 42 logic cells before
+repair.
 
 ============================================  =====  ===========
 Logic                                         Flops  Logic cells
@@ -1048,15 +1058,16 @@ Total                                         9      42
 ============================================  =====  ===========
 
 This is one flop more than the requirements' estimate of eight, for the
-registered ``guard_active``. Repair added 16 buffers for slew and load on the
-new nets, among them the four write-data taps in the host band, so 67 cells
-are added and none is moved, resized or removed, against the requirements'
-300. The nine flops take the clock leaf of the nearest flop of their module
-and join scan chain 1 (219 flops), and the hclk chain keeps its 105. The
-longer chain is the only change at ``scan_out`` in shift mode. SRAM
-placement, the clock tree and the power grid are those of the base revision,
-which the sign-off configuration of the guard revision holds to the base's
-routed layout.
+registered ``guard_active``. In releases 1.1 to 1.3 the ECO added these
+cells in free rows, and repair added 16 buffers for slew and load on the new
+nets, so 67 cells were added and none was moved, resized or removed, against
+the requirements' 300. The nine flops took the clock leaf of the nearest flop
+of their module and joined scan chain 1. From release 1.4 no cell is added,
+moved or removed: the gates, six buffers for slew and the nine flops are
+spares of the base, whose clocks and scan places they keep (section 18.5).
+SRAM placement, the clock tree and the power grid are those of the base
+revision, which the sign-off configuration of the guard revision holds to the
+base's routed layout.
 
 Two earlier layouts matched the synthesized netlist of the patched RTL to the
 base database automatically and copied what had no match. They added 673 and
@@ -1077,7 +1088,8 @@ every new term is inactive and the lane enables are those of the base
 revision, so the idle condition of section 12 is unchanged. The decision path
 gains one gate on ``dwell_last`` and one on each ready term. In the ECO
 layout of run r17 its worst slack at ss is 2.95 ns against the base's 3.05
-ns, and that of the lane gate enables 5.45 ns against 5.55 ns.
+ns, and that of the lane gate enables 5.45 ns against 5.55 ns. Run record
+r25 compares the guard's paths of release 1.4 with those of release 1.3.
 
 16.7 Verification
 -----------------
@@ -1364,27 +1376,36 @@ from release 1.3. Its layout inputs are those of release 1.2.
 ------------
 
 From release 1.4 the base revision carries spare cells, so that a late change
-of its function, such as the guard revision of section 16, needs new masks
-only from mcon upward. A spare stage adds them after placement and before the
-clock tree. The spares are grouped in islands beside the logic that a late
-change is likely to touch. Each island is anchored at the median position of
-the registers listed below, and its cells take the free sites nearest to the
-anchor.
+of its function needs new masks only from mcon upward. The guard revision of
+section 16 is the first such change (section 18.5). A spare stage adds the
+spares after placement and before the clock tree. They are grouped in islands
+beside the logic that a late change is likely to touch. Each island is
+anchored at the median position of the registers listed below, and its cells
+take the free sites nearest to the anchor. No island lies in the empty west
+part of the lane band, west of u_dwell.
 
-=========  ====================================================  =====================
-Island     Anchor registers                                      Flop domains
-=========  ====================================================  =====================
-scheduler  the decision registers of ``u_scheduler``: ``ready_*``,  sym_clk
-           ``running``, ``dwell_last``, ``switched``, ``phase``
-fifo       ``u_fifo_ctrl``                                       sym_clk
-root       the ten root clock gates                              sym_clk
-regs       ``u_regs`` in the lane band                           sym_clk
-host       ``u_regs`` and ``u_ahb`` in the host band             sym_clk, hclk
-lanes01    ``u_lane[0]`` and ``u_lane[1]``                       sym_clk
-lanes23    ``u_lane[2]`` and ``u_lane[3]``                       sym_clk
-lanes45    ``u_lane[4]`` and ``u_lane[5]``                       sym_clk
-lanes67    ``u_lane[6]`` and ``u_lane[7]``                       sym_clk
-=========  ====================================================  =====================
+=========  ==========================================  =============
+Island     Anchor registers                            Flop domains
+=========  ==========================================  =============
+scheduler  decision registers of ``u_scheduler``       sym_clk
+           (``ready_*``, ``running``, ``dwell_last``,
+           ``switched``, ``phase``)
+fifo       ``u_fifo_ctrl``                             sym_clk
+root       the ten root clock gates                    sym_clk
+regs       ``u_regs`` in the lane band                 sym_clk
+host       ``u_regs`` and ``u_ahb`` in the host band   sym_clk, hclk
+lanes01    ``u_lane[0]`` and ``u_lane[1]``             sym_clk
+lanes23    ``u_lane[2]`` and ``u_lane[3]``             sym_clk
+lanes45    ``u_lane[4]`` and ``u_lane[5]``             sym_clk
+lanes67    ``u_lane[6]`` and ``u_lane[7]``             sym_clk
+=========  ==========================================  =============
+
+bhp_regs lies in two places. Its register file, the CTRL decode and the
+read-back multiplexer sit in the lane band between the FIFO control and the
+clock gap, and its side of the host crossing sits in the host band beside the
+AHB front end. Each place has an island. The scheduler island is anchored at
+the step decision rather than at all of the scheduler's registers, whose
+median lies 70 um further north by the dwell table's pattern registers.
 
 18.2 Contents
 -------------
@@ -1419,3 +1440,137 @@ sym_clk flop   14         4     4     12    4     4        4        4        4  
 hclk flop      0          0     0     0     4     0        0        0        0        4
 Total          91         30    46    69    34    30       30       30       30       390
 =============  =========  ====  ====  ====  ====  =======  =======  =======  =======  =====
+
+The mix follows from a mapping of the guard logic of section 16 onto the
+spare library, which holds the two-input NAND, NOR, AND, OR, XOR and XNOR,
+the inverter, the two-input multiplexer, the AND-OR cells a21o, a22o, o31a,
+and2b, or3, or4 and nor4, AOI21 and OAI21 (a21oi, o21ai), a strong buffer
+(buf_8), a delay cell for hold (dlygate4sd3_1) and a diode. The mapping takes
+42 gates, six buffers for slew (section 18.5) and nine flops, listed below by
+the islands that their taps reach.
+
+==================  ============================================  =====
+Islands in reach    Mapped gates and flops                        Cells
+==================  ============================================  =====
+regs                mux2_1 x4, a21o_1 x4, or4_1, nor2_1, buf_8    15
+                    x4, sym_clk flop x4
+scheduler           a22o_1 x5, mux2_1 x5, xnor2_1 x3, and2b_1     34
+                    x3, or2_1 x3, or4_1, o31a_1, and2_1, or3_1,
+                    inv_1, buf_8 x2, sym_clk flop x5
+root                or2_1 x8                                      8
+==================  ============================================  =====
+
+The islands in reach hold twice the mapped count of each master on top of a
+basic stock, so one more change of the guard's size still finds its spares
+there. Every island holds the basic stock of two-input gates, inverters,
+multiplexers, AOI21 and OAI21, one strong buffer, two delay cells, two diodes
+and four sym_clk flops, and the host island four hclk flops as well. The
+mapping first took a nor4_1 for the CTRL address decode, whose output rose in
+0.79 ns at ss into a single load against the limit of 0.75 ns, so the decode
+is an or4_1 that the serve term's nor2_1 inverts, and the regs island holds
+both. The 390 spares are 2.2 % of the 17,441 synthesized cells.
+
+18.3 Spare stage
+----------------
+
+The spare stage is a script of its own between placement and the clock tree,
+and only the base revision runs it. Every placed cell is held while the
+spares are legalized, so the placement of release 1.3 is kept up to that
+point. The stage then works as listed below.
+
+* The inputs of the logic spares are tied low through a tie cell
+  (sky130_fd_sc_hd__conb_1) for every four spares, and their outputs are
+  left open. The diodes are left unconnected. Logic spares, tie cells and
+  tie nets are dont_touch.
+* Each spare flop takes its domain's clock port, so the tree builder makes
+  it a sink of the ungated tree, and its reset pin takes the reset net of
+  the nearest register of its domain among the island's anchor registers.
+  The data input is tied low. The flops stay free, because the tree builder
+  refuses held sinks. Repair may size them, and one was sized to sdfrtp_2.
+* Each spare flop joins the chain whose stripe contains it, after the
+  nearest flop of the chain that is neither its last nor a synchronizer
+  stage. The stripes and the scan pins are still set by the functional
+  flops alone, so the chain ends and the pins stay where release 1.3 put
+  them.
+
+18.4 Scan chains
+----------------
+
+The chain lengths of the base revision before and after the spare stage are
+listed below. The guard revision keeps them.
+
+=====  =======  ============  ============
+Chain  Clock    Release 1.3   Release 1.4
+=====  =======  ============  ============
+0      sym_clk  210           216
+1      sym_clk  210           235
+2      sym_clk  210           221
+3      sym_clk  210           214
+4      sym_clk  210           210
+5      sym_clk  210           218
+6      sym_clk  204           204
+7      hclk     105           109
+=====  =======  ============  ============
+
+18.5 Metal-only guard revision
+------------------------------
+
+From release 1.4 the guard revision is a change of the base's interconnect
+alone. The ECO script takes the gates of section 16.5 as the same
+hand-written edits, and each gate takes the free spare of its master nearest
+to the median of its taps. A tap that repair buffered is read from the copy
+behind its buffers or inverter pairs that passes nearest to the spare, so
+that no long branch loads the original net. The nine guard registers take
+spare sym_clk flops whose reset comes from the same source as the module's
+registers: GUARD in the regs island beside the CTRL register, and
+``guard_active`` and ``guard_count`` in the scheduler island. Their clocks,
+scan connections and places are those of the base. A guard register or gate
+whose output slew, estimated from the placement, exceeds 0.6 ns (80 % of the
+limit) and which drives more than two loads or a load beyond 100 um drives
+them through a spare buffer beside it. That took six buf_8 spares, for the
+four GUARD registers, ``guard_active`` and the dwell counter enable. No hold
+repair was needed, so no delay cell is used.
+
+The changed nets are those whose pins changed: 97 nets lost a pin or are new
+and are routed anew, 17 only gained pins and keep their wires, and two tie
+nets lost every load and were removed. The route runs in a session of its own
+that reads the edited layout as DEF, with every other net, the clock nets
+included, held as special wiring of its own shapes, so that the router
+neither moves nor reroutes it. The changed nets are kept to met1 to met3 as
+far as the router can, and their routes are then spliced into the edited
+layout. Antennas are cured by layer hops, which the router adds as metal
+bridges, and no diode was needed.
+
+The route does not hold met4 exactly. Ten of the changed nets had met4 in
+the base. One of them, the dwell counter enable, lost pins to the guard and
+was routed anew on met1 to met3, so its 158 um of met4 and its vias to met3
+are gone (49 um2 of met4 in the GDS XOR). Three others, copies of the AHB
+hold registers' outputs that cross the south macro row on met4, gained
+branches that join their met4 wires by new vias. Sign-off's frozen check
+with met4 held as a layer reported four changes on these nets, three new
+vias between met3 and met4 and one gone. The changed nets were kept to met1
+to met3 as far as the router could. With the top routing layer at met3 the
+router draws anew every changed net that has met4, which removed the met4
+of all ten nets in a trial route. Every change stays on the changed nets:
+the held-wiring check finds every other net's wiring, met4 included, equal
+to the base's. The sign-off configuration of the guard revision therefore
+keeps the base layers, placement, clock tree, pins, pin order and outline,
+with no cell added, moved or removed, and leaves met4 out of its frozen
+layers with that reason.
+
+Three own checks cover the metal-only change, each seen to fail once on a bad
+input (run record r25).
+
+===================  ================================================  =====================
+Check                Content                                           Seen to fail with
+===================  ================================================  =====================
+Held wiring          every net outside the changed set, clock and      one clock net's met4
+                     supply nets included, has the base's wiring,      segment moved by
+                     compared shape by shape with the base's DEF       0.14 um
+GDS layers           XOR of the base and guard GDS by layer; lists     one cell moved by one
+                     the changed layers and fails on any change up     site
+                     to li1
+Spare islands        the floorplan check counts the spares by island   the fifo island
+                     and master against section 18.2 and holds each    removed
+                     within 120 um of its anchor
+===================  ================================================  =====================

@@ -483,26 +483,13 @@ foreach entry $drivers {
   puts [format "eco: %s slew %.2f ns, buffered by %s" $name $slew [$best getName]]
 }
 
-# Tie nets that no spare reads any more are taken off their tie cells.
-set removed {}
-dict for {name value} $lost {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || ![string match spare_*_tied_* $name]} { continue }
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { incr loads }
-  }
-  if {$loads == 0} {
-    lappend removed $name
-    odb::dbNet_destroy $net
-  }
-}
-
 # ----------------------------------------------------------------------
 # Wires of the changed nets
 # ----------------------------------------------------------------------
 
-# Nets that lost a pin lose their wire, so the router draws them anew.
+# Nets that lost a pin lose their wire, so the router draws them anew. A
+# tie net that no spare reads any more stays on its tie cell, which a
+# netlist would otherwise leave out as a cell without connections.
 set rerouted 0
 set extended 0
 set changed [lsort -unique [concat [dict keys $lost] [dict keys $gained] [dict keys $created]]]
@@ -546,8 +533,8 @@ foreach entry $flop_map {
   puts $report [format "%-26s %-32s %s" $name [$inst getName] $source]
 }
 puts $report ""
-puts $report [format "gates %d, registers %d, nets routed anew %d, nets extended %d, tie nets removed %d" \
-  [llength $mapping] [llength $flop_map] $rerouted $extended [llength $removed]]
+puts $report [format "gates %d, registers %d, nets routed anew %d, nets extended %d" \
+  [llength $mapping] [llength $flop_map] $rerouted $extended]
 close $report
 puts "eco: [llength $mapping] gates and [llength $flop_map] registers on spares, $rerouted nets to route, $extended to extend"
 

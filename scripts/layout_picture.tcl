@@ -214,7 +214,13 @@ dict for {island xs} $island_x {
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   add_label -position [list $x $y] -anchor center -color #40e0d0 -size 40 "\u25cb"
-  add_label -position [list [expr {$x + 40}] [expr {$y + 40}]] -anchor "left center" -color #40e0d0 -size 9 $island
+  # Names of the islands west of the middle go to their west, clear of the
+  # root gates' ring.
+  if {$x < $die_x / 2} {
+    add_label -position [list [expr {$x - 40}] $y] -anchor "right center" -color #40e0d0 -size 9 $island
+  } else {
+    add_label -position [list [expr {$x + 40}] [expr {$y + 40}]] -anchor "left center" -color #40e0d0 -size 9 $island
+  }
 }
 
 # Data flow, at the middle of each port group's pins

@@ -45,14 +45,17 @@ committed = "signoff/sifnos_bhp.power.toml"
 built     = "build/sifnos_bhp_eco/power.toml"
 
 # A metal-only change: every cell of the base stays in place with its
-# master, fill included, and the clock tree, the pins, the outline and the
-# met4 layer are those of the base revision's routed layout. The guard
-# takes spare cells that the base already holds.
+# master, fill included, and the clock tree, the pins and the outline are
+# those of the base revision's routed layout. The guard takes spare cells
+# that the base already holds. met4 is not held as a layer: it changes on
+# nets that the guard changes alone (the dwell counter enable loses pins and
+# is routed anew below met4, and three branches join met4 wires of the AHB
+# hold registers' copies by new vias). The own held-wiring check holds every
+# other net to the base's wiring, met4 included.
 [frozen]
 start  = "build/sifnos_bhp/final.def"
 keep   = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["met4"]
-reason = "the guard revision may change only the interconnect from mcon upward, and met4 carries the base's long wires and clock trunks"
+reason = "the guard revision may change only the interconnect from mcon upward; met4 changes only on nets that the guard changes, and every other net keeps the base's wiring"
 
 # The committed stand-alone constraints equal those written from this
 # revision's final database.
