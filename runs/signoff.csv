@@ -27,19 +27,19 @@ sifnos_bhp,bench_met_sym_reset_requesting_ack1,0
 sifnos_bhp,bench_met_sym_reset_waiting_ack0,0
 sifnos_bhp,bench_met_sym_reset_waiting_ack1,0
 sifnos_bhp,bench_vector_cycles,8
-sifnos_bhp,cell_area_um2,214417
+sifnos_bhp,cell_area_um2,224568
 sifnos_bhp,core_area_um2,4.60708e+06
 sifnos_bhp,die_area_um2,4.69888e+06
-sifnos_bhp,excepted_endpoints,2622
+sifnos_bhp,excepted_endpoints,2730
 sifnos_bhp,exceptions,28
-sifnos_bhp,hold_slack_ns,0.124812
+sifnos_bhp,hold_slack_ns,0.074106
 sifnos_bhp,max_delays_ns,12.5
 sifnos_bhp,period_ns,12.5
-sifnos_bhp,power_mw,100.395
-sifnos_bhp,setup_slack_ns,1.21629
+sifnos_bhp,power_mw,100.434
+sifnos_bhp,setup_slack_ns,1.44932
 sifnos_bhp,synth_cells,17441
-sifnos_bhp,timed_endpoints,9079
-sifnos_bhp,wire_length_um,1.64574e+06
+sifnos_bhp,timed_endpoints,9311
+sifnos_bhp,wire_length_um,1.67629e+06
 sifnos_bhp_100,bench_cycles,4815
 sifnos_bhp_100,bench_full_end_ns,29205
 sifnos_bhp_100,bench_full_start_ns,13205
@@ -76,7 +76,7 @@ sifnos_bhp_100,exceptions,28
 sifnos_bhp_100,hold_slack_ns,0.112086
 sifnos_bhp_100,max_delays_ns,10
 sifnos_bhp_100,period_ns,10
-sifnos_bhp_100,power_mw,129.102
+sifnos_bhp_100,power_mw,128.481
 sifnos_bhp_100,setup_slack_ns,0.961371
 sifnos_bhp_100,synth_cells,30848
 sifnos_bhp_100,timed_endpoints,10811
@@ -111,17 +111,16 @@ sifnos_bhp_eco,bench_met_sym_reset_requesting_ack1,0
 sifnos_bhp_eco,bench_met_sym_reset_waiting_ack0,0
 sifnos_bhp_eco,bench_met_sym_reset_waiting_ack1,0
 sifnos_bhp_eco,bench_vector_cycles,8
-sifnos_bhp_eco,cell_area_um2,215139
+sifnos_bhp_eco,cell_area_um2,224568
 sifnos_bhp_eco,core_area_um2,4.60708e+06
 sifnos_bhp_eco,die_area_um2,4.69888e+06
-sifnos_bhp_eco,eco_cells,67
-sifnos_bhp_eco,excepted_endpoints,2656
+sifnos_bhp_eco,excepted_endpoints,2746
 sifnos_bhp_eco,exceptions,28
-sifnos_bhp_eco,hold_slack_ns,0.124953
+sifnos_bhp_eco,hold_slack_ns,0.0734
 sifnos_bhp_eco,max_delays_ns,12.5
 sifnos_bhp_eco,period_ns,12.5
-sifnos_bhp_eco,power_mw,100.447
-sifnos_bhp_eco,setup_slack_ns,1.21625
+sifnos_bhp_eco,power_mw,100.448
+sifnos_bhp_eco,setup_slack_ns,1.14236
 sifnos_bhp_eco,synth_cells,17604
-sifnos_bhp_eco,timed_endpoints,9133
-sifnos_bhp_eco,wire_length_um,1.65664e+06
+sifnos_bhp_eco,timed_endpoints,9329
+sifnos_bhp_eco,wire_length_um,1.68137e+06
