@@ -15,7 +15,7 @@ and give hold at ss. The routed and sign-off rows use extracted parasitics and g
 hold at ff_n40C_1v95. The DRC column counts router markers on the routed row
 and the DRC deck's markers on sign-off rows. The idle-power rows
 give their ratio in the record (r07 19.99%, r08 9.80%, r12 10.22%, r21
-7.67%, r24 10.02% base and 8.04% grade). Grade rows are timed at 10 ns.
+7.67%, r24 10.02% base and 8.04% grade, r25 10.90% base and 10.93% guard). Grade rows are timed at 10 ns.
 Area is standard-cell area with taps, SRAMs excluded.
 
 =====  =========  ==============  ========  =======  ========  ========  =====  =========  ======================================
@@ -57,6 +57,14 @@ r23    81e437e    release grade   +0.961    0        +0.112    \-        0      
 r24    c6e8df8    release base    +1.216    0        +0.125    \-        0      214,417    `r24-testbench-clocks.rst`_
 r24    c6e8df8    release ECO     +1.216    0        +0.125    \-        0      215,139    `r24-testbench-clocks.rst`_
 r24    c6e8df8    release grade   +0.961    0        +0.112    \-        0      312,123    `r24-testbench-clocks.rst`_
+r25    (12c3aee)  guard routed    -2.909    -9.954   +0.095    \-        0      217,252    `r25-spare-cells.rst`_
+r25    54ad827    routed          +1.200    0        +0.071    \-        0      224,568    `r25-spare-cells.rst`_
+r25    54ad827    guard routed    +1.042    0        +0.070    2         0      224,568    `r25-spare-cells.rst`_
+r25    54ad827    sign-off        +1.449    0        +0.074    \-        0      224,568    `r25-spare-cells.rst`_
+r25    54ad827    guard sign-off  +1.142    0        +0.073    \-        0      224,568    `r25-spare-cells.rst`_
+r26    989a37f    release base    +1.449    0        +0.074    \-        0      224,568    `r25-spare-cells.rst`_
+r26    989a37f    release ECO     +1.142    0        +0.073    \-        0      224,568    `r25-spare-cells.rst`_
+r26    989a37f    release grade   +0.961    0        +0.112    \-        0      312,123    `r25-spare-cells.rst`_
 =====  =========  ==============  ========  =======  ========  ========  =====  =========  ======================================
 
 .. _r01-first-synthesis.rst: r01-first-synthesis.rst
@@ -69,3 +77,4 @@ r24    c6e8df8    release grade   +0.961    0        +0.112    \-        0      
 .. _r17-guard-eco-points.rst: r17-guard-eco-points.rst
 .. _r20-speed-grade.rst: r20-speed-grade.rst
 .. _r24-testbench-clocks.rst: r24-testbench-clocks.rst
+.. _r25-spare-cells.rst: r25-spare-cells.rst
