@@ -10,9 +10,11 @@ SHELL       := /bin/bash
 DESIGN    := sifnos_bhp
 THREADS   ?= 6
 
-# The base revision, or the 100 MHz speed grade with REVISION=sifnos_bhp_100.
-# The guard revision is built from the base one (eco/eco.mk).
+# The base revision, the 100 MHz speed grade with REVISION=sifnos_bhp_100,
+# or the compact derivative with REVISION=sifnos_bhp_compact. The guard
+# revision is built from the base one (eco/eco.mk).
 GRADE     := sifnos_bhp_100
+COMPACT   := sifnos_bhp_compact
 REVISION  ?= $(DESIGN)
 BUILD_DIR := build/$(REVISION)
 CONFIG    := signoff/$(REVISION).toml
@@ -36,14 +38,15 @@ GATE_ENABLE_FLAGS :=
 REVISION_CHECKS :=
 BENCH_TOP  := bhp_tb
 BENCH      := model/bhp_model.sv tb/bhp_tb.sv
-FUNC_SDC   := constraints/$(REVISION)_func.sdc
+SDC_STEM   := $(REVISION)
+FUNC_SDC   := constraints/$(SDC_STEM)_func.sdc
 SDC_HELPER := /opt/signoff/sdc.tcl
 
 KIT_LIBS    := $(PDK_ROOT)/sky130A/libs.ref
 SLOW_LIB    := $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIBS   := $(SRAM_MACROS:%=$(BUILD_DIR)/lib/%_TT_1p8V_25C.lib)
-SHIFT_SDC   := constraints/$(REVISION)_shift.sdc
+SHIFT_SDC   := constraints/$(SDC_STEM)_shift.sdc
 KIT_EXCLUDE := $(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells
 
 # A stage script with the flow files that it sources, followed down
@@ -77,8 +80,10 @@ SPARE_STAGE := yes
 
 ifeq ($(REVISION),$(GRADE))
 include grade/grade.mk
+else ifeq ($(REVISION),$(COMPACT))
+include compact/compact.mk
 else ifneq ($(REVISION),$(DESIGN))
-$(error REVISION is $(DESIGN) or $(GRADE))
+$(error REVISION is $(DESIGN), $(GRADE) or $(COMPACT))
 endif
 
 export REVISION_SETTINGS
@@ -410,6 +415,14 @@ grade-%:
 	$(MAKE) REVISION=$(GRADE) $*
 
 # ======================================================================
+# Compact derivative
+# ======================================================================
+
+# Any target of the derivative, such as compact-place or compact-checks
+compact-%:
+	$(MAKE) REVISION=$(COMPACT) $*
+
+# ======================================================================
 # Guard revision: the ECO on the base database
 # ======================================================================
 
@@ -599,5 +612,5 @@ check-$(1): $$($(1)_files) $(2)/final.def
 .PHONY: $(1) check-$(1)
 endef
 
-$(eval $(call handoff_views,views,$(VIEWS_BUILD),$(VIEWS_SDC_DIR),$(REVISION)))
+$(eval $(call handoff_views,views,$(VIEWS_BUILD),$(VIEWS_SDC_DIR),$(SDC_STEM)))
 $(eval $(call handoff_views,eco-views,$(ECO_DIR),$(ECO_DIR)/handoff,$(DESIGN)))

@@ -1574,3 +1574,171 @@ Spare islands        the floorplan check counts the spares by island   the fifo 
                      and master against section 18.2 and holds each    removed
                      within 120 um of its anchor
 ===================  ================================================  =====================
+
+19 Compact derivative
+=====================
+
+19.1 Targets
+------------
+
+The compact derivative ``sifnos_bhp_compact`` is the base revision in a
+smaller die, for gateway chips with less room beside the modulator. Its RTL
+is the frozen RTL of the base revision with no patch, and its constraints,
+clocks, modes, port budgets, pin edges, port order and routing layers are the
+base's. The testbench and the reference model are those of the base, so no
+behaviour differs. The targets that differ from the base's are listed below.
+
+============================  ==============================  ==================================
+Item                          Base revision                   Compact derivative
+============================  ==============================  ==================================
+Die                           2,467.90 x 1,904.00 um          at most 3.80 mm2
+Core aspect ratio             1.300                           1.3 to 1.6
+Utilization                   46 %                            derived from the outline, about 57 %
+Static drop, block share      1.8 %                           derived again (section 19.5)
+SRAM supply bars              fed at one end                  fed at both ends
+Scan chains                   pins from the functional flops  balanced with the spare flops
+============================  ==============================  ==================================
+
+The spare islands and their contents are those of section 18, made by the
+same spare stage.
+
+19.2 Outline
+------------
+
+The macro rows of the base need 2,382.44 um of width (section 9.3), and the
+core's aspect ratio may not exceed 1.6, so the widest core that holds them
+is also the largest that the die area allows. The core is 5,298 sites of
+0.46 um by 560 rows of 2.72 um, 2,437.08 x 1,523.20 um, an aspect ratio of
+1.600. With the base's margins of 10.12 um and 10.88 um the die is
+2,457.32 x 1,544.96 um, 3.796 mm2. The sum of the core's contents is
+listed below, with the taps scaled to the smaller rows.
+
+==================================================  ==============
+Item                                                Area (um2)
+==================================================  ==============
+9 SRAMs                                             1,904,065
+Standard cells with scan flops (section 9.1)          171,127
+Spare cells (section 18)                            about 3,500
+Taps, estimated from the row length                 about 28,500
+Total                                               about 2,107,000
+Core, 2,437.08 x 1,523.20 um                        3,712,080
+==================================================  ==============
+
+The utilization is therefore about 57 %. The floorplan report gives the
+figure that the layout counts.
+
+19.3 Bands and macros
+---------------------
+
+The rows of the base stay at their x positions, with the same channels and
+gaps, which leaves an east region of 54.6 um. Of the core's height, 835 um
+go to the macro rows, and 688 um are left for the host band, the lane band
+and the north channel together, against 1,047 um in the base. u_dwell with
+its keep-outs needs 421.5 um of the lane band's height. Two ways to share the
+688 um were compared by their channel budgets (section 19.4).
+
+=====================================  ==============================================
+Floorplan                              Result
+=====================================  ==============================================
+Host band kept (201 um), lane band     The lane band is 424 um tall, 2.5 um more than
+between the rows                       u_dwell with its keep-outs, so no cell can pass
+                                       beside u_dwell and the scheduler is cut off
+                                       from the lanes to the east of it
+Narrower core with a macro moved       A host band of 201 um and a lane band of 560 um
+                                       give a core at least 1,659 um tall, so at most
+                                       2,241 um wide. A row of four macros needs
+                                       2,382 um. A fourth macro out of each row has no
+                                       room in the lane band beside u_dwell, and one
+                                       turned by 90 degrees still needs 2,301 um
+Host band folded into the lane band    A south channel of 63 um serves the south
+(chosen)                               row's port-0 pins as the north channel serves
+                                       the north row's. The lane band is 561 um tall
+=====================================  ==============================================
+
+The bands of the derivative are listed below from south to north.
+
+================  ======  ==============================================
+Band              Height  Contents
+================  ======  ==============================================
+South channel     63.3    port-0 pins of the south row, their drivers,
+                          and the port-1 address drivers of its south
+                          edge
+South macro row   416.5   u_fifo1, u_coef0, u_coef1, u_coef2
+Lane band         561     bhp_input at the west edge, u_dwell over the
+                          FIFO columns, bhp_scheduler and the FIFO
+                          control east of it, the AHB front end and
+                          bhp_regs above the clock gap, the lanes along
+                          both rows, the clock root at the clock gap
+North macro row   416.5   u_fifo0, u_coef3, u_coef4, u_coef5
+North channel     63.6    port-0 pins of the north row
+================  ======  ==============================================
+
+u_dwell moves west, its east edge in line with u_fifo1's, so that the
+lanes under u_coef0 and u_coef3 keep the lane band's full height. In the
+base's place it would leave them 72 um above and below. The macro
+positions are given below in die coordinates. The rules of section 9.3 for
+orientations, track alignment and keep-outs are unchanged.
+
+===========  ======  =====================  =====================
+Instance     Orient  x (um)                 y (um)
+===========  ======  =====================  =====================
+u_fifo1      R0      50.12 to 733.22        74.16 to 490.70
+u_coef0      R0      793.22 to 1,273.00     93.20 to 490.70
+u_coef1      R0      1,373.00 to 1,852.78   93.20 to 490.70
+u_coef2      R0      1,912.78 to 2,392.56   93.20 to 490.70
+u_fifo0      MX      50.12 to 733.22        1,053.58 to 1,470.12
+u_coef3      MX      793.22 to 1,273.00     1,052.22 to 1,449.72
+u_coef4      MX      1,373.00 to 1,852.78   1,052.22 to 1,449.72
+u_coef5      MX      1,912.78 to 2,392.56   1,052.22 to 1,449.72
+u_dwell      R0      253.46 to 733.24       569.30 to 966.80
+===========  ======  =====================  =====================
+
+19.4 Channel budget
+-------------------
+
+The budget counts the routing tracks of each channel against the nets that
+must cross or run along it, before the first layout. Tracks are counted at
+pitches of 0.34 um (met1), 0.46 um (met2), 0.68 um (met3) and 0.92 um
+(met4), less the global route's reserve on each layer (45, 30, 10 and 10 %)
+and less the met4 straps, whose pairs take 6 of every 48 met4 tracks. A
+south-row macro's port-0 signals are 74 nets (8 address, 32 write data, 32
+read data, select and write enable) and its write mask is tied. The host
+logic is assumed in the lane band, which is the worst case for the gaps.
+
+=========================  ===========  ========  ==================================  ======
+Channel                    Direction    Tracks    Nets                                Use
+=========================  ===========  ========  ==================================  ======
+Gap east of u_coef0,       vertical     238       AHB-Lite 90, sf_strobe, resets and  69 %
+100 um                                            irq 4, sym_clk trunk, u_coef1's
+                                                  port 0 74
+Gap east of u_fifo1,       vertical     144       u_coef0's port 0 74, port-1         56 %
+60 um                                             address of u_fifo1 5
+Gap east of u_coef1,       vertical     144       u_coef2's port 0 74, port-1         54 %
+60 um                                             address of u_coef1 4
+South channel, under       horizontal   241       u_coef1's port 0 74 to the clock    31 %
+u_coef0 to u_coef2                                gap
+South channel, under       horizontal   186       u_fifo1's port 0 (43 nets) from     23 %
+u_fifo1                                           the west channel
+North gaps and channel     both         as in     the north row's port 0, as in the   as in
+                                        the base  base                                base
+East region, 54.6 um       horizontal   n/a       201 east pins on met3, their        --
+                                                  buffers and the output registers
+                                                  beside them
+=========================  ===========  ========  ==================================  ======
+
+The gap east of u_coef0 carries the most. In the base the same gap carried
+the 168 nets between the host band and the lane band. Here the host logic
+sits in the lane band above the gap, so AHB-Lite and u_coef1's port 0
+take their place. The global route judges the budget (section 19.6).
+
+19.5 Power grid and drop share
+------------------------------
+
+The grid keeps the base's strap pitch, widths and layers, and every SRAM's
+supply bars are fed at both ends, as in the grade (section 17.6). The
+block's share of the 3 % drop is derived as in section 11, for the
+derivative's current density. The same full-load current of 48.6 mA over
+3.796 mm2 is 12.8 mA/mm2 against 10.4 mA/mm2 in the base, so the chip
+grid's drop at the middle of the core rises from 1.11 % to 1.37 %. That
+leaves the block 1.63 %, and the sign-off configuration holds it to 1.6 %.
+The SRAMs' current is the estimate of section 11.

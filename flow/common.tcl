@@ -58,12 +58,46 @@ proc read_corner_views {} {
 # Clock root
 # ----------------------------------------------------------------------
 
+# Macros of a row of the settings, from west to east
+proc row_macros {block row} {
+  set insts [lmap name $row {find_macro $block $name}]
+  return [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $insts]
+}
+
+# The lane band lies between the south row's highest top edge and the
+# north row's lowest bottom edge (database units).
+proc lane_band {block} {
+  global south_row north_row
+  set south [tcl::mathfunc::max {*}[lmap inst [row_macros $block $south_row] {[$inst getBBox] yMax}]]
+  set north [tcl::mathfunc::min {*}[lmap inst [row_macros $block $north_row] {[$inst getBBox] yMin}]]
+  return [list $south $north]
+}
+
+# The clock gap follows the south row's macro that the settings name
+# first in clock_gap_after. Its edges and the macro east of it are
+# returned.
+proc clock_gap {block} {
+  global south_row clock_gap_after
+  set macros [row_macros $block $south_row]
+  set west_macro ""
+  foreach name $clock_gap_after {
+    if {$name in $south_row} {
+      set west_macro [find_macro $block $name]
+      break
+    }
+  }
+  set index [lsearch $macros $west_macro]
+  if {$index < 0 || $index == [llength $macros] - 1} {
+    error "no macro of the south row lies east of the clock gap"
+  }
+  set east_macro [lindex $macros [expr {$index + 1}]]
+  return [list [[$west_macro getBBox] xMax] [[$east_macro getBBox] xMin] $east_macro]
+}
+
 # The root lies above the clock gap, halfway between the macro rows.
 proc clock_root {block} {
-  set west  [[[find_macro $block u_coef0] getBBox] xMax]
-  set east  [[[find_macro $block u_coef1] getBBox] xMin]
-  set south [[[find_macro $block u_coef0] getBBox] yMax]
-  set north [[[find_macro $block u_coef3] getBBox] yMin]
+  lassign [clock_gap $block] west east
+  lassign [lane_band $block] south north
   return [list [microns [expr {($west + $east) / 2}]] [microns [expr {($south + $north) / 2}]]]
 }
 

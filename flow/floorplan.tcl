@@ -109,9 +109,6 @@ proc place_macro {inst x top orient} {
 }
 
 # Row width against the core
-set south_row {u_fifo1 u_coef0 u_coef1 u_coef2}
-set north_row {u_fifo0 u_coef3 u_coef4 u_coef5}
-
 set row_height_max 0.0
 set row_width      [expr {$west_channel + $clock_gap - $macro_gap}]
 foreach name $south_row {
@@ -146,14 +143,19 @@ foreach row [list $south_row $north_row] orient {R0 MX} {
 }
 
 # u_dwell sits in the middle of the lane band, west of the clock root,
-# with the scheduler beside it.
+# with the scheduler beside it. Where the settings name a macro of the
+# rows, its east edge lines up with that macro's.
 set dwell        [find_macro $block u_dwell]
 set dwell_width  [microns [[$dwell getMaster] getWidth]]
 set dwell_height [microns [[$dwell getMaster] getHeight]]
 set lane_bottom  $south_top
 set lane_top     $north_bottom
 set dwell_top    [snap_down [expr {($lane_bottom + $lane_top + $dwell_height) / 2.0}]]
-set dwell_x      [expr {($core_x0 + $core_x1) / 2.0 - $dwell_offset - $dwell_width}]
+if {$dwell_east_of eq ""} {
+  set dwell_x [expr {($core_x0 + $core_x1) / 2.0 - $dwell_offset - $dwell_width}]
+} else {
+  set dwell_x [expr {[microns [[[find_macro $block $dwell_east_of] getBBox] xMax]] - $dwell_width}]
+}
 place_macro $dwell [expr {$site_width * round($dwell_x / $site_width)}] $dwell_top R0
 
 # ----------------------------------------------------------------------

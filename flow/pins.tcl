@@ -25,25 +25,33 @@ foreach bterm [$pin_block getBTerms] {
 }
 
 # Symbol and vector pins face the lane band, between the two macro rows.
-set lane_bottom [expr {[microns [[[find_macro $pin_block u_coef0] getBBox] yMax]] + $halo_y}]
-set lane_top    [expr {[microns [[[find_macro $pin_block u_coef3] getBBox] yMin]] - $halo_y}]
+lassign [lane_band $pin_block] lane_bottom lane_top
+set lane_bottom [expr {[microns $lane_bottom] + $halo_y}]
+set lane_top    [expr {[microns $lane_top] - $halo_y}]
 
-# sym_clk enters below the gap between u_coef0 and u_coef1, near the
-# middle of the south edge, and runs up that gap to the root.
-set gap_west    [microns [[[find_macro $pin_block u_coef0] getBBox] xMax]]
-set gap_east    [microns [[[find_macro $pin_block u_coef1] getBBox] xMin]]
+# sym_clk enters below the clock gap, near the middle of the south edge,
+# and runs up that gap to the root.
+lassign [clock_gap $pin_block] gap_west gap_east gap_east_macro
+set gap_west    [microns $gap_west]
+set gap_east    [microns $gap_east]
 set clock_x     [expr {($gap_west + $gap_east) / 2.0}]
 set die_width   [microns [$pin_die dx]]
 
-# The host pins sit under u_coef1, east of the clock pin.
-set host_west   [expr {$gap_east + $macro_gap}]
-set host_east   [microns [[[find_macro $pin_block u_coef1] getBBox] xMax]]
+# The host pins sit under the macro east of the clock gap, or, where the
+# settings give a width, right beside the clock pin.
+if {$host_pin_width eq ""} {
+  set host_west [expr {$gap_east + $macro_gap}]
+  set host_east [expr {[microns [[$gap_east_macro getBBox] xMax]] - $macro_gap}]
+} else {
+  set host_west [expr {$clock_x + 10.0}]
+  set host_east [expr {$host_west + $host_pin_width}]
+}
 
 # Scan pins may take any place on the south edge. They have nothing to
 # follow until the chains are stitched, and are placed again after that.
 set scan_region   "bottom:*"
 set strobe_region [format "bottom:%.2f-%.2f" [expr {0.30 * $die_width}] [expr {$clock_x - 10.0}]]
-set host_region   [format "bottom:%.2f-%.2f" $host_west [expr {$host_east - $macro_gap}]]
+set host_region   [format "bottom:%.2f-%.2f" $host_west $host_east]
 
 set_io_pin_constraint -region left:$lane_bottom-$lane_top -pin_names [dict get $ports_by_side west]
 set_io_pin_constraint -region right:$lane_bottom-$lane_top -pin_names [dict get $ports_by_side east]

@@ -52,6 +52,10 @@ set core_margin       10.0
 # utilization
 set core_size         {}
 
+# Macro rows from west to east. The north row mirrors the south row.
+set south_row         {u_fifo1 u_coef0 u_coef1 u_coef2}
+set north_row         {u_fifo0 u_coef3 u_coef4 u_coef5}
+
 set host_band         200.0
 set north_channel     60.0
 set west_channel      40.0
@@ -63,6 +67,7 @@ set macro_gap         60.0
 set clock_gap         100.0
 set clock_gap_after   {u_coef0 u_coef3}
 set dwell_offset      60.0
+set dwell_east_of     {}
 
 # Top edges of the SRAMs sit this far above a multiple of the track
 # period, where the router reaches all their met4 pins.
@@ -75,6 +80,10 @@ set tap_distance      14.0
 
 set pin_hor_layer     met3
 set pin_ver_layer     met2
+
+# Width of the host pins' span beside the clock pin; empty puts them
+# under the macro east of the clock gap.
+set host_pin_width    {}
 
 # ----------------------------------------------------------------------
 # Power grid
@@ -142,6 +151,11 @@ set layer_adjustment  {met1 0.45 met2 0.30 met3 0.10 met4 0.10}
 # basic ones. A revision runs the spare stage only if its make file says so.
 set spare_islands     {scheduler fifo root regs host lanes01 lanes23 lanes45 lanes67}
 set spare_tie_share   4
+
+# With restitching, the chains are stitched again with the spare flops in
+# the stripes and the pins follow the new ends. Without it, each spare
+# flop joins the chain of its stripe and the pins stay.
+set spare_restitch    0
 
 # bhp_regs lies in two places: its register file in the lane band and its
 # side of the host crossing in the host band, below the south macro row.

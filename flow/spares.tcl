@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
 }
 
 # The host band lies below the south macro row.
-set host_band_top [[[find_macro $block u_fifo1] getBBox] yMin]
+set host_band_top [tcl::mathfunc::min {*}[lmap inst [row_macros $block $south_row] {[$inst getBBox] yMin}]]
 
 proc anchor_registers {island} {
   global registers spare_anchor host_band_top block spare_host_band spare_lane_band
@@ -208,6 +208,115 @@ proc join_chain {block spare chain} {
   set members($chain) [linsert $list [expr {$best + 1}] $spare]
 }
 
+# The chains are stitched again over all flops of a domain, in stripes
+# of equal count. Each chain keeps its head net after the scan_in buffer
+# and the sink that leads to scan_out, so the port buffers stay.
+proc restitch_chains {block flop_spares} {
+  global chains chain_port members sync_pattern
+
+  # Spare flops take the scan enable of the nearest functional flop.
+  foreach entry $flop_spares {
+    lassign $entry spare domain
+    lassign [$spare getLocation] x y
+    set best ""
+    set best_distance inf
+    foreach chain $chains {
+      foreach inst $members($chain) {
+        lassign [$inst getLocation] ix iy
+        set d [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$d < $best_distance} {
+          set best $inst
+          set best_distance $d
+        }
+      }
+    }
+    [$spare findITerm SCE] connect [[$best findITerm SCE] getNet]
+  }
+
+  # Heads, tails and the flops of each domain
+  set domains [dict create]
+  foreach chain $chains {
+    set first [lindex $members($chain) 0]
+    set last  [lindex $members($chain) end]
+    set head($chain) [[$first findITerm SCD] getNet]
+    set tail_net [[data_output $last] getNet]
+    set tail($chain) ""
+    foreach bterm [$tail_net getBTerms] {
+      if {[$bterm getName] eq "scan_out\[$chain\]"} { set tail($chain) $bterm }
+    }
+    foreach iterm [$tail_net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} { continue }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] "scan_out\[$chain\]"]} {
+          set tail($chain) $iterm
+        }
+      }
+    }
+    if {$tail($chain) eq ""} { error "chain $chain has no way to scan_out\[$chain\]" }
+    foreach inst $members($chain) { dict lappend domains $chain_port($chain) $inst }
+  }
+  foreach entry $flop_spares {
+    lassign $entry spare domain
+    dict lappend domains $domain $spare
+  }
+
+  # Scan inputs are freed first, so that buffers left without a load can
+  # be found afterwards.
+  set freed {}
+  dict for {domain flops} $domains {
+    foreach inst $flops {
+      set scd [$inst findITerm SCD]
+      if {[$scd getNet] ne "NULL"} {
+        lappend freed [$scd getNet]
+        $scd disconnect
+      }
+    }
+  }
+
+  dict for {domain flops} $domains {
+    set domain_chains {}
+    foreach chain $chains {
+      if {$chain_port($chain) eq $domain} { lappend domain_chains $chain }
+    }
+    set flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $flops]
+    set size  [expr {int(ceil(double([llength $flops]) / [llength $domain_chains]))}]
+    set bottom [[$block getDieArea] yMin]
+    foreach chain $domain_chains {
+      set stripe [lrange $flops 0 [expr {$size - 1}]]
+      set flops  [lrange $flops $size end]
+      set half   [expr {([llength $stripe] + 1) / 2}]
+      set west   [lrange $stripe 0 [expr {$half - 1}]]
+      set east   [lrange $stripe $half end]
+      set order  [chain_order $west [lindex [[lindex $west 0] getLocation] 0] $bottom]
+      lassign [[lindex $order end] getLocation] x y
+      lappend order {*}[chain_order $east $x $y]
+      set order  [avoid_sync_end $order $sync_pattern]
+
+      set source $head($chain)
+      foreach inst $order {
+        [$inst findITerm SCD] connect $source
+        set source [net_of $block [data_output $inst] "scan_q_[$inst getId]"]
+      }
+      $tail($chain) disconnect
+      $tail($chain) connect $source
+      set members($chain) $order
+    }
+  }
+
+  # Buffers of the old chains that drive nothing now
+  foreach net [lsort -unique $freed] {
+    set loads 0
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+      if {[$iterm isOutputSignal] && [regexp {__(buf|clkbuf)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffers [$iterm getInst]
+      }
+    }
+    if {$loads == 0 && [llength $buffers] > 0 && [llength [$net getBTerms]] == 0} { remove_unused $net }
+  }
+}
+
 # ----------------------------------------------------------------------
 # Islands
 # ----------------------------------------------------------------------
@@ -317,9 +426,14 @@ foreach net $tie_nets { $net setDoNotTouch 1 }
 # Scan
 # ----------------------------------------------------------------------
 
-foreach entry $flop_spares {
-  lassign $entry inst domain
-  join_chain $block $inst [stripe_chain $domain [lindex [$inst getLocation] 0]]
+if {$spare_restitch} {
+  restitch_chains $block $flop_spares
+  source [file dirname [info script]]/pins.tcl
+} else {
+  foreach entry $flop_spares {
+    lassign $entry inst domain
+    join_chain $block $inst [stripe_chain $domain [lindex [$inst getLocation] 0]]
+  }
 }
 
 # Chain listing for the shift simulation, as the placement writes it
