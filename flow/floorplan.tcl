@@ -110,7 +110,7 @@ proc place_macro {inst x top orient} {
 
 # Row width against the core
 set row_height_max 0.0
-set row_width      [expr {$west_channel + $clock_gap - $macro_gap}]
+set row_width      [expr {$west_channel + $clock_gap - 2 * $macro_gap + $east_region}]
 foreach name $south_row {
   set master [[find_macro $block $name] getMaster]
   set row_height_max [expr {max($row_height_max, [microns [$master getHeight]])}]

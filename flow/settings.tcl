@@ -60,6 +60,7 @@ set host_band         200.0
 set north_channel     60.0
 set west_channel      40.0
 set macro_gap         60.0
+set east_region       60.0
 
 # sym_clk climbs the gap east of u_coef0, and the host band's traffic to
 # the lane band and the north row takes the same way. At 60 um that gap

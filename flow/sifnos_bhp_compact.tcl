@@ -10,6 +10,10 @@
 # 2,457.32 x 1,544.96 um (3.796 mm2)
 set core_size         {2437.08 1523.20}
 
+# The rows keep the base's channels and gaps. The aspect ratio caps the
+# width, so the east region narrows from 65.2 to 54.6 um.
+set east_region       54.0
+
 # The host band folds into the lane band. What stays below the south row
 # is a channel for its port-0 pins and their drivers.
 set host_band         60.0
