@@ -20,32 +20,27 @@ ASPECT_TOLERANCE = 0.02
 CHANNEL_TOLERANCE = 0.5
 EDGE_TOLERANCE = 2.0
 CLOCK_MIDDLE_SHARE = 0.05
+HOST_PIN_CLEARANCE = 10.0
 
-SOUTH_ROW = ["u_fifo1", "u_coef0", "u_coef1", "u_coef2"]
-NORTH_ROW = ["u_fifo0", "u_coef3", "u_coef4", "u_coef5"]
+# Outline rules by level. The utilization is held to the setting, to a
+# ceiling in a given core, or to the floorplan report's figure for a core
+# that was chosen by its die area. The aspect ratio is held to the
+# setting or to a range on the given core.
+OUTLINES = {
+    "sifnos_bhp":         {"utilization": "setting", "aspect": "setting", "die_area": False},
+    "sifnos_bhp_100":     {"utilization": "ceiling", "aspect": "setting", "die_area": False},
+    "sifnos_bhp_compact": {"utilization": "floorplan", "aspect": (1.3, 1.6), "die_area": True},
+}
+
 DWELL = "u_dwell"
+HOST_PORTS = re.compile(r"^(h|irq$)")
 
 KIT_PREFIX = "sky130_fd_sc_hd__"
 SPARE_FLOP = "sdfrtp_1"
 FILLER = re.compile(r"__(fill|decap)_[0-9]+$")
 SPARE_TIE = "conb_1"
 SPARE_REACH = 120.0
-ROOT_GATES = ["*__sdlclkp_*", "*__dlclkp_*"]
 ROOT_GATE_COUNT = 10
-HOST_BAND_ISLANDS = ["host"]
-LANE_BAND_ISLANDS = ["regs"]
-ISLAND_REGISTERS = {
-    "scheduler": ["u_scheduler.ready_", "u_scheduler.running", "u_scheduler.dwell_last", "u_scheduler.switched",
-                  "u_scheduler.phase"],
-    "fifo": ["u_fifo_ctrl."],
-    "root": [],
-    "regs": ["u_regs."],
-    "host": ["u_regs.", "u_ahb."],
-    "lanes01": ["u_lane[0].", "u_lane[1]."],
-    "lanes23": ["u_lane[2].", "u_lane[3]."],
-    "lanes45": ["u_lane[4].", "u_lane[5]."],
-    "lanes67": ["u_lane[6].", "u_lane[7]."],
-}
 
 
 class InputError(Exception):
@@ -60,29 +55,42 @@ def read_settings(path, values=None):
     """Reads the plain 'set NAME VALUE' lines of a Tcl settings file."""
     values = {} if values is None else values
     with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            line = line.strip()
-            if not line.startswith("set "):
-                continue
-            match = re.match(r"set\s+(\S+)\s+(.+)$", line)
-            if not match:
-                raise InputError(f"{path}:{number}: unreadable setting")
-            name, value = match.groups()
-            if value.startswith("{") and value.endswith("}"):
-                values[name] = value[1:-1]
-                continue
+        lines = handle.read().splitlines()
+    number = 0
+    while number < len(lines):
+        line = lines[number].strip()
+        number += 1
+        if not line.startswith("set "):
+            continue
+        match = re.match(r"set\s+(\S+)\s+(.+)$", line)
+        if not match:
+            raise InputError(f"{path}:{number}: unreadable setting")
+        name, value = match.groups()
 
-            def substitute(found):
-                key = found.group(1) or found.group(2)
-                if found.group(1):
-                    if key not in os.environ:
-                        raise InputError(f"{path}:{number}: environment variable {key} is not set")
-                    return os.environ[key]
-                if key not in values:
-                    raise InputError(f"{path}:{number}: unknown variable {key}")
-                return values[key]
+        # Braced values may run over several lines.
+        if value.startswith("{"):
+            first = number
+            while value.count("{") != value.count("}"):
+                if number == len(lines):
+                    raise InputError(f"{path}:{first}: setting {name} has no closing brace")
+                value += " " + lines[number].strip()
+                number += 1
+            if not value.endswith("}"):
+                raise InputError(f"{path}:{first}: unreadable setting {name}")
+            values[name] = value[1:-1]
+            continue
 
-            values[name] = re.sub(r"\$::env\((\w+)\)|\$(\w+)", substitute, value)
+        def substitute(found):
+            key = found.group(1) or found.group(2)
+            if found.group(1):
+                if key not in os.environ:
+                    raise InputError(f"{path}:{number}: environment variable {key} is not set")
+                return os.environ[key]
+            if key not in values:
+                raise InputError(f"{path}:{number}: unknown variable {key}")
+            return values[key]
+
+        values[name] = re.sub(r"\$::env\((\w+)\)|\$(\w+)", substitute, value)
     return values
 
 
@@ -93,6 +101,69 @@ def setting(settings, name, kind=str):
         return kind(settings[name])
     except ValueError:
         raise InputError(f"setting {name} = {settings[name]} is not a {kind.__name__}")
+
+
+def tcl_list(text, name):
+    """Elements of a Tcl list, braced ones kept as they stand."""
+    elements = []
+    for braced, bare, stray in re.findall(r"\{([^{}]*)\}|([^\s{}]+)|(\S)", text):
+        if stray:
+            raise InputError(f"setting {name} is not a plain Tcl list: {text}")
+        elements.append(braced if bare == "" else re.sub(r"\\(.)", r"\1", bare))
+    return elements
+
+
+def glob_pattern(pattern):
+    """A Tcl string match pattern as a regular expression."""
+    parts = []
+    for token in re.findall(r"\\.|\[[^\]]*\]|.", pattern):
+        if token == "*":
+            parts.append(".*")
+        elif token == "?":
+            parts.append(".")
+        elif token.startswith("[") and len(token) > 2:
+            parts.append("[" + re.sub(r"([\\\]^])", r"\\\1", token[1:-1]) + "]")
+        else:
+            parts.append(re.escape(token[1:] if token.startswith("\\") else token))
+    return re.compile("".join(parts) + r"\Z")
+
+
+def level_of(paths, settings, limits_path):
+    """The level that the settings files name, which must own the limits."""
+    revisions = paths[1:]
+    if len(revisions) > 1:
+        raise InputError(f"more than one revision settings file: {' '.join(revisions)}")
+    level = os.path.splitext(os.path.basename(revisions[0]))[0] if revisions else setting(settings, "design")
+    if level not in OUTLINES:
+        raise InputError(f"no floorplan targets for the level {level}")
+    if os.path.basename(limits_path) != f"{level}.limits.toml":
+        raise InputError(f"{limits_path} is not the limits file of {level}")
+
+    # The flow takes a revision file from the environment, the check from
+    # its arguments, and both must name the same one.
+    named = os.environ.get("REVISION_SETTINGS", "")
+    if named and not any(os.path.abspath(named) == os.path.abspath(path) for path in revisions):
+        raise InputError(f"REVISION_SETTINGS names {named}, which --settings does not give")
+    return level
+
+
+def has_host_band(settings):
+    return bool(tcl_list(setting(settings, "spare_host_band"), "spare_host_band"))
+
+
+def read_floorplan_report(path, core):
+    if not os.path.exists(path):
+        raise InputError(f"no floorplan report at {path}")
+    with open(path) as handle:
+        text = handle.read()
+    size = re.search(r"^core\s+(\S+) x (\S+) um$", text, re.M)
+    utilization = re.search(r"^utilization\s+(\S+) %$", text, re.M)
+    if not size or not utilization:
+        raise InputError(f"{path} has no core or utilization line")
+    width, height = (float(value) for value in size.groups())
+    if abs(width - (core[2] - core[0])) > 1e-3 or abs(height - (core[3] - core[1])) > 1e-3:
+        raise InputError(f"{path} is of a {width:.2f} x {height:.2f} um core, not the DEF's")
+    return float(utilization.group(1))
 
 
 # ======================================================================
@@ -274,7 +345,7 @@ class Report:
         print(f"{status:5} {name:34} {figure}")
 
 
-def find_macros(design, library):
+def find_macros(design, library, units):
     found = {}
     for name, component in design["components"].items():
         if library["macros"].get(component["master"], {}).get("class") != "BLOCK":
@@ -282,7 +353,7 @@ def find_macros(design, library):
         match = re.match(r"^\\?(u_[a-z]+\d*)[^0-9]", name + " ")
         found.setdefault(match.group(1) if match else name, []).append(name)
     macros = {}
-    for unit in SOUTH_ROW + NORTH_ROW + [DWELL]:
+    for unit in units:
         names = found.get(unit, [])
         if len(names) != 1:
             raise InputError(f"expected one macro {unit}, found {len(names)}")
@@ -290,7 +361,7 @@ def find_macros(design, library):
     return macros
 
 
-def check_outline(design, library, settings, report):
+def check_outline(design, library, settings, limits, level, report):
     rows = design["rows"]
     core = (min(row[1] for row in rows), min(row[2] for row in rows),
             max(row[1] + row[3] * row[5] for row in rows),
@@ -312,36 +383,71 @@ def check_outline(design, library, settings, report):
 
     # A revision with a given core keeps that outline, and its
     # utilization follows from its cells.
+    rules = OUTLINES[level]
     given = setting(settings, "core_size").split()
+    if bool(given) == (rules["utilization"] == "setting"):
+        raise InputError(f"core_size is {'given' if given else 'empty'}, against the outline rules of {level}")
     if given:
         size = [float(value) for value in given]
         report.item("given core", abs(width - size[0]) < 1e-3 and abs(height - size[1]) < 1e-3,
                     f"{width:.2f} x {height:.2f} um against {size[0]:.2f} x {size[1]:.2f}")
+    if rules["utilization"] == "ceiling":
         report.item("utilization", utilization <= MAX_GIVEN_UTILIZATION_PCT,
                     f"{utilization:.2f} % (at most {MAX_GIVEN_UTILIZATION_PCT:.0f} % in a given core)")
+    elif rules["utilization"] == "floorplan":
+        expected = read_floorplan_report(os.path.join(setting(settings, "report_dir"), "floorplan.rpt"), core)
+        report.item("utilization", abs(utilization - expected) <= UTILIZATION_TOLERANCE,
+                    f"{utilization:.2f} % against {expected:.2f} % in the floorplan report")
     else:
         report.item("utilization setting",
                     abs(setting(settings, "utilization", float) * 100.0 - UTILIZATION_PCT) < 1e-6,
                     f"{setting(settings, 'utilization', float) * 100.0:.1f} %")
         report.item("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
                     f"{utilization:.2f} % (cells, taps and macros over {width:.2f} x {height:.2f} um)")
-    report.item("aspect setting", abs(setting(settings, "aspect", float) - ASPECT) < 1e-6, settings["aspect"])
-    report.item("aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE, f"{aspect:.3f}")
+
+    if rules["aspect"] == "setting":
+        report.item("aspect setting", abs(setting(settings, "aspect", float) - ASPECT) < 1e-6, settings["aspect"])
+        report.item("aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE, f"{aspect:.3f}")
+    else:
+        low, high = rules["aspect"]
+        report.item("aspect", low <= aspect <= high, f"{aspect:.3f} ({low:g} to {high:g} on the core)")
+
+    if rules["die_area"]:
+        goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+        if len(goals) != 1 or not {"min", "max"} & set(goals[0]):
+            raise InputError(f"the limits of {level} have no die_area_um2 goal with a min or max")
+        die = design["die"]
+        die_area = (die[2] - die[0]) * (die[3] - die[1])
+        low = goals[0].get("min", 0.0)
+        high = goals[0].get("max", math.inf)
+        bounds = " and ".join(f"{word} {value / 1e6:.2f} mm2" for word, value in
+                              (("at least", low), ("at most", high)) if 0.0 < value < math.inf)
+        report.item("die area", low <= die_area <= high,
+                    f"{die_area / 1e6:.3f} mm2, {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um ({bounds})")
     return core
 
 
+def macro_rows(settings):
+    """South and north macro rows, each from west to east."""
+    rows = [tcl_list(setting(settings, name), name) for name in ("south_row", "north_row")]
+    if not all(rows) or len(set(rows[0] + rows[1] + [DWELL])) != len(rows[0] + rows[1]) + 1:
+        raise InputError("south_row and north_row must name distinct macros other than " + DWELL)
+    return rows
+
+
 def check_macros(design, library, settings, macros, core, report):
+    south_row, north_row = macro_rows(settings)
     components = design["components"]
     boxes = {unit: box_of(components[name], library) for unit, name in macros.items()}
     period = setting(settings, "macro_track_period", float)
     offset = setting(settings, "macro_track_offset", float)
 
-    wrong = [unit for unit in SOUTH_ROW + [DWELL] if components[macros[unit]]["orient"] != "N"]
-    wrong += [unit for unit in NORTH_ROW if components[macros[unit]]["orient"] != "FS"]
-    report.item("orientation (south R0, north MX)", not wrong, ", ".join(wrong) or "9 macros")
+    wrong = [unit for unit in south_row + [DWELL] if components[macros[unit]]["orient"] != "N"]
+    wrong += [unit for unit in north_row if components[macros[unit]]["orient"] != "FS"]
+    report.item("orientation (south R0, north MX)", not wrong, ", ".join(wrong) or f"{len(macros)} macros")
 
     loose = [unit for unit, name in macros.items() if components[name]["status"] not in ("FIXED", "FIRM")]
-    report.item("macros fixed", not loose, ", ".join(loose) or "9 macros")
+    report.item("macros fixed", not loose, ", ".join(loose) or f"{len(macros)} macros")
 
     off_grid = [unit for unit, box in boxes.items()
                 if any(abs(value * 200.0 - round(value * 200.0)) > 1e-6 for value in box[:2])]
@@ -349,13 +455,13 @@ def check_macros(design, library, settings, macros, core, report):
 
     outside = [unit for unit, box in boxes.items()
                if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]]
-    report.item("inside the core", not outside, ", ".join(outside) or "9 macros")
+    report.item("inside the core", not outside, ", ".join(outside) or f"{len(macros)} macros")
 
     units = list(boxes)
     crossing = [f"{a}/{b}" for i, a in enumerate(units) for b in units[i + 1:] if overlaps(boxes[a], boxes[b])]
-    report.item("no overlap", not crossing, ", ".join(crossing) or "9 macros")
+    report.item("no overlap", not crossing, ", ".join(crossing) or f"{len(macros)} macros")
 
-    misaligned = [unit for unit in SOUTH_ROW + [DWELL]
+    misaligned = [unit for unit in south_row + [DWELL]
                   if abs((boxes[unit][3] - offset) / period - round((boxes[unit][3] - offset) / period)) * period > 0.006]
     report.item("south and dwell tops on the track period", not misaligned,
                 ", ".join(misaligned) or f"{period} k + {offset} um")
@@ -363,24 +469,33 @@ def check_macros(design, library, settings, macros, core, report):
     # The north row's bottom edge mirrors the south row's top edge about
     # the met3 track grid, so its pins meet the tracks alike.
     origin, step = design["met3_tracks"]
-    south_top = boxes[SOUTH_ROW[0]][3]
+    south_top = boxes[south_row[0]][3]
     unmirrored = []
-    for unit in NORTH_ROW:
+    for unit in north_row:
         residue = (boxes[unit][1] + south_top - 2 * origin) % step
         if min(residue, step - residue) > 0.003:
             unmirrored.append(f"{unit} off by {residue:.3f} um")
     report.item("north bottoms mirror the south tops on met3", not unmirrored,
                 ", ".join(unmirrored) or f"met3 tracks {origin} + {step} k um")
 
-    south_tops = {round(boxes[unit][3], 3) for unit in SOUTH_ROW}
-    north_bottoms = [boxes[unit][1] for unit in NORTH_ROW]
+    south_tops = {round(boxes[unit][3], 3) for unit in south_row}
+    north_bottoms = [boxes[unit][1] for unit in north_row]
     report.item("south row tops aligned", len(south_tops) == 1, " ".join(f"{top:.3f}" for top in sorted(south_tops)))
     report.item("north row bottoms within a period", max(north_bottoms) - min(north_bottoms) < period,
                 f"{max(north_bottoms) - min(north_bottoms):.3f} um")
+
+    # u_dwell over a macro column
+    east_of = setting(settings, "dwell_east_of")
+    if east_of:
+        if east_of not in south_row + north_row:
+            raise InputError(f"dwell_east_of names {east_of}, which is in neither macro row")
+        shift = boxes[DWELL][2] - boxes[east_of][2]
+        report.item(f"{DWELL} east edge on {east_of}'s", abs(shift) <= CHANNEL_TOLERANCE, f"{shift:+.2f} um")
     return boxes
 
 
 def check_channels(design, library, settings, boxes, core, report):
+    south_row, north_row = macro_rows(settings)
     west = setting(settings, "west_channel", float)
     gap = setting(settings, "macro_gap", float)
     clock_gap = setting(settings, "clock_gap", float)
@@ -389,7 +504,7 @@ def check_channels(design, library, settings, boxes, core, report):
     halo_y = setting(settings, "halo_y", float)
 
     channels = []
-    for row in (SOUTH_ROW, NORTH_ROW):
+    for row in (south_row, north_row):
         first = boxes[row[0]][0] - core[0]
         report.item(f"west channel {row[0]}", abs(first - west) <= CHANNEL_TOLERANCE, f"{first:.2f} um")
         channels.append((core[0], boxes[row[0]][1], boxes[row[0]][0], boxes[row[0]][3]))
@@ -400,6 +515,15 @@ def check_channels(design, library, settings, boxes, core, report):
                         f"{width:.2f} um")
             channels.append((boxes[left][2], max(boxes[left][1], boxes[right][1]),
                              boxes[right][0], min(boxes[left][3], boxes[right][3])))
+
+    # Without a host band, host_band sets the channel below the south row,
+    # which the track period of the row's tops may widen.
+    if not has_host_band(settings):
+        host_band = setting(settings, "host_band", float)
+        period = setting(settings, "macro_track_period", float)
+        height = min(boxes[unit][1] for unit in south_row) - core[1]
+        report.item("south channel", host_band - 0.005 <= height < host_band + period,
+                    f"{height:.2f} um ({host_band:g} um and less than {period:g} um more)")
 
     soft = [blockage["rect"] for blockage in design["blockages"] if blockage["soft"]]
     open_channels = [channel for channel in channels
@@ -436,7 +560,16 @@ def pin_side(location, die):
     return "inside"
 
 
-def check_pins(design, library, limits, boxes, report):
+def clock_gap(settings, boxes):
+    """Edges of the south row's gap that clock_gap_after names first."""
+    south_row = sorted(macro_rows(settings)[0], key=lambda unit: boxes[unit][0])
+    west = next((unit for unit in setting(settings, "clock_gap_after").split() if unit in south_row), None)
+    if west is None or west == south_row[-1]:
+        raise InputError("no macro of the south row lies east of the clock gap")
+    return boxes[west][2], boxes[south_row[south_row.index(west) + 1]][0]
+
+
+def check_pins(design, library, settings, limits, boxes, report):
     die = design["die"]
     top_layer = limits["routing"]["top_layer"]
     layers = library["layers"]
@@ -464,10 +597,24 @@ def check_pins(design, library, limits, boxes, report):
 
     clock = design["pins"]["sym_clk"]["location"]
     middle = (die[0] + die[2]) / 2.0
-    in_gap = boxes["u_coef0"][2] <= clock[0] <= boxes["u_coef1"][0]
+    gap_west, gap_east = clock_gap(settings, boxes)
+    in_gap = gap_west <= clock[0] <= gap_east
     near_middle = abs(clock[0] - middle) <= CLOCK_MIDDLE_SHARE * (die[2] - die[0])
     report.item("sym_clk in the middle gap", in_gap and near_middle and pin_side(clock, die) == "south",
                 f"x {clock[0]:.2f} um, {clock[0] - middle:+.2f} um from the middle")
+
+    # Host pins in a span of the settings' width east of sym_clk
+    span = setting(settings, "host_pin_width")
+    if span:
+        west = clock[0] + HOST_PIN_CLEARANCE - EDGE_TOLERANCE
+        east = clock[0] + HOST_PIN_CLEARANCE + float(span) + EDGE_TOLERANCE
+        host = {name: pin["location"] for name, pin in design["pins"].items()
+                if HOST_PORTS.match(name) and not pin["special"] and pin["location"]}
+        astray = [name for name, location in host.items()
+                  if not west <= location[0] <= east or pin_side(location, die) != "south"]
+        xs = [location[0] for location in host.values()] or [0.0]
+        report.item("host pins beside sym_clk", bool(host) and not astray, ", ".join(astray[:5]) or
+                    f"{len(host)} pins at x {min(xs):.2f} to {max(xs):.2f} um, {span} um span")
 
 
 def check_layers(design, library, settings, limits, report):
@@ -640,6 +787,14 @@ def check_scan(design, library, settings, report):
                 ", ".join(f"{domain} {len(chains)}" for domain, chains in domains.items()))
     report.item(f"chains of at most {maximum}", max(lengths.values()) <= maximum,
                 " ".join(f"{chain}:{length}" for chain, length in sorted(lengths.items())))
+
+    # Restitched chains are stripes of equal count in each domain, so
+    # their lengths differ by less than the domain's number of chains.
+    if setting(settings, "spare_restitch", int):
+        spreads = {domain: [lengths[chain] for chain in chains] for domain, chains in domains.items()}
+        uneven = [domain for domain, spread in spreads.items() if max(spread) - min(spread) >= len(spread)]
+        report.item("chains balanced by domain", not uneven,
+                    ", ".join(f"{domain} {min(spread)} to {max(spread)}" for domain, spread in spreads.items()))
     missing = [name for name in flops if name not in in_chain]
     report.item("every scan flop in a chain", not missing, ", ".join(missing[:5]) or f"{len(in_chain)} flops")
     report.item("chains whole, by domain, ends", not faults, "; ".join(faults[:4]) or
@@ -697,7 +852,7 @@ def check_drivers(design, library, settings, macros, report):
 # Spare cells
 # ======================================================================
 
-def read_spare_table(path):
+def read_spare_table(path, island_names):
     with open(path) as handle:
         lines = handle.read().splitlines()
     heading = next((number for number, line in enumerate(lines) if line.strip() == "18.2 Contents"), None)
@@ -713,7 +868,7 @@ def read_spare_table(path):
 
     header = cells(borders[0] + 1)
     islands = header[1:-1]
-    if header[-1] != "Total" or set(islands) != set(ISLAND_REGISTERS):
+    if header[-1] != "Total" or set(islands) != set(island_names):
         raise InputError(f"{path}:{borders[0] + 2}: spare table columns are not the islands and Total")
     table = {}
     for number in range(borders[1] + 1, borders[2]):
@@ -726,22 +881,34 @@ def read_spare_table(path):
     return islands, table
 
 
-def island_anchors(design, library, south_bottom):
-    groups = {island: [] for island in ISLAND_REGISTERS}
+def island_anchors(design, library, settings, south_bottom):
+    """Anchor registers and their medians, by island, as the settings give them."""
+    islands = tcl_list(setting(settings, "spare_islands"), "spare_islands")
+    patterns = {island: [glob_pattern(pattern) for pattern in
+                         tcl_list(setting(settings, f"spare_anchor({island})"), f"spare_anchor({island})")]
+                for island in islands}
+    host_band = tcl_list(setting(settings, "spare_host_band"), "spare_host_band")
+    lane_band = tcl_list(setting(settings, "spare_lane_band"), "spare_lane_band")
+    gates = [glob_pattern(pattern) for pattern in tcl_list(setting(settings, "clock_gate_cells"), "clock_gate_cells")]
+
+    # Islands without anchor registers take the root clock gates.
+    groups = {island: [] for island in islands}
     for name, component in design["components"].items():
         location = component["location"]
         if location is None:
             continue
-        if any(fnmatch.fnmatchcase(component["master"], pattern) for pattern in ROOT_GATES):
-            groups["root"].append(location)
+        if any(gate.match(component["master"]) for gate in gates):
+            for island in islands:
+                if not patterns[island]:
+                    groups[island].append(location)
         if "SCD" not in library["macros"][component["master"]]["pins"]:
             continue
         plain = re.sub(r"\\(.)", r"\1", name)
-        for island, prefixes in ISLAND_REGISTERS.items():
-            in_host_band = location[1] < south_bottom
-            if island in HOST_BAND_ISLANDS and not in_host_band or island in LANE_BAND_ISLANDS and in_host_band:
+        in_host_band = location[1] < south_bottom
+        for island in islands:
+            if island in host_band and not in_host_band or island in lane_band and in_host_band:
                 continue
-            if prefixes and plain.startswith(tuple(prefixes)):
+            if any(pattern.match(plain) for pattern in patterns[island]):
                 groups[island].append(location)
     anchors = {island: (statistics.median(x for x, _ in group), statistics.median(y for _, y in group))
                for island, group in groups.items() if group}
@@ -763,8 +930,9 @@ def print_spare_tables(islands, expected, counted):
               f"    {half(counted[master][column] for column in columns)}")
 
 
-def check_spares(design, library, boxes, core, path, report):
-    islands, expected = read_spare_table(path)
+def check_spares(design, library, settings, boxes, core, path, report):
+    south_row, north_row = macro_rows(settings)
+    islands, expected = read_spare_table(path, tcl_list(setting(settings, "spare_islands"), "spare_islands"))
     masters = [master for master in expected if master != "Total"]
     columns = islands + ["Total"]
     unbalanced = [f"{master} row" for master in expected
@@ -830,8 +998,8 @@ def check_spares(design, library, boxes, core, path, report):
                 f"{len(spares)} cells with {len(spares) - counted['Total']['Total']} tie cells")
 
     # Distance to the island anchors
-    south_bottom = min(boxes[unit][1] for unit in SOUTH_ROW)
-    anchors, registers = island_anchors(design, library, south_bottom)
+    south_bottom = min(boxes[unit][1] for unit in south_row)
+    anchors, registers = island_anchors(design, library, settings, south_bottom)
     unanchored = [island for island in islands if island not in anchors]
     report.item("island anchors", not unanchored and registers["root"] == ROOT_GATE_COUNT,
                 " ".join(f"{island}:{count}" for island, count in registers.items()))
@@ -850,9 +1018,22 @@ def check_spares(design, library, boxes, core, path, report):
     report.item(f"spares within {SPARE_REACH:g} um of anchors", not far,
                 ", ".join(far[:5]) or (f"worst {worst[0]:.1f} um ({worst[1]})" if worst else "no spares"))
 
+    # With the host band folded, the host island follows the AHB front end
+    # wherever it lies, and every other island lies in the lane band.
+    if not has_host_band(settings):
+        bottom = max(boxes[unit][3] for unit in south_row)
+        top = min(boxes[unit][1] for unit in north_row)
+        front_end = [island for island in anchors
+                     if set(tcl_list(setting(settings, f"spare_anchor({island})"), island)) == {"u_ahb.*"}]
+        outside = [f"{island} at {anchor[0]:.1f}, {anchor[1]:.1f} um" for island, anchor in anchors.items()
+                   if island not in front_end and not bottom <= anchor[1] <= top]
+        report.item("islands but the front end's in the lane band", not outside,
+                    ", ".join(outside) + f", lane band y {bottom:.2f} to {top:.2f} um" if outside else
+                    f"{len(anchors)} anchors, y {bottom:.2f} to {top:.2f} um")
+
     # Empty west part of the lane band
-    band = (core[0], min(boxes[unit][3] for unit in SOUTH_ROW),
-            boxes[DWELL][0], max(boxes[unit][1] for unit in NORTH_ROW))
+    band = (core[0], min(boxes[unit][3] for unit in south_row),
+            boxes[DWELL][0], max(boxes[unit][1] for unit in north_row))
     stray = [name for name in spares
              if components[name]["location"] and overlaps(box_of(components[name], library), band)]
     report.item("west lane band free of spares", not stray, ", ".join(stray[:5]) or
@@ -877,8 +1058,10 @@ def main():
     report = Report()
     try:
         settings = {}
-        for path in arguments.settings or ["flow/settings.tcl"]:
+        paths = arguments.settings or ["flow/settings.tcl"]
+        for path in paths:
             read_settings(path, settings)
+        level = level_of(paths, settings, arguments.limits)
         with open(arguments.limits, "rb") as handle:
             limits = tomllib.load(handle)
         if "routing" not in limits or "top_layer" not in limits["routing"]:
@@ -892,16 +1075,17 @@ def main():
             read_lef(os.path.join(views, master + ".lef"), library)
 
         design = read_def(arguments.def_file)
-        macros = find_macros(design, library)
-        core = check_outline(design, library, settings, report)
+        south_row, north_row = macro_rows(settings)
+        macros = find_macros(design, library, south_row + north_row + [DWELL])
+        core = check_outline(design, library, settings, limits, level, report)
         boxes = check_macros(design, library, settings, macros, core, report)
         check_channels(design, library, settings, boxes, core, report)
-        check_pins(design, library, limits, boxes, report)
+        check_pins(design, library, settings, limits, boxes, report)
         check_layers(design, library, settings, limits, report)
         check_scan(design, library, settings, report)
         check_drivers(design, library, settings, macros, report)
         if arguments.spares:
-            check_spares(design, library, boxes, core, arguments.spares, report)
+            check_spares(design, library, settings, boxes, core, arguments.spares, report)
         else:
             report.item("spare cells", True, "not checked without --spares")
     except (InputError, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
