@@ -251,7 +251,8 @@ check-floorplan: $(PLACED).odb
 # Every check runs, whatever fails first
 ci:
 	$(MAKE) --keep-going bench gate-enables eco-bench eco-gate-enables check-floorplan early equiv \
-	    grade-bench grade-gate-enables grade-lane-formal grade-check-floorplan grade-early grade-equiv
+	    grade-bench grade-gate-enables grade-lane-formal grade-check-floorplan grade-early grade-equiv \
+	    compact-check-floorplan compact-early compact-equiv
 
 # ======================================================================
 # Own checks of the targets that sign-off does not measure
@@ -350,18 +351,21 @@ checks:
 	$(MAKE) --keep-going scan-flush four-state gate-enables idle-power clock-tree-report power-sources check-floorplan \
 	    $(REVISION_CHECKS)
 
-# The whole sign-off from a clean checkout: both revisions to GDS with
-# their views, the command on each and the own checks. The three sign-off
-# runs go side by side, five threads each on the machine's 15 cores.
+# The whole sign-off from a clean checkout: every level to GDS with its
+# views, the command on each and the own checks. The four sign-off runs
+# go side by side, four threads each on the machine's 15 cores.
 SIGNOFF_FLAGS   ?=
-SIGNOFF_THREADS ?= 5
+SIGNOFF_THREADS ?= 4
 
 signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(BUILD_DIR)/power.toml
 	$(MAKE) eco-final eco-gds $(ECO_DIR)/power.toml
 	$(MAKE) REVISION=$(GRADE) final build/$(GRADE)/power.toml
+	$(MAKE) REVISION=$(COMPACT) final build/$(COMPACT)/power.toml
 	$(MAKE) views eco-views
 	$(MAKE) REVISION=$(GRADE) views
-	$(MAKE) -j 3 --keep-going def-digest grade-def-digest base-pins base-signoff eco-signoff grade-signoff
+	$(MAKE) REVISION=$(COMPACT) views
+	$(MAKE) -j 4 --keep-going def-digest grade-def-digest base-pins base-signoff eco-signoff grade-signoff \
+	    compact-signoff
 
 # Each revision's routed DEF is that of its release, byte for byte: the
 # base revision's that of release 1.4, which added the spare cells, and the
@@ -376,11 +380,14 @@ base-pins:
 	sed -n '/^PINS /,/^END PINS/p' $(FINAL_DEF) | sha256sum --check signoff/$(DESIGN).pins.sha256
 
 # Each revision's sign-off run and own checks, whatever fails first
-.PHONY: def-digest base-pins base-signoff eco-signoff grade-signoff revision-signoff
+.PHONY: def-digest base-pins base-signoff eco-signoff grade-signoff compact-signoff revision-signoff
 base-signoff: revision-signoff
 
 grade-signoff:
 	$(MAKE) REVISION=$(GRADE) revision-signoff
+
+compact-signoff:
+	$(MAKE) REVISION=$(COMPACT) revision-signoff
 
 revision-signoff:
 	status=0; \

@@ -209,19 +209,22 @@ dict for {inst unit} $unit_of {
   dict lappend island_x $island [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   dict lappend island_y $island [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
-dict for {island xs} $island_x {
-  set ys [dict get $island_y $island]
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  add_label -position [list $x $y] -anchor center -color #40e0d0 -size 40 "\u25cb"
-  # Names of the islands west of the middle go to their west, clear of the
-  # root gates' ring.
-  if {$x < $die_x / 2} {
-    add_label -position [list [expr {$x - 40}] $y] -anchor "right center" -color #40e0d0 -size 9 $island
-  } else {
-    add_label -position [list [expr {$x + 40}] [expr {$y + 40}]] -anchor "left center" -color #40e0d0 -size 9 $island
+proc ring_islands {island_x island_y die_x} {
+  dict for {island xs} $island_x {
+    set ys [dict get $island_y $island]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    add_label -position [list $x $y] -anchor center -color #40e0d0 -size 40 "\u25cb"
+    # Names of the islands west of the middle go to their west, clear of
+    # the root gates' ring.
+    if {$x < $die_x / 2} {
+      add_label -position [list [expr {$x - 40}] $y] -anchor "right center" -color #40e0d0 -size 9 $island
+    } else {
+      add_label -position [list [expr {$x + 40}] [expr {$y + 40}]] -anchor "left center" -color #40e0d0 -size 9 $island
+    }
   }
 }
+ring_islands $island_x $island_y $die_x
 
 # Data flow, at the middle of each port group's pins
 proc pin_centre {pattern} {
@@ -305,4 +308,6 @@ gui::set_heatmap Placement GridX $density_bin
 gui::set_heatmap Placement GridY $density_bin
 gui::set_heatmap Placement rebuild
 
+# The islands are ringed here too.
+ring_islands $island_x $island_y $die_x
 save_image -area [list 0 0 $die_x $die_y] -width $picture_width $::env(DENSITY_PNG)
