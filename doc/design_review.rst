@@ -629,3 +629,66 @@ spares, in run r25, and not by the review.
        the reset of bhp_regs for changes of the host side.
      - guard paths' slack at ss and ff; sign-off timing of the guard
        revision (r25)
+
+Compact derivative
+==================
+
+The plan for the compact derivative (specification, section 19) was reviewed
+by reading and arithmetic against the requirements, the plan, the
+specification, the floorplan and grid scripts and the run records of release
+1.4, before its first layout. Its findings are C-1 to C-4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 33 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C-1
+     - The same 48.6 mA at full load in 3.80 mm2 is 12.8 mA/mm2 against
+       10.4, so the assumed chip grid's drop rises from 1.11 % to about
+       1.37 % and leaves the block 1.63 %. The base measures 1.57 % on VDD
+       with each SRAM fed at one end, and the shorter die meets 10 met5
+       lines instead of 13. Keeping the base's 1.8 % share would allow
+       3.17 % per rail.
+     - high
+     - The block's share is derived again from the derivative's current
+       density and held to 1.6 % by a goal of its sign-off configuration.
+       Every SRAM is fed at both ends of its supply bars, as in the grade.
+     - sign-off IR check of the derivative against its 1.6 % goal; the
+       idle-power script's full-load power (r27)
+   * - C-2
+     - The plan let u_dwell leave the lane band. The rows leave at most
+       61 um of width, and a band south or north of a row for u_dwell
+       (421.5 um with keep-outs, plus a pin channel) leaves the lane band
+       160 um or 23 um, and the prefetch read would cross a macro row.
+     - medium
+     - u_dwell stays in the lane band, beside the scheduler, over the FIFO
+       columns. The host band folds into the lane band, chosen over a
+       narrower core from the channel budget (specification, section
+       19.4).
+     - channel budget in the specification before the first layout; global
+       route and setup of the decision loop at placement and sign-off (r27)
+   * - C-3
+     - At the base's width, 3.80 mm2 gives 1.603:1 for the die and 1.613:1
+       for the core, outside the 1.6:1 allowed.
+     - low
+     - The aspect ratio is taken on the core, as the floorplan script and
+       check measure it, and the outline is derived on the site and row
+       grid: 2,437.08 x 1,523.20 um, 1.600, in a die of 3.796 mm2. The
+       floorplan script's rule for the east region takes a setting, since
+       that width leaves 54.6 um.
+     - floorplan check of the derivative; sign-off's die area goal (r27)
+   * - C-4
+     - The CI floorplan check fixed utilization at 46 +/- 1.5 % and the
+       aspect at 1.30 +/- 0.02, and needed the host island in a host band,
+       so the derivative (about 57 %, 1.6:1, host band folded) would fail
+       on every landing.
+     - medium
+     - The check holds each level to its own utilization, aspect range and
+       outline, with the base's and the grade's values unchanged, and is
+       seen to fail once on a bad derivative input.
+     - CI floorplan check on the base, the grade and the derivative (r27)

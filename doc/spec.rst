@@ -1661,14 +1661,15 @@ The bands of the derivative are listed below from south to north.
 Band              Height  Contents
 ================  ======  ==============================================
 South channel     63.3    port-0 pins of the south row, their drivers,
-                          and the port-1 address drivers of its south
-                          edge
+                          the port-1 address drivers of its south edge,
+                          and the AHB front end beside the host pins
+                          below the clock gap
 South macro row   416.5   u_fifo1, u_coef0, u_coef1, u_coef2
 Lane band         561     bhp_input at the west edge, u_dwell over the
                           FIFO columns, bhp_scheduler and the FIFO
-                          control east of it, the AHB front end and
-                          bhp_regs above the clock gap, the lanes along
-                          both rows, the clock root at the clock gap
+                          control east of it, bhp_regs above the clock
+                          gap, the lanes along both rows, the clock root
+                          at the clock gap
 North macro row   416.5   u_fifo0, u_coef3, u_coef4, u_coef5
 North channel     63.6    port-0 pins of the north row
 ================  ======  ==============================================
@@ -1730,6 +1731,15 @@ The gap east of u_coef0 carries the most. In the base the same gap carried
 the 168 nets between the host band and the lane band. Here the host logic
 sits in the lane band above the gap, so AHB-Lite and u_coef1's port 0
 take their place. The global route judges the budget (section 19.6).
+
+The budget was written with the whole host logic in the lane band. The
+first layout (run r27) placed the AHB front end, with its 105 hclk flops,
+in the south channel beside the host pins, between x = 1,197 and 1,435 um,
+and bhp_regs in the lane band above the clock gap. The AHB-Lite pins then
+end in the channel, and the gap carries the front end's held request and
+response to bhp_regs instead, about as many nets. The channel's global
+route there is the fullest of the layout (section 19.6), and the placement
+was kept. The host island of spares follows the front end.
 
 19.5 Power grid and drop share
 ------------------------------
