@@ -10,18 +10,20 @@ Sifnos-BHP precoder: integration notes
 ===========
 
 ``sifnos_bhp`` is delivered in two revisions at 80 MHz and a speed grade at
-100 MHz, with the same outline, pins, supplies and port budgets. They are
-listed below.
+100 MHz, with the same outline, pins, supplies and port budgets, and in a
+compact derivative at 80 MHz with a smaller outline. They are listed below.
 
-=========  ===========================  ========================================
-Revision   Build folder and views       Difference
-=========  ===========================  ========================================
-Base       ``build/sifnos_bhp``         CTRL[11:8] reserved, reads 0
-Guard      ``build/sifnos_bhp_eco``     switching guard of GUARD vector periods
-                                        (CTRL[11:8]) at each dwell switch
-Grade      ``build/sifnos_bhp_100``     the base function with sym_clk at
-                                        10.0 ns (section 9)
-=========  ===========================  ========================================
+=========  =============================  ========================================
+Revision   Build folder and views         Difference
+=========  =============================  ========================================
+Base       ``build/sifnos_bhp``           CTRL[11:8] reserved, reads 0
+Guard      ``build/sifnos_bhp_eco``       switching guard of GUARD vector periods
+                                          (CTRL[11:8]) at each dwell switch
+Grade      ``build/sifnos_bhp_100``       the base function with sym_clk at
+                                          10.0 ns (section 9)
+Compact    ``build/sifnos_bhp_compact``   the base function in a die of 3.796 mm2
+                                          (section 11)
+=========  =============================  ========================================
 
 The guard revision is the base revision changed by one functional ECO on its
 routed database. From release 1.4 that ECO changes the interconnect alone:
@@ -354,7 +356,74 @@ via4, met5, li1 and      none
 below
 =======================  =================================================
 
-11 Not checked
+11 Compact derivative
+=====================
+
+The derivative ``sifnos_bhp_compact`` is the base revision's RTL, function,
+constraints, port budgets and supplies in a die of 2,457.32 x 1,544.96 um
+(3.796 mm2), for chips with less room beside the modulator. Its top module
+is ``sifnos_bhp``, and it is built with ``make compact-final`` and
+``make compact-views``. The pins keep the base's edges, layers and port
+order, and their positions are derived again, as listed below.
+
+=====  ======  =====  ============================================================
+Edge   Layer   Pins   Placement
+=====  ======  =====  ============================================================
+West   met3    30     over the lane band, beside bhp_input
+East   met3    201    over the lane band
+South  met2    111    sym_clk at x = 1,323.19 um below the clock gap, sf_strobe
+                      and sym_rst_n west of it, AHB-Lite, hclk and irq from
+                      x = 1,333 to 1,490 um, scan pins below their chains' ends
+=====  ======  =====  ============================================================
+
+The host band of the base is folded into the lane band, and the AHB front
+end sits in a 63 um channel below the south macro row, beside its pins
+(specification, section 19). The grid has the base's met4 straps and pitch,
+and every SRAM is fed at both ends of its bars, so the feed points of the
+assumed chip grid are 212 on VDD and 222 on VSS
+(``signoff/sifnos_bhp_compact.power.toml``). The block's share of the drop
+is 1.6 % (specification, section 19.5), and a chip that places the
+derivative must allow for its higher current density of 13.0 mA/mm2 at full
+load. The figures of run r27 are listed below.
+
+=========================  ==================================================
+Item                       Derivative
+=========================  ==================================================
+Setup and hold             +1.60 ns at ss, +0.08 ns at ff (sign-off)
+sym_clk insertion delay    3.01 ns at ss, 1.09 ns at ff, skew 0.34 ns at ss
+                           (own clock tree report)
+hclk insertion delay       0.93 ns at ss, 0.36 ns at ff
+Static drop                0.84 % VDD, 0.79 % VSS against a block share of
+                           1.6 % (estimates)
+Full-load and idle power   34.8 mW and 3.77 mW of standard cells at tt
+                           (10.84 %)
+Scan chains                217 flops in chains 0 to 5, 216 in chain 6 and
+                           109 in chain 7
+=========================  ==================================================
+
+The spare islands hold the base's 390 spares and 94 tie cells, by island
+and master as in section 10, with the anchors below. The host island
+follows the AHB front end into the south channel.
+
+=========  ==================  ======
+Island     Anchor (um)         Spares
+=========  ==================  ======
+scheduler  970.6, 720.8        91
+fifo       904.4, 661.0        30
+root       1,323.0, 769.8      46
+regs       1,035.0, 527.7      69
+host       1,327.1, 29.9       34
+lanes01    1,510.2, 603.8      30
+lanes23    2,146.4, 593.0      30
+lanes45    1,639.9, 922.1      30
+lanes67    2,153.3, 930.2      30
+=========  ==================  ======
+
+The chains are stitched with the spare flops in them, so the derivative's
+test program differs from the base's. Its guard revision is not delivered,
+and its spares wait for it or another late change.
+
+12 Not checked
 ==============
 
 The items below were not checked by the block, and are left to the chip or

@@ -1751,4 +1751,50 @@ derivative's current density. The same full-load current of 48.6 mA over
 3.796 mm2 is 12.8 mA/mm2 against 10.4 mA/mm2 in the base, so the chip
 grid's drop at the middle of the core rises from 1.11 % to 1.37 %. That
 leaves the block 1.63 %, and the sign-off configuration holds it to 1.6 %.
-The SRAMs' current is the estimate of section 11.
+The derivative's own full-load power of standard cells, 34.8 mW at tt
+(idle-power script, run r27), gives 49.3 mA and 13.0 mA/mm2, a chip grid
+drop of 1.39 % and a share of 1.61 %, so the goal of 1.6 % stands. The
+SRAMs' current is the estimate of section 11.
+
+19.6 Results
+------------
+
+The layout of run r27 is the derivative's first routed floorplan. Its
+figures against the base revision's of release 1.4 (run r26) are listed
+below. Sign-off figures come from the sign-off command, and the clock
+figures from the project's clock tree report. Drop and power rest on the
+SRAMs' typical view and are estimates.
+
+================================  ==================  ==================
+Figure                            Base (r26)          Derivative (r27)
+================================  ==================  ==================
+Die                               4.699 mm2           3.796 mm2
+Utilization at the floorplan      45.97 %             56.65 %
+Utilization, routed (sign-off)    47.13 %             58.33 %
+Global route, edges one track     6 before repair,    1 before repair,
+over the adjusted capacity        5 after             2 after
+Detailed route markers            0                   0
+Setup at ss, sign-off             +1.449 ns           +1.599 ns
+Hold at ff, sign-off              +0.074 ns           +0.081 ns
+sym_clk insertion delay at ss     3.10 ns mean        3.01 ns mean
+sym_clk skew at ss and ff         0.29 ns, 0.11 ns    0.34 ns, 0.08 ns
+Static drop, VDD and VSS          1.57 %, 1.30 %      0.84 %, 0.79 %
+Idle against full load            10.90 %             10.84 %
+Placed cells                      24,408              24,690
+================================  ==================  ==================
+
+Every gcell edge over its adjusted capacity still had free tracks. After
+repair, the two such edges lay in the south channel at the mouth of the
+clock gap, beside the AHB front end (x = 1,256 to 1,263 um, y = 55 to
+76 um). The insertion delay is shorter than the base's because the root
+sits 248 um lower, and the trunk up the clock gap is shorter by as much. The
+skew at ss is 51 ps larger than the base's. The drop falls to about half of
+the base's, because every SRAM is fed at both ends, as in the grade.
+
+The scan chains are stitched again after the spare stage, over the
+functional and the spare flops together, in stripes of equal count. The
+seven sym_clk chains hold 217 flops each, but one with 216, and the hclk
+chain 109. The scan pins then move beside the new chain ends. The spare
+islands hold the 390 spares and 94 tie cells of section 18.2. The scheduler,
+fifo, root, regs and lane islands lie in the lane band, and the host island
+lies beside the AHB front end in the south channel.

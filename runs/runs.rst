@@ -15,7 +15,7 @@ and give hold at ss. The routed and sign-off rows use extracted parasitics and g
 hold at ff_n40C_1v95. The DRC column counts router markers on the routed row
 and the DRC deck's markers on sign-off rows. The idle-power rows
 give their ratio in the record (r07 19.99%, r08 9.80%, r12 10.22%, r21
-7.67%, r24 10.02% base and 8.04% grade, r25 10.90% base and 10.93% guard). Grade rows are timed at 10 ns.
+7.67%, r24 10.02% base and 8.04% grade, r25 10.90% base and 10.93% guard, r27 10.84% compact). Grade rows are timed at 10 ns.
 Area is standard-cell area with taps, SRAMs excluded.
 
 =====  =========  ==============  ========  =======  ========  ========  =====  =========  ======================================
@@ -65,6 +65,10 @@ r25    54ad827    guard sign-off  +1.142    0        +0.073    \-        0      
 r26    989a37f    release base    +1.449    0        +0.074    \-        0      224,568    `r25-spare-cells.rst`_
 r26    989a37f    release ECO     +1.142    0        +0.073    \-        0      224,568    `r25-spare-cells.rst`_
 r26    989a37f    release grade   +0.961    0        +0.112    \-        0      312,123    `r25-spare-cells.rst`_
+r27    d815cf6    compact floor.  \-        \-       \-        \-        \-     \-         `r27-compact-derivative.rst`_
+r27    20b55a0    compact place   +0.658    0        -0.007    2         \-     210,528    `r27-compact-derivative.rst`_
+r27    20b55a0    compact routed  +1.406    0        +0.084    0         0      233,421    `r27-compact-derivative.rst`_
+r27    7266925    compact s-off   +1.599    0        +0.081    \-        0      233,421    `r27-compact-derivative.rst`_
 =====  =========  ==============  ========  =======  ========  ========  =====  =========  ======================================
 
 .. _r01-first-synthesis.rst: r01-first-synthesis.rst
@@ -78,3 +82,4 @@ r26    989a37f    release grade   +0.961    0        +0.112    \-        0      
 .. _r20-speed-grade.rst: r20-speed-grade.rst
 .. _r24-testbench-clocks.rst: r24-testbench-clocks.rst
 .. _r25-spare-cells.rst: r25-spare-cells.rst
+.. _r27-compact-derivative.rst: r27-compact-derivative.rst

@@ -81,6 +81,47 @@ sifnos_bhp_100,setup_slack_ns,0.961371
 sifnos_bhp_100,synth_cells,30848
 sifnos_bhp_100,timed_endpoints,10811
 sifnos_bhp_100,wire_length_um,1.87528e+06
+sifnos_bhp_compact,bench_cycles,4607
+sifnos_bhp_compact,bench_full_end_ns,33906.2
+sifnos_bhp_compact,bench_full_start_ns,13906.2
+sifnos_bhp_compact,bench_idle_end_ns,57183.2
+sifnos_bhp_compact,bench_idle_start_ns,36183.2
+sifnos_bhp_compact,bench_latency_cycles,19
+sifnos_bhp_compact,bench_met_ahb_reset_completing_ack0,0
+sifnos_bhp_compact,bench_met_ahb_reset_completing_ack1,0
+sifnos_bhp_compact,bench_met_ahb_reset_idle_ack0,0
+sifnos_bhp_compact,bench_met_ahb_reset_idle_ack1,0
+sifnos_bhp_compact,bench_met_ahb_reset_requesting_ack0,0
+sifnos_bhp_compact,bench_met_ahb_reset_requesting_ack1,0
+sifnos_bhp_compact,bench_met_ahb_reset_waiting_ack0,0
+sifnos_bhp_compact,bench_met_ahb_reset_waiting_ack1,0
+sifnos_bhp_compact,bench_met_coef_read_at_flip,0
+sifnos_bhp_compact,bench_met_counter_clear,0
+sifnos_bhp_compact,bench_met_enable_at_decision,0
+sifnos_bhp_compact,bench_met_irq_set_clear,0
+sifnos_bhp_compact,bench_met_swap_at_switch,0
+sifnos_bhp_compact,bench_met_sym_reset_completing_ack0,0
+sifnos_bhp_compact,bench_met_sym_reset_completing_ack1,0
+sifnos_bhp_compact,bench_met_sym_reset_idle_ack0,0
+sifnos_bhp_compact,bench_met_sym_reset_idle_ack1,0
+sifnos_bhp_compact,bench_met_sym_reset_requesting_ack0,0
+sifnos_bhp_compact,bench_met_sym_reset_requesting_ack1,0
+sifnos_bhp_compact,bench_met_sym_reset_waiting_ack0,0
+sifnos_bhp_compact,bench_met_sym_reset_waiting_ack1,0
+sifnos_bhp_compact,bench_vector_cycles,8
+sifnos_bhp_compact,cell_area_um2,233421
+sifnos_bhp_compact,core_area_um2,3.71216e+06
+sifnos_bhp_compact,die_area_um2,3.79646e+06
+sifnos_bhp_compact,excepted_endpoints,2730
+sifnos_bhp_compact,exceptions,28
+sifnos_bhp_compact,hold_slack_ns,0.081118
+sifnos_bhp_compact,max_delays_ns,12.5
+sifnos_bhp_compact,period_ns,12.5
+sifnos_bhp_compact,power_mw,100.817
+sifnos_bhp_compact,setup_slack_ns,1.5985
+sifnos_bhp_compact,synth_cells,17441
+sifnos_bhp_compact,timed_endpoints,9311
+sifnos_bhp_compact,wire_length_um,1.62699e+06
 sifnos_bhp_eco,bench_cycles,4607
 sifnos_bhp_eco,bench_full_end_ns,33906.2
 sifnos_bhp_eco,bench_full_start_ns,13906.2
