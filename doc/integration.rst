@@ -419,6 +419,12 @@ lanes45    1,639.9, 922.1      30
 lanes67    2,153.3, 930.2      30
 =========  ==================  ======
 
+The hand-off views of the derivative were checked as the others' were
+(``make compact-check-views``): the LEF abstract matches the GDS, the timing
+models agree with flat timing at all 16 arcs of each mode and corner within
+79 % of the tolerance, and the stand-alone constraints are at most 0.14 ns
+more pessimistic than the sign-off constraints.
+
 The chains are stitched with the spare flops in them, so the derivative's
 test program differs from the base's. Its guard revision is not delivered,
 and its spares wait for it or another late change.

@@ -138,3 +138,27 @@ The items of the base revision's list stand for the derivative too: metal
 density, dynamic drop and the SRAMs' insides. The two mutants that survive
 in the base (``u_scheduler.running`` never reset, and the FIFO gate enable
 stuck at 1) survive here too, as the RTL and the testbench are the same.
+
+Release run r28
+---------------
+
+Run r28 is the release run of release 1.5, ``make release`` from a clean
+checkout of commit 64f5742 with an empty HOME. It took 28 minutes, with the
+four sign-off runs side by side at four threads each. Its verdicts are
+listed below.
+
+.. code-block:: text
+
+   SIGNOFF PASS sifnos_bhp_compact: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS sifnos_bhp: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS sifnos_bhp_eco: 31 passed; not applicable: lock, levels, faults
+   SIGNOFF PASS sifnos_bhp_100: 30 passed; not applicable: lock, frozen, levels, faults
+
+The digests held: the base's routed DEF is release 1.4's, its PINS section
+release 1.3's, and the grade's routed DEF release 1.3's. The guard revision
+rebuilt on the base and passed its frozen check, the held-wiring check
+(26,647 nets identical) and the GDS layer XOR. Every own check of the four
+levels passed, and every figure of the base, the guard revision and the
+grade equals run r26's. The lock check was not applicable in the clean
+checkout, which has no lock beside it. It passed in the working copy's run
+r27, where the derivative's limits file equals the locked one.
