@@ -1709,10 +1709,10 @@ logic is assumed in the lane band, which is the worst case for the gaps.
 =========================  ===========  ========  ==================================  ======
 Channel                    Direction    Tracks    Nets                                Use
 =========================  ===========  ========  ==================================  ======
-Gap east of u_coef0,       vertical     238       AHB-Lite 90, sf_strobe, resets and  69 %
+Gap east of u_coef0,       vertical     238       AHB-Lite 90, sf_strobe, resets and  71 %
 100 um                                            irq 4, sym_clk trunk, u_coef1's
                                                   port 0 74
-Gap east of u_fifo1,       vertical     144       u_coef0's port 0 74, port-1         56 %
+Gap east of u_fifo1,       vertical     144       u_coef0's port 0 74, port-1         55 %
 60 um                                             address of u_fifo1 5
 Gap east of u_coef1,       vertical     144       u_coef2's port 0 74, port-1         54 %
 60 um                                             address of u_coef1 4
@@ -1720,8 +1720,18 @@ South channel, under       horizontal   241       u_coef1's port 0 74 to the clo
 u_coef0 to u_coef2                                gap
 South channel, under       horizontal   186       u_fifo1's port 0 (43 nets) from     23 %
 u_fifo1                                           the west channel
-North gaps and channel     both         as in     the north row's port 0, as in the   as in
-                                        the base  base                                base
+West channel, 40 um,       vertical     94        port 0 of u_fifo1 from bhp_input    46 %
+below the lane band                               (43 nets)
+West channel, 40 um,       vertical     94        port 0 of u_fifo0 from bhp_input    46 %
+above the lane band                               (43 nets)
+Gap east of u_fifo0,       vertical     144       u_coef3's port 0 74, port-1         55 %
+60 um                                             address of u_fifo0 5
+Gap east of u_coef3,       vertical     238       u_coef4's port 0 74                 31 %
+100 um
+Gap east of u_coef4,       vertical     144       u_coef5's port 0 74, port-1         54 %
+60 um                                             address of u_coef4 4
+North channel, above       horizontal   247       u_coef4's and u_coef5's port 0 to   30 %
+u_coef3 to u_coef5                                their gaps (at most 74 at a point)
 East region, 54.6 um       horizontal   n/a       201 east pins on met3, their        --
                                                   buffers and the output registers
                                                   beside them
