@@ -8,8 +8,23 @@
 
 # The tree builder would spend skew on timing unless it is bounded.
 proc build_clock_tree {} {
-  global max_skew
-  clock_tree_synthesis -max_skew $max_skew
+  global max_skew clock_buffers
+  if {$clock_buffers eq ""} {
+    clock_tree_synthesis -max_skew $max_skew
+  } else {
+    clock_tree_synthesis -max_skew $max_skew -buf_list $clock_buffers
+  }
+}
+
+# ======================================================================
+# Timing repair
+# ======================================================================
+
+# Setup repair that changes only the cells of failing paths. Without the
+# option the router sizes every cell for slack and area before detailed
+# routing, on paths that met as well (RSZ-9969).
+proc repair_failing_setup {} {
+  repair_timing -setup -few_cells
 }
 
 # ======================================================================
