@@ -133,6 +133,27 @@ proc place_root_gates {block} {
 }
 
 # ----------------------------------------------------------------------
+# Timing repair before detailed routing
+# ----------------------------------------------------------------------
+
+# Setup and hold repair by the settings
+proc repair_setup_and_hold {} {
+  global setup_repair hold_margin
+  switch -- $setup_repair {
+    all {
+      repair_timing -setup -hold -hold_margin $hold_margin
+    }
+    failing {
+      repair_failing_setup
+      repair_timing -hold -hold_margin $hold_margin
+    }
+    default {
+      error "setup_repair is all or failing, not $setup_repair"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
 # Timing summary
 # ----------------------------------------------------------------------
 

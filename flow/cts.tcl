@@ -64,7 +64,7 @@ read_sdc $::env(SDC)
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_setup_and_hold
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/cts_placement.rpt
 

@@ -17,6 +17,51 @@ proc port_side {name} {
 set pin_block [ord::get_db_block]
 set pin_die   [$pin_block getDieArea]
 
+# Pins of another design, by name: layer, box and placement status from
+# that design's DEF. Every signal port must be there, and nothing else.
+proc copy_pins {block def_path} {
+  set channel [open $def_path]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> def_units] || $def_units != [$block getDefUnits]} {
+    error "$def_path: units differ from the design's"
+  }
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+    error "$def_path has no PINS section"
+  }
+  set pins [dict create]
+  set pattern {\n    - (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+  foreach {whole name layer x1 y1 x2 y2 status x y} [regexp -all -inline $pattern $section] {
+    dict set pins [string map {\\ {}} $name] [list $layer $x1 $y1 $x2 $y2 $status $x $y]
+  }
+  set tech [[$block getDb] getTech]
+  set copied 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} { continue }
+    set name [$bterm getName]
+    if {![dict exists $pins $name]} {
+      error "$def_path has no signal pin $name"
+    }
+    lassign [dict get $pins $name] layer x1 y1 x2 y2 status x y
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] \
+      [expr {$x + $x2}] [expr {$y + $y2}]
+    # The database calls DEF's FIXED FIRM.
+    $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+    incr copied
+  }
+  if {$copied != [dict size $pins]} {
+    error "$def_path has [dict size $pins] signal pins, the design $copied"
+  }
+  puts "copied $copied pins from $def_path"
+}
+
+if {$pin_source ne ""} {
+  copy_pins $pin_block $pin_source
+  return
+}
+
 # Ports by interface
 set ports_by_side [dict create]
 foreach bterm [$pin_block getBTerms] {

@@ -31,7 +31,14 @@ set root_gates [place_root_gates $block]
 detailed_placement
 foreach gate $root_gates { $gate setPlacementStatus LOCKED }
 
-global_placement -timing_driven -density $place_density
+# The timed pass buffers and sizes for the constraints' limits as it goes.
+# A revision may have it drop that work, and leave the buffering to the
+# limits' repair below.
+if {$place_keep_resize eq ""} {
+  global_placement -timing_driven -density $place_density
+} else {
+  global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_resize
+}
 
 # ----------------------------------------------------------------------
 # Scan chains

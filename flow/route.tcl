@@ -28,8 +28,12 @@ global_route -congestion_report_file $report_dir/route_congestion.rpt
 estimate_parasitics -global_routing
 report_corner_timing $report_dir/route_gr_before.rpt
 
-repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+if {$route_slew_margin eq ""} {
+  repair_design
+} else {
+  repair_design -slew_margin $route_slew_margin
+}
+repair_setup_and_hold
 detailed_placement
 
 # The repair moved and added cells, so the routes are made again.

@@ -86,6 +86,10 @@ set pin_ver_layer     met2
 # under the macro east of the clock gap.
 set host_pin_width    {}
 
+# DEF of a design whose signal pins the pin stage copies by name; empty
+# places them by interface as above.
+set pin_source        {}
+
 # ----------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------
@@ -134,6 +138,12 @@ set tie_cells         {*__conb_*}
 set signal_layers     met1-met4
 set clock_layers      met3-met4
 set place_density     0.40
+
+# Share of overflow below which the timed global placement keeps the
+# buffers and sizes of its own repair passes; empty keeps the placer's
+# default, which keeps them all.
+set place_keep_resize {}
+
 set max_chain_length  300
 set chains_sym_clk    {0 1 2 3 4 5 6}
 set chains_hclk       {7}
@@ -157,6 +167,13 @@ set spare_tie_share   4
 # the stripes and the pins follow the new ends. Without it, each spare
 # flop joins the chain of its stripe and the pins stay.
 set spare_restitch    0
+
+# With island gates, each island's sym_clk spare flops take their clock
+# from a gate of their own at the root, closed but in shift.
+set spare_flop_gates  0
+set island_gate_cell  sdlclkp_1
+set island_hold_cell  sdfrtp_1
+set island_gate_rows  6
 
 # bhp_regs lies in two places: its register file in the lane band and its
 # side of the host crossing in the host band, below the south macro row.
@@ -203,9 +220,20 @@ set gate_pitch        10.0
 set max_skew          0.15
 set hold_margin       0.05
 
+# Cells of the clock trees; empty lets the tree builder choose
+set clock_buffers     {}
+
+# Setup repair before detailed routing: 'all' sizes every cell for slack
+# and area, 'failing' changes only the cells of failing paths.
+set setup_repair      all
+
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
+
+# Share of each slew limit, in percent, that the repair on global routes
+# keeps in hand for extraction; empty keeps none.
+set route_slew_margin {}
 
 set antenna_diode     sky130_fd_sc_hd__diode_2
 set antenna_margin    30

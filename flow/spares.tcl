@@ -103,38 +103,46 @@ proc local_reset {domain candidates x y} {
 # Scan chains as stitched
 # ----------------------------------------------------------------------
 
-# The chain's next scan input on a net, through port buffers
+# The chain's next scan input on a net, through buffers. A flop's output
+# also drives its functional loads, which repair may buffer as well, so
+# every buffer on the way is followed.
 proc next_scan_flop {net} {
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} { continue }
-      if {[[$iterm getMTerm] getName] eq "SCD"} { return [$iterm getInst] }
-      if {[regexp {__(buf|clkbuf)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} { set buffer [$iterm getInst] }
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        if {[[$iterm getMTerm] getName] eq "SCD"} { return [$iterm getInst] }
+        if {[regexp {__(buf|clkbuf)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+          }
+        }
+      }
     }
-    if {$buffer eq ""} { return "" }
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
-    }
+    set nets $next
   }
   return ""
 }
 
 proc reaches_port {net port} {
-  for {set depth 0} {$depth < 8} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $port} { return 1 }
-    }
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output isOutputSignal]} { set next [$output getNet] }
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} { return 1 }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+          }
         }
       }
     }
-    if {$next eq ""} { return 0 }
-    set net $next
+    set nets $next
   }
   return 0
 }
@@ -338,6 +346,16 @@ foreach inst [$block getInsts] {
 
 set tie_master [master_of conb_1]
 set flop_master [master_of sdfrtp_1]
+
+# Clock of an island's sym_clk spare flops, behind a gate of its own
+proc island_clock {block island} {
+  set net [$block findNet island_clock_$island]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block island_clock_$island]
+    $net setSigType CLOCK
+  }
+  return $net
+}
 set logic_spares {}
 set tie_insts {}
 set tie_nets {}
@@ -394,7 +412,11 @@ foreach island $spare_islands {
     }
     if {$kind ne "logic"} {
       [$inst findITerm D] connect $tie_net
-      [$inst findITerm CLK] connect [[$block findBTerm $kind] getNet]
+      if {$spare_flop_gates && $kind eq "sym_clk"} {
+        [$inst findITerm CLK] connect [island_clock $block $island]
+      } else {
+        [$inst findITerm CLK] connect [[$block findBTerm $kind] getNet]
+      }
       [$inst findITerm RESET_B] connect [local_reset $kind $anchors $anchor_x $anchor_y]
       lappend flop_spares [list $inst $kind]
     } else {
@@ -413,8 +435,53 @@ foreach island $spare_islands {
   lappend summary [list $island [microns $anchor_x] [microns $anchor_y] [llength $items] $tie_index]
 }
 
+# Island gates stand in a row below the root gates, so that a closed
+# gate stops the whole branch to its island, and scan_en opens them in
+# shift. Each enable comes from a hold flop that resets to 0 and loads the
+# tie cell's low output. A tie on the enable itself would stop the clock
+# for timing, and leave the spare flops' scan paths unconstrained. The
+# hold flop joins a chain like a spare flop. A metal-only change that uses
+# a spare flop moves the enable to the tie cell's high output.
+set island_gates {}
+if {$spare_flop_gates} {
+  lassign [clock_root $block] root_x root_y
+  set gate_master [master_of $island_gate_cell]
+  set hold_master [master_of $island_hold_cell]
+  set row_y [expr {[dbu $root_y] - $island_gate_rows * $row_height}]
+  set x [expr {[dbu $root_x] - [llength $spare_islands] * ([$gate_master getWidth] + [$tie_master getWidth]
+                                                           + [$hold_master getWidth]) / 2}]
+  foreach island $spare_islands {
+    set clock [$block findNet island_clock_$island]
+    if {$clock eq "NULL"} { continue }
+    set tie [odb::dbInst_create $block $tie_master island_gate_tie_$island]
+    set off [odb::dbNet_create $block island_gate_off_$island]
+    [$tie findITerm LO] connect $off
+    set hold [odb::dbInst_create $block $hold_master island_gate_hold_$island]
+    set enable [odb::dbNet_create $block island_gate_enable_$island]
+    [$hold findITerm D] connect $off
+    [$hold findITerm CLK] connect $clock
+    [$hold findITerm RESET_B] connect [local_reset sym_clk {} [dbu $root_x] [dbu $root_y]]
+    [$hold findITerm Q] connect $enable
+    set gate [odb::dbInst_create $block $gate_master island_gate_$island]
+    [$gate findITerm GATE] connect $enable
+    [$gate findITerm SCE] connect [[$block findBTerm scan_en] getNet]
+    [$gate findITerm CLK] connect [[$block findBTerm sym_clk] getNet]
+    [$gate findITerm GCLK] connect $clock
+    foreach inst [list $tie $hold $gate] {
+      $inst setLocation $x $row_y
+      $inst setPlacementStatus PLACED
+      set x [expr {$x + [[$inst getMaster] getWidth] + $gap}]
+    }
+    lappend island_gates $gate
+    lappend flop_spares [list $hold sym_clk]
+    lappend tie_insts $tie
+    lappend tie_nets $off
+  }
+}
+
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
+foreach gate $island_gates { $gate setPlacementStatus LOCKED }
 check_placement -verbose -report_file_name $report_dir/spares_placement.rpt
 
 # Logic spares and their ties are held from here on. The flops stay free,

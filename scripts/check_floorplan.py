@@ -30,7 +30,13 @@ OUTLINES = {
     "sifnos_bhp":         {"utilization": "setting", "aspect": "setting", "die_area": False},
     "sifnos_bhp_100":     {"utilization": "ceiling", "aspect": "setting", "die_area": False},
     "sifnos_bhp_compact": {"utilization": "floorplan", "aspect": (1.3, 1.6), "die_area": True},
+    "sifnos_bhp_lp":      {"utilization": "ceiling", "aspect": "setting", "die_area": False},
 }
+
+# Root clock gates of the RTL by level; the low-power revision adds six.
+# The spare islands' own gates are not counted.
+ROOT_GATES = {"sifnos_bhp": 10, "sifnos_bhp_100": 10, "sifnos_bhp_compact": 10, "sifnos_bhp_lp": 16}
+ISLAND_GATE = re.compile(r"island_gate_")
 
 DWELL = "u_dwell"
 HOST_PORTS = re.compile(r"^(h|irq$)")
@@ -40,7 +46,6 @@ SPARE_FLOP = "sdfrtp_1"
 FILLER = re.compile(r"__(fill|decap)_[0-9]+$")
 SPARE_TIE = "conb_1"
 SPARE_REACH = 120.0
-ROOT_GATE_COUNT = 10
 
 
 class InputError(Exception):
@@ -897,7 +902,7 @@ def island_anchors(design, library, settings, south_bottom):
         location = component["location"]
         if location is None:
             continue
-        if any(gate.match(component["master"]) for gate in gates):
+        if any(gate.match(component["master"]) for gate in gates) and not ISLAND_GATE.match(name):
             for island in islands:
                 if not patterns[island]:
                     groups[island].append(location)
@@ -930,7 +935,7 @@ def print_spare_tables(islands, expected, counted):
               f"    {half(counted[master][column] for column in columns)}")
 
 
-def check_spares(design, library, settings, boxes, core, path, report):
+def check_spares(design, library, settings, boxes, core, path, report, level):
     south_row, north_row = macro_rows(settings)
     islands, expected = read_spare_table(path, tcl_list(setting(settings, "spare_islands"), "spare_islands"))
     masters = [master for master in expected if master != "Total"]
@@ -1001,7 +1006,7 @@ def check_spares(design, library, settings, boxes, core, path, report):
     south_bottom = min(boxes[unit][1] for unit in south_row)
     anchors, registers = island_anchors(design, library, settings, south_bottom)
     unanchored = [island for island in islands if island not in anchors]
-    report.item("island anchors", not unanchored and registers["root"] == ROOT_GATE_COUNT,
+    report.item("island anchors", not unanchored and registers["root"] == ROOT_GATES[level],
                 " ".join(f"{island}:{count}" for island, count in registers.items()))
     far = []
     distances = []
@@ -1085,7 +1090,7 @@ def main():
         check_scan(design, library, settings, report)
         check_drivers(design, library, settings, macros, report)
         if arguments.spares:
-            check_spares(design, library, settings, boxes, core, arguments.spares, report)
+            check_spares(design, library, settings, boxes, core, arguments.spares, report, level)
         else:
             report.item("spare cells", True, "not checked without --spares")
     except (InputError, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:

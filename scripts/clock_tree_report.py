@@ -172,8 +172,8 @@ def main():
             if distance > bound:
                 faults.append(f"{name} lies {distance:.1f} um from the root point, more than {bound:.1f} um")
         for name in sorted(set(gates) - set(LANE_GATES + [OUTPUT_GATE])):
-            print(f"{name:<22} {gates[name]['x']:8.1f} {gates[name]['y']:8.1f}  (not a root gate)")
-        print("share is the gate's clock latency over the mean latency of the flops behind it, at ss")
+            print(f"{name:<22} {gates[name]['x']:8.1f} {gates[name]['y']:8.1f}  (no rule on its place)")
+        print("share is the gate's clock latency over the mean latency of the flops and SRAMs behind it, at ss")
         if faults:
             raise CheckError("\n".join(faults))
     except CheckError as error:

@@ -179,13 +179,13 @@ foreach clock $clocks {
           foreach output [[$load getInst] getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend stack [$output getNet] }
           }
-        } elseif {[[$load getMTerm] getName] eq "CLK"} {
+        } elseif {[[$load getMTerm] getName] eq "CLK" || [$master isBlock]} {
           lappend below [get_property [sta_pin $load] arrival_max_rise]
         }
       }
     }
     if {[llength $below] == 0} {
-      fail "clock gate [$inst getName] drives no flop"
+      fail "clock gate [$inst getName] drives no flop or SRAM"
     }
     set sum 0.0
     foreach value $below { set sum [expr {$sum + $value}] }
