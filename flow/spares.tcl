@@ -76,14 +76,15 @@ proc anchor_of {insts} {
 }
 
 # Reset of a domain beside a point: the RESET_B net of the nearest
-# register of that clock port, the island's own registers first
+# register of that clock port, the island's own registers first. The
+# reset synchronizer's own flops take the raw reset, and never serve.
 proc local_reset {domain candidates x y} {
-  global registers
+  global registers sync_pattern
   foreach pool [list $candidates $registers] {
     set best ""
     set best_distance inf
     foreach inst $pool {
-      if {![is_scan_flop $inst]} { continue }
+      if {![is_scan_flop $inst] || [string match $sync_pattern [$inst getName]]} { continue }
       set reset [$inst findITerm RESET_B]
       if {$reset eq "NULL" || [$reset getNet] eq "NULL"} { continue }
       if {[clock_port [$inst findITerm CLK]] ne $domain} { continue }
