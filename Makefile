@@ -11,10 +11,12 @@ DESIGN    := sifnos_bhp
 THREADS   ?= 6
 
 # The base revision, the 100 MHz speed grade with REVISION=sifnos_bhp_100,
-# or the compact derivative with REVISION=sifnos_bhp_compact. The guard
-# revision is built from the base one (eco/eco.mk).
+# the compact derivative with REVISION=sifnos_bhp_compact, or the
+# low-power revision with REVISION=sifnos_bhp_lp. The guard revision is
+# built from the base one (eco/eco.mk).
 GRADE     := sifnos_bhp_100
 COMPACT   := sifnos_bhp_compact
+LP        := sifnos_bhp_lp
 REVISION  ?= $(DESIGN)
 BUILD_DIR := build/$(REVISION)
 CONFIG    := signoff/$(REVISION).toml
@@ -78,12 +80,17 @@ REVISION_SETTINGS :=
 # The base revision adds spare cells between placement and the clock tree.
 SPARE_STAGE := yes
 
+# A design whose pins the pin stage copies; empty places them anew
+PIN_SOURCE  :=
+
 ifeq ($(REVISION),$(GRADE))
 include grade/grade.mk
 else ifeq ($(REVISION),$(COMPACT))
 include compact/compact.mk
+else ifeq ($(REVISION),$(LP))
+include lp/lp.mk
 else ifneq ($(REVISION),$(DESIGN))
-$(error REVISION is $(DESIGN), $(GRADE) or $(COMPACT))
+$(error REVISION is $(DESIGN), $(GRADE), $(COMPACT) or $(LP))
 endif
 
 export REVISION_SETTINGS
@@ -136,8 +143,8 @@ synth: $(NETLIST)
 # Layout stages
 # ======================================================================
 
-$(FLOORPLAN).sha256: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(FUNC_SDC) $(SDC_HELPER) $(call stage_files,floorplan))
+$(FLOORPLAN).sha256: $(NETLIST) $(PIN_SOURCE) FORCE
+	$(call stamp,$(NETLIST) $(FUNC_SDC) $(SDC_HELPER) $(PIN_SOURCE) $(call stage_files,floorplan))
 
 $(FLOORPLAN).odb: $(FLOORPLAN).sha256
 	$(call run_layout,flow/floorplan.tcl,,$(FLOORPLAN))
@@ -148,8 +155,9 @@ $(PDN).sha256: $(FLOORPLAN).odb FORCE
 $(PDN).odb: $(PDN).sha256
 	$(call run_layout,flow/pdn.tcl,$(FLOORPLAN),$(PDN))
 
-$(PLACE).sha256: $(PDN).odb FORCE
-	$(call stamp,$(PDN).odb $(wildcard $(BUILD_DIR)/views/*.lib) $(FUNC_SDC) $(SDC_HELPER) $(KIT_EXCLUDE) $(call stage_files,place))
+$(PLACE).sha256: $(PDN).odb $(PIN_SOURCE) FORCE
+	$(call stamp,$(PDN).odb $(wildcard $(BUILD_DIR)/views/*.lib) $(FUNC_SDC) $(SDC_HELPER) $(KIT_EXCLUDE) $(PIN_SOURCE) \
+	    $(call stage_files,place))
 
 $(PLACE).odb: $(PLACE).sha256
 	$(call run_layout,flow/place.tcl,$(PDN),$(PLACE))
@@ -252,7 +260,8 @@ check-floorplan: $(PLACED).odb
 ci:
 	$(MAKE) --keep-going bench gate-enables eco-bench eco-gate-enables check-floorplan early equiv \
 	    grade-bench grade-gate-enables grade-lane-formal grade-check-floorplan grade-early grade-equiv \
-	    compact-check-floorplan compact-early compact-equiv
+	    compact-check-floorplan compact-early compact-equiv \
+	    lp-bench lp-gate-enables lp-check-floorplan lp-early lp-equiv
 
 # ======================================================================
 # Own checks of the targets that sign-off does not measure
@@ -352,8 +361,9 @@ checks:
 	    $(REVISION_CHECKS)
 
 # The whole sign-off from a clean checkout: every level to GDS with its
-# views, the command on each and the own checks. The four sign-off runs
-# go side by side, four threads each on the machine's 15 cores.
+# views, the command on each and the own checks. The five sign-off runs
+# go side by side, four threads each, and the low-power revision's idle
+# power is then held to the base revision's of the same run.
 SIGNOFF_FLAGS   ?=
 SIGNOFF_THREADS ?= 4
 
@@ -361,16 +371,22 @@ signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(BUILD_DIR)/power.toml
 	$(MAKE) eco-final eco-gds $(ECO_DIR)/power.toml
 	$(MAKE) REVISION=$(GRADE) final build/$(GRADE)/power.toml
 	$(MAKE) REVISION=$(COMPACT) final build/$(COMPACT)/power.toml
+	$(MAKE) REVISION=$(LP) final build/$(LP)/power.toml
 	$(MAKE) views eco-views
 	$(MAKE) REVISION=$(GRADE) views
 	$(MAKE) REVISION=$(COMPACT) views
-	$(MAKE) -j 4 --keep-going def-digest grade-def-digest base-pins base-signoff eco-signoff grade-signoff \
-	    compact-signoff
+	$(MAKE) REVISION=$(LP) views
+	status=0; \
+	$(MAKE) -j 5 --keep-going def-digest grade-def-digest compact-def-digest base-pins base-signoff eco-signoff \
+	    grade-signoff compact-signoff lp-signoff || status=1; \
+	$(MAKE) lp-idle-compare || status=1; \
+	exit $$status
 
 # Each revision's routed DEF is that of its release, byte for byte: the
-# base revision's that of release 1.4, which added the spare cells, and the
-# grade's that of release 1.3. The DEFs are built above; a prerequisite here
-# would have this job check the stages' stamps while the own checks do.
+# base revision's that of release 1.4, which added the spare cells, the
+# grade's that of release 1.3 and the compact derivative's that of release
+# 1.5. The DEFs are built above; a prerequisite here would have this job
+# check the stages' stamps while the own checks do.
 def-digest:
 	sha256sum --check signoff/$(REVISION).def.sha256
 
@@ -380,7 +396,7 @@ base-pins:
 	sed -n '/^PINS /,/^END PINS/p' $(FINAL_DEF) | sha256sum --check signoff/$(DESIGN).pins.sha256
 
 # Each revision's sign-off run and own checks, whatever fails first
-.PHONY: def-digest base-pins base-signoff eco-signoff grade-signoff compact-signoff revision-signoff
+.PHONY: def-digest base-pins base-signoff eco-signoff grade-signoff compact-signoff lp-signoff revision-signoff
 base-signoff: revision-signoff
 
 grade-signoff:
@@ -388,6 +404,9 @@ grade-signoff:
 
 compact-signoff:
 	$(MAKE) REVISION=$(COMPACT) revision-signoff
+
+lp-signoff:
+	$(MAKE) REVISION=$(LP) revision-signoff
 
 revision-signoff:
 	status=0; \
@@ -428,6 +447,14 @@ grade-%:
 # Any target of the derivative, such as compact-place or compact-checks
 compact-%:
 	$(MAKE) REVISION=$(COMPACT) $*
+
+# ======================================================================
+# Low-power revision
+# ======================================================================
+
+# Any target of the low-power revision, such as lp-final or lp-checks
+lp-%:
+	$(MAKE) REVISION=$(LP) $*
 
 # ======================================================================
 # Guard revision: the ECO on the base database
