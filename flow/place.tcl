@@ -102,7 +102,11 @@ estimate_parasitics -placement
 
 # Sign-off wants a buffer between every switching port and the logic.
 buffer_ports
-repair_design
+if {$place_slew_margin eq ""} {
+  repair_design
+} else {
+  repair_design -slew_margin $place_slew_margin
+}
 
 # Repair may buffer the nets into the SRAM drivers, so they are held only
 # from here on.

@@ -144,6 +144,10 @@ set place_density     0.40
 # default, which keeps them all.
 set place_keep_resize {}
 
+# Share of each slew limit, in percent, that the limits' repair after
+# placement keeps in hand for the wires to come; empty keeps none.
+set place_slew_margin {}
+
 set max_chain_length  300
 set chains_sym_clk    {0 1 2 3 4 5 6}
 set chains_hclk       {7}
