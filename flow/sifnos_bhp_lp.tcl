@@ -21,6 +21,13 @@ set place_keep_resize 0
 # denser placement shortens them.
 set place_density     0.60
 
+# Without the timed pass's sizing, weak drivers into full adders came
+# within 1 % of the slew limit after extraction: two pins at 0.76 ns against
+# 0.75 ns at ss, and with a margin of 3 % on global routes alone two others
+# at 0.753 ns. A margin there of 10 % repaired 363 nets and broke five on the
+# way, so the margin is kept at placement.
+set place_slew_margin 20
+
 # ----------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------
@@ -33,9 +40,11 @@ set spare_flop_gates  1
 # Clock tree
 # ----------------------------------------------------------------------
 
-# Small clock buffers at a looser balance: the tree builder kept 338 ps
-# back at 150 ps and balanced the gated branches with buf_12 cells.
-set clock_buffers     {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+# Clock buffers from clkbuf_4 to clkbuf_16 at a looser balance. With the
+# builder's own choice the gated branches were balanced against each other
+# with buf_12 cells. clkbuf_2 to clkbuf_8 saved another 0.12 mW but made the
+# insertion delay 4.57 ns at ss, 1.47 ns over the base's.
+set clock_buffers     {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set max_skew          0.30
 
 # Only failing paths are repaired after the tree (7,017 cells resized in
@@ -46,6 +55,5 @@ set setup_repair      failing
 # Routing
 # ----------------------------------------------------------------------
 
-# Without the timed placement's buffers, weak drivers reach the slew limit:
-# two pins read 0.76 ns against 0.75 ns at ss after extraction.
+# The repair on global routes keeps a smaller margin for extraction.
 set route_slew_margin 3

@@ -165,3 +165,45 @@ sifnos_bhp_eco,setup_slack_ns,1.14236
 sifnos_bhp_eco,synth_cells,17604
 sifnos_bhp_eco,timed_endpoints,9329
 sifnos_bhp_eco,wire_length_um,1.68137e+06
+sifnos_bhp_lp,bench_cycles,4607
+sifnos_bhp_lp,bench_full_end_ns,33906.2
+sifnos_bhp_lp,bench_full_start_ns,13906.2
+sifnos_bhp_lp,bench_idle_end_ns,57183.2
+sifnos_bhp_lp,bench_idle_start_ns,36183.2
+sifnos_bhp_lp,bench_latency_cycles,19
+sifnos_bhp_lp,bench_met_ahb_reset_completing_ack0,0
+sifnos_bhp_lp,bench_met_ahb_reset_completing_ack1,0
+sifnos_bhp_lp,bench_met_ahb_reset_idle_ack0,0
+sifnos_bhp_lp,bench_met_ahb_reset_idle_ack1,0
+sifnos_bhp_lp,bench_met_ahb_reset_requesting_ack0,0
+sifnos_bhp_lp,bench_met_ahb_reset_requesting_ack1,0
+sifnos_bhp_lp,bench_met_ahb_reset_waiting_ack0,0
+sifnos_bhp_lp,bench_met_ahb_reset_waiting_ack1,0
+sifnos_bhp_lp,bench_met_coef_read_at_flip,0
+sifnos_bhp_lp,bench_met_counter_clear,0
+sifnos_bhp_lp,bench_met_enable_at_decision,0
+sifnos_bhp_lp,bench_met_irq_set_clear,0
+sifnos_bhp_lp,bench_met_swap_at_switch,0
+sifnos_bhp_lp,bench_met_sym_reset_completing_ack0,0
+sifnos_bhp_lp,bench_met_sym_reset_completing_ack1,0
+sifnos_bhp_lp,bench_met_sym_reset_idle_ack0,0
+sifnos_bhp_lp,bench_met_sym_reset_idle_ack1,0
+sifnos_bhp_lp,bench_met_sym_reset_requesting_ack0,0
+sifnos_bhp_lp,bench_met_sym_reset_requesting_ack1,0
+sifnos_bhp_lp,bench_met_sym_reset_waiting_ack0,0
+sifnos_bhp_lp,bench_met_sym_reset_waiting_ack1,0
+sifnos_bhp_lp,bench_vector_cycles,8
+sifnos_bhp_lp,cell_area_um2,207528
+sifnos_bhp_lp,cell_power_mw,13.424
+sifnos_bhp_lp,core_area_um2,4.60708e+06
+sifnos_bhp_lp,die_area_um2,4.69888e+06
+sifnos_bhp_lp,excepted_endpoints,2760
+sifnos_bhp_lp,exceptions,28
+sifnos_bhp_lp,hold_slack_ns,0.087808
+sifnos_bhp_lp,max_delays_ns,12.5
+sifnos_bhp_lp,period_ns,12.5
+sifnos_bhp_lp,power_mw,79.0289
+sifnos_bhp_lp,setup_slack_ns,0.945721
+sifnos_bhp_lp,synth_cells,17719
+sifnos_bhp_lp,timed_endpoints,9377
+sifnos_bhp_lp,wire_length_um,1.61511e+06

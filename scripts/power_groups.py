@@ -92,6 +92,8 @@ def group_of(name, master, drivers, inputs, masters):
         return "flops: other"
     if re.match(r"_\d+_$", name):
         return "synthesized logic"
+    if re.match(r"(load_slew|max_cap)\d+$", name):
+        return "buffers of the limits' repair"
     return "other"
 
 
