@@ -692,3 +692,82 @@ specification, the floorplan and grid scripts and the run records of release
        outline, with the base's and the grade's values unchanged, and is
        seen to fail once on a bad derivative input.
      - CI floorplan check on the base, the grade and the derivative (r27)
+
+Low-power revision
+==================
+
+The plan for the low-power revision (specification, section 20) was reviewed
+by reading and arithmetic against the requirements, the plan, the frozen
+RTL and the base revision's sign-off power check of release 1.5, before the
+first layout. Its findings are L-1 to L-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 33 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L-1
+     - The plan opened the coefficient macros' gate in the step window and
+       for host access. Column 0 is read at the decision edge itself
+       (``coefficient_read_enable = decision ? step : stepping``), and after
+       any blank period ``stepping`` is 0 in the decision cycle, so the first
+       step after EN, after an underflow, after a lit-mask-0 entry or after
+       the walk's end would read stale data, and vec_data would be wrong at
+       D+10.
+     - high
+     - The coefficient gate opens with the FIFO gate's decision term
+       (``step_possible``), the step window and host access.
+     - gate-enable check, which requires the gate open in the decision cycle
+       of every step and counts steps after a blank period in every run; the
+       testbench fails in all twelve runs without the decision term (r29)
+   * - L-2
+     - u_dwell reads entry 0 in every cycle while CTRL.EN is 0. A gate opened
+       only for the prefetch and host access never makes that read, so the
+       first superframe switch after EN, and the restart after sym_rst_n
+       without a table reload, take a stale or unknown entry.
+     - high
+     - The dwell gate opens with ``dwell_read_enable`` or host access. Idle
+       runs with EN at 1, so this costs no idle power.
+     - gate-enable check against the model's table reads; the testbench,
+       which fails without the CTRL.EN term in ten runs on the ports and in
+       the other two on the RTL's gate assertion (r29)
+   * - L-3
+     - The plan gated the register file's sym_clk flops with the
+       synchronized write. IRQ_STATUS, UNDERFLOW_COUNT, DROP_COUNT, the
+       interrupt level, the response register and the handshake change
+       without a host write, so a superframe strobe with no host access
+       would leave irq low and reads would return stale hrdata.
+     - high
+     - Only CTRL.EN, TABLE_LAST and IRQ_ENABLE are gated, with the
+       synchronized write, and the response register with its load term.
+       Status, counters, interrupt level and handshake stay ungated.
+     - gate-enable check, which counts status and counter changes with no
+       host access in every run; the testbench's interrupt, counter and host
+       runs (r29)
+   * - L-4
+     - The budget took the whole 3.69 mW of the rebuffer group as saved, but
+       removing a buffer leaves its wire, and the group's switching power
+       (3.08 mW) is mostly wire that the original driver then charges. The
+       group table also left 0.9 mW unassigned, and the measures gave 1.8 to
+       2.6 mW against the 2.42 mW needed.
+     - medium
+     - Cause 1 is budgeted from the buffers' internal power and input load,
+       each new gate is charged to its measure, the table is completed, and
+       two fallbacks were named before layout. On layout, cause 1 gave
+       0.56 mW, because the limits' repair then put 2,455 buffers on the same
+       long nets.
+     - sign-off power check by kind and instance group for each measure, in
+       the run record's before-and-after table (r29)
+   * - L-5
+     - The review expected the PINS digest to fail on net names, because chain
+       ends and net names differ in a new netlist. On the base's routed DEF
+       every pin's net carries the pin's own name, scan_out included, so the
+       section holds names and geometry only.
+     - none
+     - No change. A PINS section that differs in any way fails the check,
+       which is the intent.
+     - ``make signoff``'s PINS digest of the low-power revision (r29)

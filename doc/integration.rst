@@ -10,8 +10,9 @@ Sifnos-BHP precoder: integration notes
 ===========
 
 ``sifnos_bhp`` is delivered in two revisions at 80 MHz and a speed grade at
-100 MHz, with the same outline, pins, supplies and port budgets, and in a
-compact derivative at 80 MHz with a smaller outline. They are listed below.
+100 MHz, with the same outline, pins, supplies and port budgets, in a
+compact derivative at 80 MHz with a smaller outline, and in a low-power
+revision at 80 MHz with the base's outline and pins. They are listed below.
 
 =========  =============================  ========================================
 Revision   Build folder and views         Difference
@@ -23,6 +24,8 @@ Grade      ``build/sifnos_bhp_100``       the base function with sym_clk at
                                           10.0 ns (section 9)
 Compact    ``build/sifnos_bhp_compact``   the base function in a die of 3.796 mm2
                                           (section 11)
+Low-power  ``build/sifnos_bhp_lp``        the base function with 16 % less
+                                          standard-cell power (section 12)
 =========  =============================  ========================================
 
 The guard revision is the base revision changed by one functional ECO on its
@@ -429,7 +432,56 @@ The chains are stitched with the spare flops in them, so the derivative's
 test program differs from the base's. Its guard revision is not delivered,
 and its spares wait for it or another late change.
 
-12 Not checked
+12 Low-power revision
+=====================
+
+The low-power revision ``sifnos_bhp_lp`` is the base revision's function,
+cycle for cycle, with about 16 % less standard-cell power (specification,
+section 20). Its top module is ``sifnos_bhp``, and it is built with
+``make lp-final`` and ``make lp-views``. The outline, the pins, the supplies,
+the grid and its feed points, the port budgets and the routing layers are
+the base's, and its DEF's PINS section equals the base's digest, so the
+chip's routing to the block stays as it is. Its power against the base's at
+tt on the workload run (sign-off power check, runs r28 and r29) is listed
+below. SRAM power rests on the typical view and is an estimate.
+
+==========================  ==============  ==============
+Power                       Base            Low-power
+==========================  ==============  ==============
+Standard cells              15.92 mW        13.42 mW
+Clock                       3.22 mW         2.32 mW
+Sequential                  3.55 mW         3.06 mW
+Combinational               9.14 mW         8.05 mW
+SRAMs, estimate             84.52 mW        65.60 mW
+Idle, standard cells        3.71 mW         1.82 mW
+==========================  ==============  ==============
+
+The new clock gates stand at the root beside the base's: one for the six
+coefficient SRAMs, one for u_dwell, one each for the register file's
+host-written fields and its response register, and two in the scheduler.
+The FIFO SRAMs take the FIFO gate's clock. The clock trees are built with
+other cells, so the insertion delays differ from the base's, as listed
+below (own clock tree report, mean over the flops). A chip that takes this
+revision in place of the base must bring each clock that much earlier to the
+pin, or take the difference out of the port budgets' margins.
+
+=========  ============  ============  ============  ============
+Clock      Base, ss      Low-power,    Base, ff      Low-power,
+                         ss                          ff
+=========  ============  ============  ============  ============
+sym_clk    3.10 ns       3.66 ns       1.14 ns       1.34 ns
+hclk       0.93 ns       1.43 ns       0.36 ns       0.55 ns
+=========  ============  ============  ============  ============
+
+The sym_clk spare flops of each island stand behind a gate of their own,
+closed but in shift. A metal-only change that uses one, such as the guard
+revision of section 10 built on this revision, must also move that island
+gate's enable from its hold flop to the high output of the tie cell beside
+it (specification, section 20.5). The chains hold 213, 248, 220, 214, 210,
+218 and 204 flops on sym_clk and 109 on hclk, with the island gates' hold
+flops in them, so the revision's test program differs from the base's.
+
+13 Not checked
 ==============
 
 The items below were not checked by the block, and are left to the chip or

@@ -1808,3 +1808,240 @@ chain 109. The scan pins then move beside the new chain ends. The spare
 islands hold the 390 spares and 94 tie cells of section 18.2. The scheduler,
 fifo, root, regs and lane islands lie in the lane band, and the host island
 lies beside the AHB front end in the south channel.
+
+20 Low-power revision
+=====================
+
+20.1 Targets
+------------
+
+The low-power revision ``sifnos_bhp_lp`` is the base revision's function,
+cycle for cycle, with at least 15 % less standard-cell power, because the
+rack's thermal budget counts every modulator, lit or idle. The chip can take
+it in place of the base without touching its own routing: the outline, the
+pins, the constraints by mode, the clocks, the port budgets and the layers
+are the base's, and the testbench, the model and the limits are those of the
+base as released. Its RTL is the frozen RTL with the patch in ``lp/``. The
+targets that differ from the base's are listed below.
+
+==============================  ===================  =======================
+Item                            Base revision        Low-power revision
+==============================  ===================  =======================
+Standard-cell power, workload   15.92 mW (r28)       at most 13.5 mW
+Idle standard-cell power        at most 15 % of      at most 15 % of full
+                                full load            load, and not above the
+                                                     base's in the same run
+Pins                            release 1.3          the base's PINS digest
+Routed DEF                      release 1.4 digest   its own
+==============================  ===================  =======================
+
+Standard-cell power is the sign-off power check's ``power_mw`` less
+``macro_power_mw``, at tt over the whole workload run of 57,583 ns, with the
+activity of the final netlist and no glitches. The spare stage, the macros,
+the bands, the grid and the clock root are the base's, so a guard revision
+(section 18.5) can be built on this one as on the base.
+
+20.2 Power budget by cause
+--------------------------
+
+The sign-off power check of the base revision (release 1.5, run r28) is
+summed by instance group below. Its kinds are clock 3.22 mW, sequential
+3.55 mW and combinational 9.14 mW.
+
+=======================================================  =========  ========
+Group                                                    Cells      mW
+=======================================================  =========  ========
+Synthesized logic (lanes' multipliers and adders,        15,437     5.09
+decode)
+Buffers and inverters kept from the timed placement      5,377      3.69
+(rebuffer*)
+Named flops (lanes 1.76, scheduler 0.50, registers       1,627      3.56
+0.33, FIFO control 0.29, AHB 0.24, spares 0.21, input
+0.15, output 0.07)
+Ungated sym_clk tree, root and trunk                     115        1.97
+Lane, output and FIFO gate branches with their gates     171        1.13
+hclk tree                                                8          0.13
+Other (port buffers, SRAM address drivers, repair        about      0.36
+and hold buffers, ties, taps)                            236,000
+=======================================================  =========  ========
+
+The goal needs 2.42 mW. Three causes are flow and clocking choices, not the
+function, and come first. Two fallbacks were named before layout.
+
+1. The timed placement repairs slew, load and fanout on its own and keeps
+   what it adds (+20.2 % of cell area at +0.55 ns in that pass). Removing a
+   buffer saves its internal power and input load, not the wire that it
+   drove, so the cause is budgeted at 1.0 to 1.4 mW.
+2. The repair after the clock tree resized 7,017 cells, 4,982 of them up,
+   with no endpoint failing. Budget 0.3 to 0.5 mW.
+3. The ungated sym_clk tree runs in every cycle, lit or idle, and reaches all
+   18 SRAM clock pins and the nine spare islands. Gating the SRAM clocks and
+   the register file's host fields is budgeted at 0.5 to 0.7 mW, each new
+   gate's own clock pin and branch charged to it.
+4. First fallback: the spare flops of each island behind a gate of their own
+   at the root, opened by scan enable in shift.
+5. Second fallback: the mapping of the lanes' multipliers at synthesis.
+
+Each measure was judged by the sign-off power check on a routed layout, which
+the flow reaches in about a minute here, and dropped if it did not pay. The
+measured shares are given in section 20.6.
+
+20.3 Clock gates
+----------------
+
+Every new gate is a ``bhp_clock_gate`` at the root, placed and held with the
+others before the timed placement (section 10). Each enable comes from
+registers, and each gate has an assertion that no register or SRAM input
+behind it would have changed while it is closed. The gates are listed
+below.
+
+===================  ==================================  =========================================
+Gate                 Behind it                           Enable
+===================  ==================================  =========================================
+u_coefficient_gate   u_coef0..5, both ports              ``step_possible`` (a decision cycle that
+                                                         may start a step), ``step_mask != 0``, or
+                                                         a coefficient host access
+u_dwell_gate         u_dwell, both ports                 ``dwell_read_enable`` or a dwell host
+                                                         access
+u_fifo_gate          u_fifo0, u_fifo1 (as well as the    unchanged (section 10)
+                     FIFO control's 184 flops)
+u_register_gate      CTRL.EN, TABLE_LAST, IRQ_ENABLE     the synchronized register write
+u_response_gate      the response register (32 bits)     a served access or a memory read's
+                                                         second cycle
+u_decision_gate      the scheduler's walk state, entry,  ``phase == 7``, the decision cycle
+                     dwell count and step window (57)
+u_entry_gate         the dwell entry copies (56)         ``entry0_loading`` or ``next_loading``
+===================  ==================================  =========================================
+
+Column 0 of the coefficients is read at the decision edge itself, so the
+coefficient gate opens in every decision cycle that may start a step. A gate
+opened only in the step window reads stale data after any blank period.
+While CTRL.EN is 0 u_dwell reads entry 0 in every cycle, so its gate opens
+with ``dwell_read_enable`` and not only for the prefetch. The register
+file's status, counters, interrupt level and handshake change on scheduler
+and link events in any cycle, and stay on the free-running clock. In the
+scheduler, the walk state, the current entry, the dwell count, the index,
+the bank and the step window change only in the decision cycle, and the
+entry copies only in the cycle after a table read. The SRAMs' read data
+holds while their clock is stopped, and no reader takes it outside the
+cycle after its read.
+
+The gate-enable check runs every testbench run under a top that reads each
+gate's enable and gated clock against the model: a gate must be open in the
+cycles listed above and closed in all others. Over the twelve runs it counts
+steps that start after a blank period, CTRL.EN set after it was 0, sym_rst_n
+asserted while hresetn stays high, and status and counter changes with no
+host access in flight, and each occurs.
+
+20.4 Layout settings
+--------------------
+
+The flow changes are settings of this revision alone, each with the base's
+value as its default. They are listed below.
+
+======================  ==============  ======================================
+Setting                 Base            Low-power revision
+======================  ==============  ======================================
+core_size               from 46 %       2,447.66 x 1,882.24 um, the base's
+                        utilization     core
+pin_source              pins placed     the base's placed DEF, pins copied by
+                        by interface    name
+place_keep_resize       kept            0: the timed pass drops its own
+                                        buffers and sizes
+place_density           0.40            0.60
+place_slew_margin       none            20 %
+spare_flop_gates        0               1 (section 20.5)
+clock_buffers           builder's       clkbuf_4, clkbuf_8, clkbuf_16
+                        choice
+max_skew                0.15 ns         0.30 ns
+setup_repair            all             failing: cells of failing paths only
+route_slew_margin       none            3 %
+======================  ==============  ======================================
+
+Without the timed placement's own buffers, the limits' repair after
+placement buffers the long nets between the units. Most of that buffering
+sits on the coefficient and symbol buses into the lanes and on the host
+write data into the SRAMs, and a denser placement shortens them. Without the
+timed pass's sizing, weak drivers into full adders came within 1 % of the
+slew limit after extraction, so the repair after placement keeps 20 % of
+each limit in hand and the repair on global routes 3 %. With the builder's
+own cells, the tree balanced the gated branches against each other with
+buf_12 cells. Clock buffers from clkbuf_4 to clkbuf_16 at a skew limit of
+0.30 ns build it with fewer and smaller cells. clkbuf_2 saved another
+0.12 mW but made the insertion delay 1.47 ns longer than the base's, which a
+chip that takes the revision in place of the base would have to absorb.
+
+20.5 Spare islands
+------------------
+
+The spare islands and their contents are those of section 18. The sym_clk
+spare flops of each island take their clock from a gate of their own,
+``island_gate_<island>``, in a row 6 rows below the root gates, so that a
+closed gate stops the whole branch to the island. Each gate's SCE is
+``scan_en``, so the chains shift through the spare flops as before. Its
+enable comes from a hold flop, ``island_gate_hold_<island>``, a scan flop
+that resets to 0, loads the low output of its tie cell
+``island_gate_tie_<island>`` and joins a chain like a spare flop. A tie cell
+on the enable itself would stop the clock for timing, and the spare flops'
+scan paths would be left unconstrained. The hclk spare flops of the host
+island stay on hclk.
+
+A metal-only change that uses a sym_clk spare flop moves its island gate's
+GATE pin from the hold flop's output to the tie cell's high output, in the
+same masks as the change itself.
+
+20.6 Results
+------------
+
+The measures were judged one by one on routed layouts, each by the sign-off
+power check, and their shares are listed below (run record r29). A row's
+figure is the standard-cell power of a layout with every measure above it.
+The layouts vary by some 0.2 mW between otherwise equal settings, because
+synthesis and placement draw anew on any change.
+
+=========================================================  ========  ========
+Layout                                                     mW        Change
+=========================================================  ========  ========
+Base revision (r28)                                        15.92
+SRAM and register-file gates, the base's flow              16.16     +0.24
+Timed placement without its own buffering (cause 1)        15.60     -0.56
+Failing paths only after the tree (cause 2)                14.84     -0.76
+Spare flops behind island gates (first fallback)           14.36     -0.48
+Placement density 0.60                                     14.00     -0.36
+Clock cells clkbuf_2 to clkbuf_8, skew limit 0.30 ns       13.73     -0.27
+Scheduler's decision and entry gates                       13.18     -0.55
+Base core, hold flops, slew margins (sign-off fixes)       13.30     +0.12
+Clock cells clkbuf_4 to clkbuf_16                          13.42     +0.12
+=========================================================  ========  ========
+
+The gates of cause 3 did not pay alone on the first layout, where the
+ungated tree fell by 0.59 mW and the register file's flops by 0.16 mW but
+the new branches cost 0.41 mW and synthesis drew 278 more cells. The
+scheduler's gates were added once the power report showed its flops as the
+largest group left on the free-running clock. The second fallback, a power
+weight at synthesis, did not pay (-0.07 and +0.13 mW) and is not used. The
+final layout's figures against the base revision's of release 1.5 are
+listed below. Power and drop rest on the SRAMs' typical view and are
+estimates.
+
+================================  ==================  ==================
+Figure                            Base (r28)          Low-power (r29)
+================================  ==================  ==================
+Standard-cell power, workload     15.92 mW            13.42 mW
+Clock, sequential, combinational  3.22, 3.55, 9.14    2.32, 3.06, 8.05
+Idle against full load            3.71 of 34.07 mW    1.82 of 30.00 mW
+                                  (10.90 %)           (6.06 %)
+Setup at ss, sign-off             +1.449 ns           +0.946 ns
+Hold at ff, sign-off              +0.074 ns           +0.088 ns
+Static drop, block share 1.8 %    1.57 %              1.17 %
+sym_clk insertion at ss, mean     3.10 ns             3.66 ns
+sym_clk skew at ss and ff         0.29 ns, 0.11 ns    0.36 ns, 0.14 ns
+Utilization, routed (sign-off)    47.13 %             46.76 %
+Synthesized cells                 17,441              17,719
+Placed cells                      24,408              21,658
+================================  ==================  ==================
+
+The chains hold 213, 248, 220, 214, 210, 218 and 204 flops on sym_clk and
+109 on hclk, with the spare flops and the island gates' hold flops. The pins
+equal the base's digest, and the feed points of the assumed chip grid are
+the base's 385 on VDD and 395 on VSS.

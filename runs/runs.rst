@@ -15,7 +15,9 @@ and give hold at ss. The routed and sign-off rows use extracted parasitics and g
 hold at ff_n40C_1v95. The DRC column counts router markers on the routed row
 and the DRC deck's markers on sign-off rows. The idle-power rows
 give their ratio in the record (r07 19.99%, r08 9.80%, r12 10.22%, r21
-7.67%, r24 10.02% base and 8.04% grade, r25 10.90% base and 10.93% guard, r27 10.84% compact). Grade rows are timed at 10 ns.
+7.67%, r24 10.02% base and 8.04% grade, r25 10.90% base and 10.93% guard, r27 10.84% compact, r29 6.06% low-power).
+Grade rows are timed at 10 ns. The low-power rows (LP) give the standard-cell
+power in their record.
 Area is standard-cell area with taps, SRAMs excluded.
 
 =====  =========  ================  ========  =======  ========  ========  =====  =========  ======================================
@@ -73,6 +75,8 @@ r28    64f5742    release base      +1.449    0        +0.074    \-        0    
 r28    64f5742    release ECO       +1.142    0        +0.073    \-        0      224,568    `r27-compact-derivative.rst`_
 r28    64f5742    release grade     +0.961    0        +0.112    \-        0      312,123    `r27-compact-derivative.rst`_
 r28    64f5742    release compact   +1.599    0        +0.081    \-        0      233,421    `r27-compact-derivative.rst`_
+r29    (45f16ce)  LP routed         +0.739    0        +0.095    6         0      207,528    `r29-low-power-revision.rst`_
+r29    (45f16ce)  LP sign-off       +0.946    0        +0.088    \-        0      207,528    `r29-low-power-revision.rst`_
 =====  =========  ================  ========  =======  ========  ========  =====  =========  ======================================
 
 .. _r01-first-synthesis.rst: r01-first-synthesis.rst
@@ -87,3 +91,4 @@ r28    64f5742    release compact   +1.599    0        +0.081    \-        0    
 .. _r24-testbench-clocks.rst: r24-testbench-clocks.rst
 .. _r25-spare-cells.rst: r25-spare-cells.rst
 .. _r27-compact-derivative.rst: r27-compact-derivative.rst
+.. _r29-low-power-revision.rst: r29-low-power-revision.rst
