@@ -176,6 +176,27 @@ sym_clk insertion of 3.66 ns at ss and 1.34 ns at ff, with 0.36 ns and
 and 0.29 ns at ss. The chains hold 213, 248, 220, 214, 210, 218 and 204
 flops on sym_clk and 109 on hclk, the spare and hold flops included.
 
+Release 1.6 (run r30)
+---------------------
+
+``make release`` ran from a clean checkout of commit fad6ddc with an empty
+HOME and took 27 minutes 33 seconds. It gave SIGNOFF PASS under the release
+bars for all five levels, and every own check passed. The revision's routed
+DEF equals that of r29 byte for byte, and its figures are those above. The
+base's, the grade's and the compact derivative's DEFs kept their release
+digests, the base's and the revision's PINS sections the base's digest, and
+the guard revision held 26,647 nets identical. The idle comparison read:
+
+.. code-block:: text
+
+   idle cells     1.819 mW  (build/sifnos_bhp_lp/checks/idle_power/idle/result.txt)
+   not above      3.714 mW  (build/sifnos_bhp/checks/idle_power/idle/result.txt)
+   idle compare PASS
+
+The standard-cell power of every level in that run was 15.92 mW for the
+base, 15.93 mW for the guard revision, 22.84 mW for the grade, 16.29 mW for
+the compact derivative and 13.42 mW for the low-power revision.
+
 Not measured
 ------------
 

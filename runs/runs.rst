@@ -77,6 +77,11 @@ r28    64f5742    release grade     +0.961    0        +0.112    \-        0    
 r28    64f5742    release compact   +1.599    0        +0.081    \-        0      233,421    `r27-compact-derivative.rst`_
 r29    (45f16ce)  LP routed         +0.739    0        +0.095    6         0      207,528    `r29-low-power-revision.rst`_
 r29    (45f16ce)  LP sign-off       +0.946    0        +0.088    \-        0      207,528    `r29-low-power-revision.rst`_
+r30    fad6ddc    release base      +1.449    0        +0.074    \-        0      224,568    `r29-low-power-revision.rst`_
+r30    fad6ddc    release ECO       +1.142    0        +0.073    \-        0      224,568    `r29-low-power-revision.rst`_
+r30    fad6ddc    release grade     +0.961    0        +0.112    \-        0      312,123    `r29-low-power-revision.rst`_
+r30    fad6ddc    release compact   +1.599    0        +0.081    \-        0      233,421    `r29-low-power-revision.rst`_
+r30    fad6ddc    release LP        +0.946    0        +0.088    \-        0      207,528    `r29-low-power-revision.rst`_
 =====  =========  ================  ========  =======  ========  ========  =====  =========  ======================================
 
 .. _r01-first-synthesis.rst: r01-first-synthesis.rst
