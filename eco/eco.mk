@@ -4,16 +4,21 @@
 
 ECO_DIR       := $(BUILD_DIR)_eco
 ECO_SRC       := $(ECO_DIR)/src
-ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES   ?= $(sort $(wildcard eco/*.patch))
 ECO_SOURCES   := $(sort $(wildcard rtl/* model/* tb/*))
 
 # Sources that a patch creates count as well as those it changes.
-ECO_RTL       := $(sort $(RTL:%=$(ECO_SRC)/%) $(addprefix $(ECO_SRC)/,$(filter rtl/%.sv,$(shell \
+ECO_RTL       := $(sort $(addprefix $(ECO_SRC)/,$(wildcard rtl/*.sv)) $(addprefix $(ECO_SRC)/,$(filter rtl/%.sv,$(shell \
     sed -n 's|^+++ [^/]*/\([^ 	]*\).*|\1|p' $(ECO_PATCHES)))))
 
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(DESIGN).v
 ECO_EDITS     := eco/guard_edits.tcl
+
+# Settings of the edits: the base revision's in eco/settings.tcl, and a
+# revision's own file after them
+ECO_SETTINGS  ?=
+export ECO_SETTINGS
 ECO_EDIT      := $(ECO_DIR)/edit
 ECO_WIRING    := $(ECO_DIR)/wiring
 ECO_ROUTE     := $(ECO_DIR)/route
@@ -23,10 +28,12 @@ ECO_CHANGED   := $(ECO_REPORTS)/eco_changed_nets.txt
 ECO_EQUIV_DIR := $(ECO_DIR)/equivalence
 ECO_VIEWS     := $(SRAM_MACROS:%=$(ECO_DIR)/views/%.lef) $(SRAM_MACROS:%=$(ECO_DIR)/views/%_TT_1p8V_25C.lib)
 
-# The base database is frozen: the ECO reads it and never rebuilds it, so
-# it must exist (make final) before the ECO targets run.
-BASE_DB       := $(FINAL).odb
-BASE_DEF      := $(FINAL_DEF)
+# The start database is frozen: the ECO reads it and never rebuilds it,
+# so it must exist (make final) before the ECO targets run. It is the
+# revision's routed database, the base revision's by default.
+ECO_START     ?= $(FINAL)
+BASE_DB       := $(ECO_START).odb
+BASE_DEF      := $(ECO_START).def
 
 # The router's result depends on the thread count.
 ECO_THREADS   := 4
@@ -35,7 +42,7 @@ ECO_THREADS   := 4
 
 eco-check-base:
 	@test -s $(BASE_DB) && test -s $(BASE_DEF) \
-	    || { echo "the ECO needs the base revision's routed database: make final"; exit 1; }
+	    || { echo "the ECO needs the routed database $(BASE_DB): make final"; exit 1; }
 
 # ======================================================================
 # Patched sources
@@ -88,11 +95,11 @@ $(ECO_STAGES:%=%.odb): NETLIST := $(ECO_NETLIST)
 
 # Guard gates and registers on spares, changed nets without their wires
 $(ECO_EDIT).sha256: eco-check-base $(ECO_VIEWS) FORCE
-	$(call stamp,$(ECO_EDITS) $(BASE_DB) $(ECO_VIEWS) $(FUNC_SDC) $(SDC_HELPER) eco/eco.tcl \
-	    $(call stage_files,common) $(call stage_files,scan_stitch),threads=$(ECO_THREADS))
+	$(call stamp,$(ECO_EDITS) $(BASE_DB) $(ECO_VIEWS) $(FUNC_SDC) $(SDC_HELPER) eco/eco.tcl eco/settings.tcl \
+	    $(ECO_SETTINGS) $(call stage_files,common) $(call stage_files,scan_stitch),threads=$(ECO_THREADS))
 
 $(ECO_EDIT).odb: $(ECO_EDIT).sha256
-	$(call run_layout,eco/eco.tcl,$(FINAL),$(ECO_EDIT))
+	$(call run_layout,eco/eco.tcl,$(ECO_START),$(ECO_EDIT))
 
 # Route of the changed nets alone, every other net held
 $(ECO_WIRING).sha256: $(ECO_EDIT).odb FORCE

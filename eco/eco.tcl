@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/../flow/common.tcl
 source [file dirname [info script]]/../flow/scan_stitch.tcl
+source [file dirname [info script]]/settings.tcl
 
 # Database, views and constraints
 read_db $::env(STAGE_IN).odb
@@ -62,7 +63,7 @@ foreach inst [$block getInsts] {
     dict lappend free_flops $island/$domain $inst
   } elseif {[regexp {^spare_[a-z0-9]+_tie_[0-9]+$} $name]} {
     continue
-  } elseif {[string match spare_* $name]} {
+  } elseif {[string match spare_* $name] && $name ni $shut_in_spares} {
     dict lappend free_cells [string map {sky130_fd_sc_hd__ ""} [[$inst getMaster] getName]] $inst
   }
 }
@@ -373,6 +374,7 @@ proc nearest_copy {net spare} {
 }
 
 set mapping {}
+set tapped [dict create]
 set waiting $pending
 for {set pass 0} {$pass < 8 && [llength $waiting] > 0} {incr pass} {
   set next {}
@@ -402,7 +404,10 @@ for {set pass 0} {$pass < 8 && [llength $waiting] > 0} {incr pass} {
     dict set assigned [$best getName] 1
 
     foreach {pin input} $pins {
-      if {![dict exists $created [$input getName]]} { set input [nearest_copy $input $best] }
+      if {![dict exists $created [$input getName]]} {
+        set input [nearest_copy $input $best]
+        dict lappend tapped [$input getName] [$best findITerm $pin]
+      }
       connect $best $pin $input
     }
     foreach iterm [$best getITerms] {
@@ -483,6 +488,78 @@ foreach entry $drivers {
   puts [format "eco: %s slew %.2f ns, buffered by %s" $name $slew [$best getName]]
 }
 
+# A net of the start layout that the guard's spares read and whose slew,
+# so estimated, now exceeds the limit keeps its old loads, and the spares
+# read it through the free spare buffer nearest to its driver, which then
+# carries the least wire.
+estimate_parasitics -placement
+foreach name [lsort [dict keys $tapped]] {
+  set net [$block findNet $name]
+  set output ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set output $iterm }
+  }
+  if {$output eq ""} { continue }
+  set pin [get_pins [[$output getInst] getName]/[[$output getMTerm] getName]]
+  set slew [get_property $pin slew_max]
+  if {$slew <= $slew_limit} { continue }
+
+  set spare_pins [dict get $tapped $name]
+  lassign [[$output getInst] getLocation] x y
+  set best ""
+  set best_distance inf
+  foreach spare [dict get $free_cells buf_8] {
+    set d [distance $spare $x $y]
+    if {$d < $best_distance} {
+      set best $spare
+      set best_distance $d
+    }
+  }
+  if {$best eq ""} { error "no free spare buf_8 for the taps of $name" }
+  dict set free_cells buf_8 [lsearch -all -inline -exact -not [dict get $free_cells buf_8] $best]
+  dict set assigned [$best getName] 1
+
+  set tap [odb::dbNet_create $block eco_tap_[string map {\\ "" [ _ ] _ . _} $name]]
+  $tap setSigType SIGNAL
+  dict set created [$tap getName] 1
+  connect $best A $net
+  connect $best X $tap
+  connect_loads $spare_pins $tap
+  lappend mapping [list "buffer of the taps of $name" buf_8 [$best getName] [microns $best_distance]]
+  puts [format "eco: %s slew %.2f ns with the taps, which read it through %s" $name $slew [$best getName]]
+}
+
+# ----------------------------------------------------------------------
+# Island gates
+# ----------------------------------------------------------------------
+
+# A spare flop behind a closed island gate gets no clock. Each island that
+# the guard takes flops from opens on the enable of the root gate that
+# covers their changes, and its hold flop stays in its chain, unread.
+set used_islands [dict create]
+foreach entry $flop_map {
+  regexp {^spare_([a-z0-9]+)_} [[lindex $entry 1] getName] -> island
+  dict set used_islands $island 1
+}
+set opened {}
+foreach island [lsort [dict keys $used_islands]] {
+  set island_gate [$block findInst island_gate_$island]
+  if {$island_gate eq "NULL"} { continue }
+  if {![dict exists $island_enables $island]} {
+    error "the guard takes flops of the $island island, whose gate no setting opens"
+  }
+}
+foreach {island root_gate} $island_enables {
+  if {![dict exists $used_islands $island]} {
+    error "the settings open the $island island, from which the guard takes no flop"
+  }
+  set island_gate [find_inst island_gate_$island]
+  set enable [pin_net [find_inst $root_gate.u_cell] GATE]
+  connect $island_gate GATE $enable
+  lappend opened [list $island $root_gate [$enable getName]]
+  puts "eco: island $island opens with $root_gate on [$enable getName]"
+}
+
 # ----------------------------------------------------------------------
 # Wires of the changed nets
 # ----------------------------------------------------------------------
@@ -531,6 +608,14 @@ puts $report [format "%-26s %-32s %s" "guard register" spare "reset source"]
 foreach entry $flop_map {
   lassign $entry name inst source
   puts $report [format "%-26s %-32s %s" $name [$inst getName] $source]
+}
+if {[llength $opened] > 0} {
+  puts $report ""
+  puts $report [format "%-26s %-20s %s" "island gate opened" "root gate" "enable net"]
+  foreach entry $opened {
+    lassign $entry island root_gate enable
+    puts $report [format "%-26s %-20s %s" island_gate_$island $root_gate $enable]
+  }
 }
 puts $report ""
 puts $report [format "gates %d, registers %d, nets routed anew %d, nets extended %d" \

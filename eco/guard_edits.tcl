@@ -12,9 +12,20 @@ set ready_current [q_net u_scheduler.ready_current]
 set dwell_last    [q_net u_scheduler.dwell_last]
 set running       [q_net u_scheduler.running]
 
-# The FIFO gate's step_possible term reads all three ready registers.
+# The FIFO gate's step_possible term reads all three ready registers:
+# one OR-AND cell with the decision on B1, or an OR whose output meets the
+# decision in an AND-OR term of each of its loads.
 set step_possible_gate [only "step_possible gate" [common_loads [list $ready_entry0 $ready_next $ready_current]]]
-set decision [pin_net $step_possible_gate B1]
+if {[$step_possible_gate findITerm B1] ne "NULL"} {
+  set decision [pin_net $step_possible_gate B1]
+} else {
+  set partners {}
+  foreach iterm [logic_loads [output_net $step_possible_gate]] {
+    set partner [dict get {A1 A2 A2 A1} [[$iterm getMTerm] getName]]
+    lappend partners [pin_net [$iterm getInst] $partner]
+  }
+  set decision [only "decision" [lsort -unique $partners]]
+}
 
 # Entry select: entry 0 and next entry in one cell, current entry in another
 set entry_select [only "entry 0 select" [other_loads $ready_entry0 $step_possible_gate]]
@@ -27,10 +38,15 @@ set current_ready_n [output_net $current_select]
 set selected_ready [output_net [only "selected ready" [common_loads [list $entry_ready_n $current_ready_n]]]]
 
 # The current entry is selected unless the decision switches entries.
+# Where synthesis built that choice without an inverter from the switch,
+# a spare inverter makes the switch.
 set current_chosen [only "current entry choice" [lsearch -all -inline -exact -not [input_nets $current_select] $ready_current]]
 set switch_driver [driver $current_chosen]
-if {![is_inverter $switch_driver]} { error "the current entry choice is not an inverted switch" }
-set switch [only "switch" [input_nets $switch_driver]]
+if {[is_inverter $switch_driver]} {
+  set switch [only "switch" [input_nets $switch_driver]]
+} else {
+  set switch [gate switch inv_1 A $current_chosen]
+}
 
 # Running decision without a pending strobe, which meets dwell_last in the
 # advance gate
@@ -46,18 +62,36 @@ foreach iterm [logic_loads $dwell_last_buffered] {
   lappend advance_inputs {*}[input_nets [$iterm getInst]]
 }
 set running_decision [only "running decision" [intersection $running_terms $advance_inputs]]
+set running_master [[[driver $running_decision] getMaster] getName]
+if {$hold_term eq "running" && ![regexp {__and[0-9]+b?_[0-9]+$} $running_master]} {
+  error "the running decision comes from $running_master, not from an AND"
+}
 
 # Runs, on the dwell registers' enable pins
 set runs [pin_net [register u_scheduler.dwell_last] DE]
 
-# Underflow: the load of the selected ready term that is a NOR with !runs
+# Underflow: the load of the selected ready term that is a NOR with !runs,
+# or else an OR with a term that reads runs, which is the inverted
+# underflow event
 set underflow_gate ""
+set underflow_inverted 0
 foreach iterm [logic_loads $selected_ready] {
   if {[string match *__nor2_* [[[$iterm getInst] getMaster] getName]]} {
     lappend underflow_gate [$iterm getInst]
   }
 }
-set underflow_term [output_net [only "underflow NOR" $underflow_gate]]
+if {$underflow_gate eq ""} {
+  foreach iterm [logic_loads $selected_ready] {
+    set inst [$iterm getInst]
+    if {![string match *__or2_* [[$inst getMaster] getName]]} { continue }
+    set other [only "underflow OR input" [lsearch -all -inline -exact -not [input_nets $inst] $selected_ready]]
+    if {[lsearch -exact [input_nets [driver $other]] $runs] >= 0} {
+      lappend underflow_gate $inst
+      set underflow_inverted 1
+    }
+  }
+}
+set underflow_term [output_net [only "underflow gate" $underflow_gate]]
 
 # Host side: the CTRL write strobe is the term that the enable register's
 # next state and its write-data gate share.
@@ -112,8 +146,19 @@ for {set bit 0} {$bit < 4} {incr bit} {
 
 set guard_set [gate guard_set or4_1 A $guard(0) B $guard(1) C $guard(2) D $guard(3)]
 set guard_more [gate guard_more o31a_1 A1 $count(1) A2 $count(2) A3 $count(3) B1 $guard_active]
-set hold [gate hold and2_1 A $running_decision B $guard_active]
-set guard_next [gate guard_next a22o_1 A1 $switch A2 $guard_set B1 $running_decision B2 $guard_more]
+# A hold is a running decision in a guard. In a guard the advance is
+# blocked, so runs is the superframe switch or the running decision, and
+# only the switch has a pending strobe. Both forms give the same hold.
+if {$hold_term eq "running"} {
+  set hold [gate hold and2_1 A $running_decision B $guard_active]
+  set guard_next [gate guard_next a22o_1 A1 $switch A2 $guard_set B1 $running_decision B2 $guard_more]
+} elseif {$hold_term eq "runs"} {
+  set runs_unswitched [gate runs_unswitched and2b_1 A_N [q_net u_scheduler.sf_pending] B $runs]
+  set hold [gate hold and2_1 A $runs_unswitched B $guard_active]
+  set guard_next [gate guard_next a22o_1 A1 $switch A2 $guard_set B1 $hold B2 $guard_more]
+} else {
+  error "hold_term is $hold_term, not running or runs"
+}
 
 connect $active_flop D [gate guard_active_next mux2_1 A0 $guard_active A1 $guard_next S $decision]
 
@@ -136,7 +181,14 @@ for {set bit 0} {$bit < 4} {incr bit} {
 # ----------------------------------------------------------------------
 
 # No advance and no count during a guard
-connect_loads $dwell_last_loads [gate dwell_last_open and2b_1 A_N $guard_active B $dwell_last]
+if {$dwell_last_gate eq "flop"} {
+  connect_loads $dwell_last_loads [gate dwell_last_open and2b_1 A_N $guard_active B $dwell_last]
+} elseif {$dwell_last_gate eq "buffer"} {
+  set loads [logic_loads $dwell_last_buffered]
+  connect_loads $loads [gate dwell_last_open and2b_1 A_N $guard_active B $dwell_last_buffered]
+} else {
+  error "dwell_last_gate is $dwell_last_gate, not flop or buffer"
+}
 
 # No step at a guarded switch, nor in a guard period before the last
 set loads [logic_loads $entry_ready_n]
@@ -150,7 +202,11 @@ connect_loads $loads [gate dwell_enable and2b_1 A_N $hold B $runs]
 
 # No underflow in a guard
 set loads [logic_loads $underflow_term]
-connect_loads $loads [gate underflow_open and2b_1 A_N $guard_next B $underflow_term]
+if {$underflow_inverted} {
+  connect_loads $loads [gate underflow_open or2_1 A $underflow_term B $guard_next]
+} else {
+  connect_loads $loads [gate underflow_open and2b_1 A_N $guard_next B $underflow_term]
+}
 
 # ----------------------------------------------------------------------
 # Lane clocks

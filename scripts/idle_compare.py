@@ -27,20 +27,23 @@ def idle_cells(work):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Idle standard-cell power not above another level's")
+    parser = argparse.ArgumentParser(description="Idle standard-cell power against another level's")
     parser.add_argument("--level", required=True, help="work folder of this level's idle-power run")
-    parser.add_argument("--not-above", required=True, help="work folder of the other level's run")
+    other_level = parser.add_mutually_exclusive_group(required=True)
+    other_level.add_argument("--not-above", help="work folder of the other level's run, which bounds this one")
+    other_level.add_argument("--against", help="work folder of the other level's run, only reported beside")
     options = parser.parse_args()
     try:
         level, level_path = idle_cells(options.level)
-        other, other_path = idle_cells(options.not_above)
+        other, other_path = idle_cells(options.not_above or options.against)
     except ValueError as error:
         print(f"FAIL  {error}")
         print("idle compare FAIL")
         return 1
     print(f"idle cells     {level:.3f} mW  ({level_path})")
-    print(f"not above      {other:.3f} mW  ({other_path})")
-    if level > other:
+    print(f"{'not above' if options.not_above else 'against':<14} {other:.3f} mW  ({other_path})")
+    print(f"difference     {level - other:+.3f} mW")
+    if options.not_above and level > other:
         print(f"FAIL  idle standard-cell power is {level - other:.3f} mW above the other level's")
         print("idle compare FAIL")
         return 1

@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------
+# settings.tcl  Settings of the switching guard ECO
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Island gates
+# ----------------------------------------------------------------------
+
+# Spare islands whose gate the change opens, each with the root gate
+# whose enable it takes. The base revision's islands have no gates.
+set island_enables    {}
+
+# ----------------------------------------------------------------------
+# Guard logic
+# ----------------------------------------------------------------------
+
+# The guard holds dwell_last back at the flop's output (flop), or behind
+# the buffer that repair put on it (buffer), where the advance logic lies.
+set dwell_last_gate   flop
+
+# The hold term is taken from the running decision (running), or from runs
+# and the pending strobe (runs) where that decision's driver is too weak to
+# reach a spare.
+set hold_term         running
+
+# ----------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------
+
+# Spares that the mapping leaves out, because held wiring of other nets
+# covers a pin and the router finds no access point to it
+set shut_in_spares    {}
+
+# ----------------------------------------------------------------------
+# Revision
+# ----------------------------------------------------------------------
+
+# A revision's own file changes some of the values above.
+if {[info exists ::env(ECO_SETTINGS)] && $::env(ECO_SETTINGS) ne ""} {
+  source $::env(ECO_SETTINGS)
+}
