@@ -261,7 +261,8 @@ ci:
 	$(MAKE) --keep-going bench gate-enables eco-bench eco-gate-enables check-floorplan early equiv \
 	    grade-bench grade-gate-enables grade-lane-formal grade-check-floorplan grade-early grade-equiv \
 	    compact-check-floorplan compact-early compact-equiv \
-	    lp-bench lp-gate-enables lp-check-floorplan lp-early lp-equiv
+	    lp-bench lp-gate-enables lp-check-floorplan lp-early lp-equiv \
+	    lp-eco-bench lp-eco-gate-enables
 
 # ======================================================================
 # Own checks of the targets that sign-off does not measure
@@ -361,32 +362,35 @@ checks:
 	    $(REVISION_CHECKS)
 
 # The whole sign-off from a clean checkout: every level to GDS with its
-# views, the command on each and the own checks. The five sign-off runs
-# go side by side, four threads each, and the low-power revision's idle
+# views, the command on each and the own checks. The six sign-off runs
+# go side by side, three threads each, and the low-power revision's idle
 # power is then held to the base revision's of the same run.
 SIGNOFF_FLAGS   ?=
-SIGNOFF_THREADS ?= 4
+SIGNOFF_THREADS ?= 3
 
 signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(BUILD_DIR)/power.toml
 	$(MAKE) eco-final eco-gds $(ECO_DIR)/power.toml
 	$(MAKE) REVISION=$(GRADE) final build/$(GRADE)/power.toml
 	$(MAKE) REVISION=$(COMPACT) final build/$(COMPACT)/power.toml
 	$(MAKE) REVISION=$(LP) final build/$(LP)/power.toml
+	$(MAKE) REVISION=$(LP) eco-final eco-gds build/$(LP)_eco/power.toml
 	$(MAKE) views eco-views
 	$(MAKE) REVISION=$(GRADE) views
 	$(MAKE) REVISION=$(COMPACT) views
-	$(MAKE) REVISION=$(LP) views
+	$(MAKE) REVISION=$(LP) views eco-views
 	status=0; \
-	$(MAKE) -j 5 --keep-going def-digest grade-def-digest compact-def-digest base-pins base-signoff eco-signoff \
-	    grade-signoff compact-signoff lp-signoff || status=1; \
-	$(MAKE) lp-idle-compare || status=1; \
+	$(MAKE) -j 6 --keep-going def-digest grade-def-digest compact-def-digest lp-def-digest eco-def-digest base-pins \
+	    base-signoff eco-signoff grade-signoff compact-signoff lp-signoff lp-eco-signoff || status=1; \
+	$(MAKE) lp-idle-compare lp-eco-idle-compare || status=1; \
 	exit $$status
 
 # Each revision's routed DEF is that of its release, byte for byte: the
 # base revision's that of release 1.4, which added the spare cells, the
-# grade's that of release 1.3 and the compact derivative's that of release
-# 1.5. The DEFs are built above; a prerequisite here would have this job
-# check the stages' stamps while the own checks do.
+# grade's that of release 1.3, the compact derivative's that of release
+# 1.5 and the low-power revision's that of release 1.6. The guard
+# revision's final DEF is that of release 1.6 as well. The DEFs are built
+# above; a prerequisite here would have this job check the stages' stamps
+# while the own checks do.
 def-digest:
 	sha256sum --check signoff/$(REVISION).def.sha256
 
@@ -466,12 +470,13 @@ include eco/eco.mk
 # Guard revision: function, own checks and sign-off
 # ======================================================================
 
-ECO_CONFIG    := signoff/$(DESIGN)_eco.toml
-ECO_DESIGN    := eco/design.json
+ECO_CONFIG    := signoff/$(REVISION)_eco.toml
+ECO_DESIGN    ?= eco/design.json
 ECO_CHECK_DIR := $(ECO_DIR)/checks
 
 .PHONY: eco-bench eco-gate-enables eco-checks eco-signoff-run eco-scan-flush eco-four-state eco-idle-power \
-    eco-clock-tree-report eco-power-sources eco-grid eco-check-floorplan eco-wiring eco-gds-layers eco-guard-paths
+    eco-clock-tree-report eco-power-sources eco-grid eco-check-floorplan eco-wiring eco-gds-layers eco-guard-paths \
+    eco-island-gates eco-def-digest
 
 eco-bench: $(ECO_SRC)/patches.txt
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
@@ -502,20 +507,20 @@ eco-clock-tree-report: $(ECO_FINAL).def
 	    --ff-libs "$(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_TT_LIBS)" --ff-spef $(ECO_FINAL)_ff.spef \
 	    --work $(ECO_CHECK_DIR)/clock_tree
 
-# The grid is frozen, so the feed points are the base revision's.
+# The grid is frozen, so the feed points are those of the start revision.
 $(ECO_DIR)/power.toml: $(ECO_FINAL).def scripts/power_sources.py
-	python3 scripts/power_sources.py $(ECO_FINAL).def $@
+	python3 scripts/power_sources.py --name $(REVISION).power.toml $(ECO_FINAL).def $@
 
 eco-power-sources: $(ECO_DIR)/power.toml
-	cmp $< signoff/$(DESIGN).power.toml
+	cmp $< signoff/$(REVISION).power.toml
 
 # Every supply wire of the ECO layout is one of the base layout's.
 eco-grid: $(ECO_FINAL).def
 	python3 scripts/check_frozen_grid.py --start $(FINAL_DEF) --final $(ECO_FINAL).def
 
-# The spares are those of the base, the guard's ones among them.
+# The spares are those of the start revision, the guard's ones among them.
 eco-check-floorplan: $(ECO_FINAL).def
-	python3 scripts/check_floorplan.py $(ECO_FINAL).def --views $(BUILD_DIR)/views --spares doc/spec.rst
+	python3 scripts/check_floorplan.py $(ECO_FINAL).def $(FLOORPLAN_FLAGS) --views $(BUILD_DIR)/views
 
 # Every net outside the changed set, clock nets included, keeps the base
 # revision's wiring.
@@ -544,10 +549,23 @@ eco-guard-paths: $(ECO_FINAL).def
 	done
 	cat $(GUARD_PATHS)
 
+# Each island gate that the change opened takes the enable of the root
+# gate that its settings name.
+eco-island-gates: $(ECO_FINAL).def
+	@mkdir -p $(ECO_CHECK_DIR)
+	python3 scripts/check_island_gates.py --def $(ECO_FINAL).def --settings eco/settings.tcl \
+	    $(ECO_SETTINGS:%=--settings %) --report $(ECO_CHECK_DIR)/island_gates.rpt
+
+# The guard revision's final DEF is that of release 1.6. The DEF is
+# built by the sign-off job before this runs.
+eco-def-digest:
+	sha256sum --check signoff/$(REVISION)_eco.def.sha256
+
 # Every check runs, whatever fails first
 eco-checks:
 	$(MAKE) --keep-going eco-scan-flush eco-four-state eco-gate-enables eco-idle-power eco-clock-tree-report \
-	    eco-power-sources eco-grid eco-check-floorplan eco-wiring eco-gds-layers eco-guard-paths eco-equiv
+	    eco-power-sources eco-grid eco-check-floorplan eco-wiring eco-gds-layers eco-guard-paths eco-island-gates \
+	    eco-equiv
 
 eco-signoff-run:
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)

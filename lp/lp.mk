@@ -67,3 +67,22 @@ REVISION_CHECKS := pins-digest
 .PHONY: idle-compare
 idle-compare:
 	python3 scripts/idle_compare.py --level $(CHECK_DIR)/idle_power --not-above build/$(DESIGN)/checks/idle_power
+
+# ======================================================================
+# Guard revision of the low-power revision
+# ======================================================================
+
+# The guard's change is one patch on top of the low-power patch, with the
+# guard revision's model and bench. The gate-enable top takes one merged
+# patch, because the two revisions' patches rewrite the same parts of it.
+# The ECO starts from this revision's routed database (eco/eco.mk).
+ECO_PATCHES   := lp/rtl.patch lp_eco/rtl.patch eco/model.patch eco/bench.patch lp_eco/gate_enable.patch
+ECO_SETTINGS  := lp_eco/settings.tcl
+ECO_DESIGN    := lp_eco/design.json
+
+# Idle standard-cell power of the guard revision beside this revision's,
+# once both revisions' own checks have run. Its bound is the idle-power
+# script's share of full load.
+.PHONY: eco-idle-compare
+eco-idle-compare:
+	python3 scripts/idle_compare.py --level $(ECO_CHECK_DIR)/idle_power --against $(CHECK_DIR)/idle_power
