@@ -476,7 +476,7 @@ ECO_CHECK_DIR := $(ECO_DIR)/checks
 
 .PHONY: eco-bench eco-gate-enables eco-checks eco-signoff-run eco-scan-flush eco-four-state eco-idle-power \
     eco-clock-tree-report eco-power-sources eco-grid eco-check-floorplan eco-wiring eco-gds-layers eco-guard-paths \
-    eco-island-gates eco-def-digest
+    eco-island-gates eco-def-digest eco-picture
 
 eco-bench: $(ECO_SRC)/patches.txt
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
@@ -560,6 +560,16 @@ eco-island-gates: $(ECO_FINAL).def
 # built by the sign-off job before this runs.
 eco-def-digest:
 	sha256sum --check signoff/$(REVISION)_eco.def.sha256
+
+# The changed nets with the spares and island gates, over the whole die and
+# around the spares. Highlights need the GUI, which runs offscreen.
+eco-picture: $(ECO_FINAL).def
+	env QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ECO_DIR) LAYOUT_DEF=$(ECO_FINAL).def CHANGED_NETS=$(ECO_CHANGED) \
+	    GUARD_CELLS=$(ECO_REPORTS)/eco_guard_cells.txt LAYOUT_PNG=$(ECO_REPORTS)/eco_nets.png \
+	    DETAIL_PNG=$(ECO_REPORTS)/eco_nets_detail.png \
+	    openroad -gui -exit -no_init scripts/eco_picture.tcl > $(ECO_REPORTS)/eco_picture.log 2>&1
+	test -s $(ECO_REPORTS)/eco_nets.png
+	test -s $(ECO_REPORTS)/eco_nets_detail.png
 
 # Every check runs, whatever fails first
 eco-checks:

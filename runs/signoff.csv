@@ -207,3 +207,47 @@ sifnos_bhp_lp,setup_slack_ns,0.945721
 sifnos_bhp_lp,synth_cells,17719
 sifnos_bhp_lp,timed_endpoints,9377
 sifnos_bhp_lp,wire_length_um,1.61511e+06
+sifnos_bhp_lp_eco,bench_cycles,4607
+sifnos_bhp_lp_eco,bench_full_end_ns,33906.2
+sifnos_bhp_lp_eco,bench_full_start_ns,13906.2
+sifnos_bhp_lp_eco,bench_guard_hold_periods,15
+sifnos_bhp_lp_eco,bench_guard_periods,1552
+sifnos_bhp_lp_eco,bench_idle_end_ns,57183.2
+sifnos_bhp_lp_eco,bench_idle_start_ns,36183.2
+sifnos_bhp_lp_eco,bench_latency_cycles,19
+sifnos_bhp_lp_eco,bench_met_ahb_reset_completing_ack0,0
+sifnos_bhp_lp_eco,bench_met_ahb_reset_completing_ack1,0
+sifnos_bhp_lp_eco,bench_met_ahb_reset_idle_ack0,0
+sifnos_bhp_lp_eco,bench_met_ahb_reset_idle_ack1,0
+sifnos_bhp_lp_eco,bench_met_ahb_reset_requesting_ack0,0
+sifnos_bhp_lp_eco,bench_met_ahb_reset_requesting_ack1,0
+sifnos_bhp_lp_eco,bench_met_ahb_reset_waiting_ack0,0
+sifnos_bhp_lp_eco,bench_met_ahb_reset_waiting_ack1,0
+sifnos_bhp_lp_eco,bench_met_coef_read_at_flip,0
+sifnos_bhp_lp_eco,bench_met_counter_clear,0
+sifnos_bhp_lp_eco,bench_met_enable_at_decision,0
+sifnos_bhp_lp_eco,bench_met_irq_set_clear,0
+sifnos_bhp_lp_eco,bench_met_swap_at_switch,0
+sifnos_bhp_lp_eco,bench_met_sym_reset_completing_ack0,0
+sifnos_bhp_lp_eco,bench_met_sym_reset_completing_ack1,0
+sifnos_bhp_lp_eco,bench_met_sym_reset_idle_ack0,0
+sifnos_bhp_lp_eco,bench_met_sym_reset_idle_ack1,0
+sifnos_bhp_lp_eco,bench_met_sym_reset_requesting_ack0,0
+sifnos_bhp_lp_eco,bench_met_sym_reset_requesting_ack1,0
+sifnos_bhp_lp_eco,bench_met_sym_reset_waiting_ack0,0
+sifnos_bhp_lp_eco,bench_met_sym_reset_waiting_ack1,0
+sifnos_bhp_lp_eco,bench_vector_cycles,8
+sifnos_bhp_lp_eco,cell_area_um2,207528
+sifnos_bhp_lp_eco,cell_power_mw,13.4423
+sifnos_bhp_lp_eco,core_area_um2,4.60708e+06
+sifnos_bhp_lp_eco,die_area_um2,4.69888e+06
+sifnos_bhp_lp_eco,excepted_endpoints,2780
+sifnos_bhp_lp_eco,exceptions,28
+sifnos_bhp_lp_eco,hold_slack_ns,0.087771
+sifnos_bhp_lp_eco,max_delays_ns,12.5
+sifnos_bhp_lp_eco,period_ns,12.5
+sifnos_bhp_lp_eco,power_mw,79.0471
+sifnos_bhp_lp_eco,setup_slack_ns,0.679035
+sifnos_bhp_lp_eco,synth_cells,17574
+sifnos_bhp_lp_eco,timed_endpoints,9395
+sifnos_bhp_lp_eco,wire_length_um,1.61978e+06
