@@ -156,14 +156,31 @@ $(ECO_EQUIV_NETLIST): $(ECO_FINAL).odb $(EXPORT_SCRIPT)
 	@mkdir -p $(@D)
 	$(call run_export,$(ECO_FINAL).odb,$@)
 
+# The proof cannot relate flops behind an opened island gate to the RTL's
+# flops behind the root gate whose enable it takes (no relation between the
+# registers, exit 2). So it takes a copy of the netlist in which those flops
+# hang on the root gate's clock, once the island-gate check has shown each
+# opened island gate to be a copy of its root gate: the same enable net, and
+# its clock and scan enable from the same ports through buffers alone.
+# Without opened islands the copy equals the netlist.
+ECO_EQUIV_PROVED  := $(ECO_EQUIV_DIR)/$(DESIGN)_final_root_clocks.v
+
+$(ECO_EQUIV_PROVED): $(ECO_EQUIV_NETLIST) $(ECO_FINAL).def scripts/island_clocks.py scripts/check_island_gates.py \
+    eco/settings.tcl $(ECO_SETTINGS)
+	python3 scripts/check_island_gates.py --def $(ECO_FINAL).def --settings eco/settings.tcl \
+	    $(ECO_SETTINGS:%=--settings %) --report $(ECO_EQUIV_DIR)/island_gates.rpt > /dev/null \
+	    || { tail -n 5 $(ECO_EQUIV_DIR)/island_gates.rpt; exit 1; }
+	python3 scripts/island_clocks.py --netlist $(ECO_EQUIV_NETLIST) --settings eco/settings.tcl \
+	    $(ECO_SETTINGS:%=--settings %) --out $@
+
 $(ECO_EQUIV_DIR)/equivalent.log: EQUIV_DIR     := $(ECO_EQUIV_DIR)
-$(ECO_EQUIV_DIR)/equivalent.log: EQUIV_NETLIST := $(ECO_EQUIV_NETLIST)
+$(ECO_EQUIV_DIR)/equivalent.log: EQUIV_NETLIST := $(ECO_EQUIV_PROVED)
 $(ECO_EQUIV_DIR)/equivalent.log: SYNTH_DIR     := $(ECO_SYNTH_DIR)
 $(ECO_EQUIV_DIR)/equivalent.log: RTL           := $(ECO_RTL)
 $(ECO_EQUIV_DIR)/equivalent.log: override THREADS := $(ECO_THREADS)
 
-$(ECO_EQUIV_DIR)/inputs.sha256: $(ECO_EQUIV_NETLIST) $(ECO_NETLIST) FORCE
-	$(call stamp,$(ECO_EQUIV_NETLIST) $(ECO_NETLIST) $(ECO_RTL) $(SRAM_LIBS) $(EQUIV_JOB))
+$(ECO_EQUIV_DIR)/inputs.sha256: $(ECO_EQUIV_PROVED) $(ECO_NETLIST) FORCE
+	$(call stamp,$(ECO_EQUIV_PROVED) $(ECO_NETLIST) $(ECO_RTL) $(SRAM_LIBS) $(EQUIV_JOB))
 
 $(ECO_EQUIV_DIR)/equivalent.log: $(ECO_EQUIV_DIR)/inputs.sha256
 	$(run_equivalence)

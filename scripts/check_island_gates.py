@@ -8,6 +8,8 @@ import re
 import sys
 
 GATE_NAME = re.compile(r"^island_gate_([a-z0-9]+)$")
+BUFFER = re.compile(r"__(clk)?buf_\d+$")
+OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO"}
 CHECK = "ISLAND GATES"
 
 
@@ -78,6 +80,21 @@ def read_def(path):
     return {name.replace("\\", ""): master for name, master in masters.items()}, pins
 
 
+def source(net, masters, nets, pins):
+    """The port or non-buffer cell that drives a net, through buffers"""
+    for _ in range(64):
+        drivers = [(inst, pin) for inst, pin in nets.get(net, []) if inst == "PIN" or pin in OUTPUTS]
+        if len(drivers) != 1:
+            return f"{len(drivers)} drivers on {net}"
+        inst, pin = drivers[0]
+        if inst == "PIN":
+            return f"port {pin}"
+        if not BUFFER.search(masters.get(inst, "")):
+            return f"{inst}/{pin}"
+        net = pins.get((inst, "A"))
+    return f"more than 64 buffers ahead of {net}"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Island gate enables against the ECO settings")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the ECO")
@@ -134,6 +151,21 @@ def main():
             faults.append(f"{island}: island_gate_{island}/GATE is on {found}, not on {wanted}, the enable of {cell}")
         result = "ok" if wanted is not None and found == wanted else "FAIL"
         lines.append(f"{island:<12} {root_gate:<20} {wanted or '-':<30} {found or '-':<30} {result}")
+    # An opened island gate is a copy of its root gate: the same enable, and
+    # the clock and scan enable from the same ports through buffers alone.
+    lines.append("")
+    lines.append(f"{'island':<12} {'pin':<4} {'island gate from':<24} {'root gate from':<24} result")
+    for island, root_gate in sorted(enables.items()):
+        for pin in ("CLK", "SCE"):
+            ends = []
+            for cell in (f"island_gate_{island}", f"{root_gate}.u_cell"):
+                net = pins.get((cell, pin))
+                ends.append(source(net, masters, nets, pins) if net else f"{cell}/{pin} unconnected")
+            same = ends[0] == ends[1] and ends[0].startswith("port ")
+            if not same:
+                faults.append(f"{island}: {pin} of island_gate_{island} comes from {ends[0]}, "
+                              f"of {root_gate}.u_cell from {ends[1]}")
+            lines.append(f"{island:<12} {pin:<4} {ends[0]:<24} {ends[1]:<24} {'ok' if same else 'FAIL'}")
     for island in sorted(set(opened) - set(enables)):
         faults.append(f"island_gate_{island} is opened on {opened[island]}, but the settings name no enable for it")
 
