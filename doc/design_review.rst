@@ -771,3 +771,83 @@ first layout. Its findings are L-1 to L-5.
      - No change. A PINS section that differs in any way fails the check,
        which is the intent.
      - ``make signoff``'s PINS digest of the low-power revision (r29)
+
+Guard revision of the low-power revision
+========================================
+
+The plan for the guard revision of the low-power revision (specification,
+section 21) was reviewed against the requirements, the plan, release 1.6's
+layout and power figures, and the guard and low-power patches of the RTL
+and of the gate-enable top, before the ECO was written. Its findings are
+LG-1 to LG-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 33 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - LG-1
+     - The plan opened an island for good by moving its gate's enable to the
+       tie cell's high output. The guard takes flops of the regs and
+       scheduler islands, which hold 12 and 14 of the 54 spare sym_clk
+       flops, so both branches and all their flops would run in every
+       cycle: about 0.16 mW, which gives at least 13.59 mW against the goal
+       of 13.5 mW.
+     - medium
+     - Each island's enable moves to the enable net of an existing root gate
+       that covers its flops' changes. The tie serves only flops that change
+       in every cycle. The specification (section 20.5) and the integration
+       notes (section 12) are corrected. The tie was measured on the same
+       layout: 13.61 mW against 13.44 mW.
+     - sign-off power check of the level on the guard's workload run, by
+       kind and instance group (r31)
+   * - LG-2
+     - The low-power gate-enable top expects the lane enables from the lit
+       masks alone and a switch whenever the dwell runs out. With
+       TABLE_LAST = 3, length-1 entries and GUARD = 1, the first guard
+       period gives lane enables 0xFF where 0 is expected, and the model
+       holds where the top expects a switch ("dwell read select 0 in phase
+       0, expected 1"). The low-power and guard patches of the top also
+       rewrite the same parts and cannot be applied in turn.
+     - medium
+     - One merged gate-enable patch for this level: the lane rule takes the
+       guard period, and the switch term without a strobe waits for the last
+       guard period.
+     - gate-enable check, whose guard runs count GUARD = 15, several GUARD
+       values, length-1 switches at GUARD = 1, swaps and CTRL.EN falling in
+       a guard, and fail without either guard term (r31)
+   * - LG-3
+     - The plan let the islands that make the fewest gate moves take all nine
+       guard flops, so all could sit in the scheduler island on the decision
+       enable. A host write of CTRL = 0x0101 served in phase 3 then finds
+       the island gate closed, GUARD stays 0 while the RTL holds 1, CTRL
+       reads back 0x0001 and the next switch starts no guard.
+     - medium
+     - One island for each enable: GUARD from the regs island on the
+       register gate's enable, the count and flag from the scheduler island
+       on the decision gate's enable.
+     - equivalence of the ECO netlist with the patched RTL; the guard
+       revision's host and guard runs on the final netlist (r31)
+   * - LG-4
+     - The plan asked for an assertion that no flop of an opened island
+       changes while its gate is closed. The island gates exist only in the
+       layout, and the gate-enable check simulates the RTL, so such an
+       assertion could only check the RTL's gate.
+     - low
+     - The ECO's own island-gate check lists each opened island gate with
+       its GATE net and fails unless that net is the enable of the root gate
+       that the settings name.
+     - island-gate check, seen to fail with the two enables swapped (r31)
+   * - LG-5
+     - New settings in the guard ECO scripts rerun the base's guard ECO, and
+       its frozen and held-wiring checks compare it only with the base's
+       layout, so another choice of spares would still pass unnoticed.
+     - low
+     - The base guard revision's final DEF of release 1.6 gets a digest
+       checked in ``make signoff``, as does the low-power revision's routed
+       DEF, from which this level starts.
+     - ``make signoff``'s DEF digests (r32)

@@ -12,7 +12,8 @@ Sifnos-BHP precoder: integration notes
 ``sifnos_bhp`` is delivered in two revisions at 80 MHz and a speed grade at
 100 MHz, with the same outline, pins, supplies and port budgets, in a
 compact derivative at 80 MHz with a smaller outline, and in a low-power
-revision at 80 MHz with the base's outline and pins. They are listed below.
+revision at 80 MHz with the base's outline and pins, which has a guard
+revision of its own. They are listed below.
 
 =========  =============================  ========================================
 Revision   Build folder and views         Difference
@@ -26,6 +27,9 @@ Compact    ``build/sifnos_bhp_compact``   the base function in a die of 3.796 mm
                                           (section 11)
 Low-power  ``build/sifnos_bhp_lp``        the base function with 16 % less
                                           standard-cell power (section 12)
+Low-power  ``build/sifnos_bhp_lp_eco``    the guard function on the low-power
+guard                                     revision's layout, changed in metal
+                                          alone (section 13)
 =========  =============================  ========================================
 
 The guard revision is the base revision changed by one functional ECO on its
@@ -474,14 +478,96 @@ hclk       0.93 ns       1.43 ns       0.36 ns       0.55 ns
 =========  ============  ============  ============  ============
 
 The sym_clk spare flops of each island stand behind a gate of their own,
-closed but in shift. A metal-only change that uses one, such as the guard
-revision of section 10 built on this revision, must also move that island
-gate's enable from its hold flop to the high output of the tie cell beside
-it (specification, section 20.5). The chains hold 213, 248, 220, 214, 210,
-218 and 204 flops on sym_clk and 109 on hclk, with the island gates' hold
-flops in them, so the revision's test program differs from the base's.
+closed but in shift. A metal-only change that uses one must also move that
+island gate's enable from its hold flop to the enable net of the root gate
+whose term covers every change of the flops taken from the island, as the
+guard revision of section 13 does. The tie cell's high output beside the
+gate serves only for flops that change in every cycle, because it runs the
+island's branch in every cycle (specification, sections 20.5 and 21.4). The
+chains hold 213, 248, 220, 214, 210, 218 and 204 flops on sym_clk and 109
+on hclk, with the island gates' hold flops in them, so the revision's test
+program differs from the base's.
 
-13 Not checked
+13 Guard revision of the low-power revision
+===========================================
+
+The guard revision of the low-power revision, ``sifnos_bhp_lp_eco``, is to
+the low-power revision what the guard revision is to the base: the guard
+function of section 1, taken as a change of the low-power revision's
+interconnect alone once the payload operator has approved the beam-switching
+time (specification, section 21). It is built with ``make lp-eco-final`` and
+``make lp-eco-views`` from the low-power revision's routed database, whose
+DEF digest ``make signoff`` checks. Every cell, the SRAMs, the clock tree,
+the grid and its feed points, the pins, the outline and the chains are the
+low-power revision's, and every net that the guard does not change keeps
+its wiring. Its power against the low-power revision's at tt on each
+revision's workload run (sign-off power check, runs r30 and r31) is listed
+below. SRAM power rests on the typical view and is an estimate.
+
+==========================  ==============  ==============
+Power                       Low-power       Low-power
+                                            guard
+==========================  ==============  ==============
+Standard cells              13.42 mW        13.44 mW
+Clock                       2.32 mW         2.33 mW
+Sequential                  3.06 mW         3.06 mW
+Combinational               8.05 mW         8.05 mW
+SRAMs, estimate             65.60 mW        65.60 mW
+Idle, standard cells        1.82 mW         1.84 mW
+==========================  ==============  ==============
+
+The guard takes nine spare sym_clk flops from two islands whose gates were
+closed, and opens each gate on the enable net of a root gate, as listed
+below. The hold flops stay in their chains, unread.
+
+=====================  ================  =================================
+Island gate            Flops taken       GATE moved to the enable of
+=====================  ================  =================================
+island_gate_regs       GUARD[3:0]        u_register_gate (the synchronized
+                                         register write)
+island_gate_scheduler  guard_active,     u_decision_gate (``decision``)
+                       guard_count[3:0]
+=====================  ================  =================================
+
+The spares that the guard uses are listed below by island. The other six
+islands keep all their spares. The ECO's mapping report
+(``reports/eco_mapping.rpt`` of the build folder) names each spare.
+
+==========  =====================================================  ====  ====
+Island      Spares used                                            Used  Left
+==========  =====================================================  ====  ====
+scheduler   5 a22o_1, 1 and2_1, 3 and2b_1, 3 buf_8, 2 inv_1,       33    58
+            5 mux2_1, 1 o31a_1, 4 or2_1, 1 or3_1, 3 xnor2_1,
+            5 sym_clk flops
+regs        4 a21o_1, 5 buf_8, 4 mux2_1, 1 nor2_1, 2 or4_1,        20    49
+            4 sym_clk flops
+root        8 or2_1                                                8     38
+==========  =====================================================  ====  ====
+
+The masks that change are listed below, from an XOR of the two GDS files by
+layer. No layer up to li1 changes, so the low-power revision's front-end
+masks serve both.
+
+=======================  =================================================
+Layers                   XOR area, um2
+=======================  =================================================
+mcon                     6.8
+met1, via                271.3, 14.0
+met2, via2               756.8, 16.5
+met3, via3               820.1, 2.0
+met4                     169.3: nets that the guard changes, some routed
+                         anew without met4 and two new ones with it
+via4, met5, li1 and      none
+below
+=======================  =================================================
+
+Setup at ss is +0.68 ns and hold at ff +0.09 ns (sign-off). The worst path
+through the guard's cells runs from u_coef2's read data through a read-back
+gate into the response register. The insertion delays are the low-power
+revision's (section 12). The hand-off views were checked as the others'
+were (``make lp-check-eco-views``).
+
+14 Not checked
 ==============
 
 The items below were not checked by the block, and are left to the chip or

@@ -1986,9 +1986,13 @@ on the enable itself would stop the clock for timing, and the spare flops'
 scan paths would be left unconstrained. The hclk spare flops of the host
 island stay on hclk.
 
-A metal-only change that uses a sym_clk spare flop moves its island gate's
-GATE pin from the hold flop's output to the tie cell's high output, in the
-same masks as the change itself.
+A metal-only change that uses sym_clk spare flops moves the GATE pin of each
+island gate that it opens from the hold flop's output to the enable net of
+the root gate whose term covers every change of the flops that it takes,
+one island for each enable, in the same masks as the change itself. The
+RTL of the change puts those flops behind that same ``bhp_clock_gate``. The
+tie cell's high output is taken only for flops that change in every cycle,
+because it runs the island's whole branch in every cycle (section 21.4).
 
 20.6 Results
 ------------
@@ -2045,3 +2049,229 @@ The chains hold 213, 248, 220, 214, 210, 218 and 204 flops on sym_clk and
 109 on hclk, with the spare flops and the island gates' hold flops. The pins
 equal the base's digest, and the feed points of the assumed chip grid are
 the base's 385 on VDD and 395 on VSS.
+
+21 Guard revision of the low-power revision
+===========================================
+
+21.1 Targets
+------------
+
+The low-power revision is the part that a rack of hot-standby modulators
+takes, so it is delivered in both revisions, as the base is. The sixth
+level, ``sifnos_bhp_lp_eco``, is the guard revision of section 16 built as a
+metal-only change on the low-power revision's routed database of release
+1.6, as section 18.5 builds it on the base. Its function is the guard
+revision's, cycle for cycle, with its patched model and testbench, all its
+runs at 12.5 ns and the base's random seeds 2 and 3 as extra runs. Its
+limits are the low-power revision's, so the goal on standard-cell power
+holds for it too. The targets that differ from the low-power revision's are
+listed below.
+
+==============================  =====================  =====================
+Item                            Low-power revision     Its guard revision
+==============================  =====================  =====================
+Function                        the base revision's    the guard revision's
+                                                       (section 16)
+Standard-cell power, workload   at most 13.5 mW        at most 13.5 mW, on
+                                                       the guard's workload
+                                                       run
+Cells added, moved, removed     \-                     0, 0, 0
+Masks                           \-                     no change up to li1
+Clock tree, placement, pins,    \-                     the low-power
+outline                                                revision's
+Wiring of unchanged nets        \-                     the low-power
+                                                       revision's, net by net
+Routed DEF                      release 1.6 digest     own, from the start
+                                                       database of that
+                                                       digest
+==============================  =====================  =====================
+
+21.2 RTL
+--------
+
+The RTL is the frozen RTL with the low-power patch and then the guard's
+change as one patch on top of it (``lp_eco/rtl.patch``). The change is the
+guard revision's, and it meets the low-power gates of section 20.3 as
+follows.
+
+* GUARD is a host-written field of CTRL, so it sits in the register file's
+  block behind ``u_register_gate`` with CTRL.EN and TABLE_LAST. Its
+  register write is covered by that gate's assertion.
+* ``guard_count`` and ``guard_active`` load only in the decision cycle, so
+  they sit behind ``u_decision_gate``, whose enable is ``decision``.
+* The coefficient gate opens on the FIFO gate's decision term, the step
+  window and host access. A guard only holds back steps, so the decision
+  term without the guard is a superset and stays safe.
+* The u_dwell and entry gates follow ``switched``, which takes the guard.
+* The lane gates keep ``guard_active`` in their enables, so the lanes run
+  through every guard period, as in section 16.4.
+
+In this level the guard's registers are therefore not on the free-running
+tree of section 16.3, but behind the gates whose enables cover their
+changes.
+
+21.3 Gate-enable check
+----------------------
+
+The low-power and guard patches of the gate-enable top rewrite the same
+parts of it, so this level has one merged patch (``lp_eco/gate_enable.patch``).
+It keeps every check of both: the low-power gates and SRAM clock pins of
+section 20.3, and the guard's lane, FIFO and output gate rules of section
+16.7. Two rules take the guard. The expected lane enables include every
+guard period, and a dwell that has run out switches entries only at the
+decision edge after the last guard period, which sets the expected dwell
+read select and the dwell and entry gates. A guard run fails unless its
+situations were met. The counts of the guard runs are listed below.
+
+===========================================  ===========  ==================
+Situation                                    test=guard   test=guard_random,
+                                                          seed 4
+===========================================  ===========  ==================
+Guard cycles                                 12,400       1,832
+GUARD values used                            4            7
+Guards of 15 periods run to their end        66           2
+Length-1 switches at GUARD = 1               43           1
+Superframe swaps in a guard                  10           0
+Guards ended by CTRL.EN falling              11           6
+===========================================  ===========  ==================
+
+Two of the length-1 switches at GUARD = 1 run at TABLE_LAST = 3, the case
+that fails without the guard term in the lane rule (lanes 0xFF where 0 is
+expected) and in the switch term ("dwell read select 0 in phase 0,
+expected 1"). Each of the two terms was removed once in a scratch copy, and
+both guard runs then failed.
+
+21.4 Island gates
+-----------------
+
+The guard's nine registers take spare sym_clk flops, which sit behind the
+island gates of section 20.5. Each island that the change takes flops from
+has its gate's GATE pin moved by metal from its hold flop to the enable net
+of the root gate that covers the flops' changes, one island for each
+enable, as listed below. The hold flops stay in their chains with their
+outputs unread.
+
+==========  ==========================  ==================  ===============
+Island      Registers                   Root gate           Enable net
+==========  ==========================  ==================  ===============
+regs        GUARD[3:0]                  u_register_gate     the synchronized
+                                                            register write
+scheduler   guard_active,               u_decision_gate     ``decision``
+            guard_count[3:0]
+==========  ==========================  ==================  ===============
+
+GUARD changes only on a register write, in any phase, so the scheduler
+island, which opens once in eight cycles, would lose a write served in
+another phase. The guard count and flag load only in the decision cycle.
+
+The tie cell's high output would also clock the flops, but it runs each
+island's whole branch in every cycle. Measured on the same layout with both
+islands so tied (run record r31), standard-cell power was 13.61 mW against
+13.44 mW: the 58 spare flops took 0.107 mW against 0.015 mW and the two
+branches 0.076 mW against 0.003 mW, which misses the goal.
+
+The island gates exist only in the layout, so no RTL simulation sees them.
+The own island-gate check reads the final DEF, lists every island gate with
+its GATE net and that net's driver, and fails unless each island that the
+settings name is opened on the enable net of its root gate, no other island
+is opened, and the opened gate's clock and scan enable come from the same
+ports as the root gate's through buffers alone. It fails on the settings
+with the two enables swapped (``tests/cases/island_enables_swapped.tcl``).
+The equivalence of the netlist with its RTL and the gate-level runs of the
+testbench cover the rest.
+
+The equivalence tool cannot relate flops behind an opened island gate to the
+RTL's flops behind the root gate whose enable it takes: on the final netlist
+it ends without an answer (no relation between the registers, exit 2), also
+with the reset named and with its allowances for copied clock gates and for
+clock gates read as enables, while the same netlist with the nine guard
+flops clocked from the root gates' outputs is proved equal in 42 s. The
+equivalence job therefore runs the island-gate check first, and then proves
+a copy of the final netlist in which every flop of each opened island's
+clock tree hangs on its root gate's clock (``scripts/island_clocks.py``).
+An opened island gate with another enable, clock or scan enable than its
+root gate stops the job before the proof. Sign-off's own checks compare the
+unchanged final netlist with the synthesized netlist and with the RTL.
+
+21.5 Mapping
+------------
+
+The ECO scripts of section 18.5 take the start database and the choices
+below as settings, each with the base guard revision's value as its
+default, so the base guard revision rebuilds to its release 1.6 DEF. The
+low-power layout's synthesis built three of the guard's taps in another
+form, which the queries find: the current-entry choice is an AND without
+an inverter (a spare inverter makes the switch), the underflow event comes
+inverted from an OR (its guard term is an OR), and the running decision
+comes from a NAND.
+
+================  ==========  ============================================
+Setting           Base        Low-power revision and reason
+================  ==========  ============================================
+start database    the base's  the low-power revision's routed database
+                  routed one
+island_enables    none        regs on u_register_gate, scheduler on
+                              u_decision_gate (section 21.4)
+dwell_last_gate   flop        buffer: the dwell counter lies 400 um from
+                              the scheduler's spares, and gated at the flop
+                              its output slewed 1.03 ns at ss
+hold_term         running     runs: the running decision comes from a
+                              nand4_1 of 5 fF, which a spare 55 um away
+                              took to 12 fF and 0.78 ns of slew at ss. In a
+                              guard the advance is blocked, so runs is the
+                              superframe switch or the running decision,
+                              and the hold is runs, guard_active and no
+                              pending strobe.
+shut_in_spares    none        spare_scheduler_and2b_1_3, whose output the
+                              router could not reach under the held wiring
+================  ==========  ============================================
+
+A net of the start layout that the guard's spares read and whose estimated
+slew then exceeds 0.6 ns keeps its old loads, and the spares read it through
+the free spare buffer nearest to its driver. One net took such a buffer, the
+CTRL write strobe from an and2_1 into the four GUARD multiplexers. The
+spares that the change uses are listed below by island and master, 52 gates
+and nine flops in all, with eight buf_8 for slew. No delay cell or diode was
+needed.
+
+==========  =====================================================  =====
+Island      Spares                                                 Count
+==========  =====================================================  =====
+regs        4 a21o_1, 5 buf_8, 4 mux2_1, 1 nor2_1, 2 or4_1,        20
+            4 sym_clk flops
+scheduler   5 a22o_1, 1 and2_1, 3 and2b_1, 3 buf_8, 2 inv_1,       33
+            5 mux2_1, 1 o31a_1, 4 or2_1, 1 or3_1, 3 xnor2_1,
+            5 sym_clk flops
+root        8 or2_1                                                8
+==========  =====================================================  =====
+
+21.6 Results
+------------
+
+The level's figures against the low-power revision's of release 1.6 are
+listed below (run records r30 and r31). Power and drop rest on the SRAMs'
+typical view and are estimates.
+
+================================  ==================  ==================
+Figure                            Low-power (r30)     Its guard (r31)
+================================  ==================  ==================
+Standard-cell power, workload     13.42 mW            13.44 mW
+Clock, sequential, combinational  2.32, 3.06, 8.05    2.33, 3.06, 8.05
+Guard's spares (61 cells)         \-                  0.009 mW
+Idle against full load            1.82 of 30.00 mW    1.84 of 30.02 mW
+                                  (6.06 %)            (6.12 %)
+Setup at ss, sign-off             +0.946 ns           +0.679 ns
+Hold at ff, sign-off              +0.088 ns           +0.088 ns
+Static drop, block share 1.8 %    1.17 %              1.17 %
+Cells added, moved, removed       \-                  0, 0, 0
+Nets changed                      \-                  124 (107 routed
+                                                      anew, 17 extended)
+Masks changed                     \-                  mcon, met1, via,
+                                                      met2, via2, met3,
+                                                      via3, met4
+================================  ==================  ==================
+
+The worst setup path of the level runs from u_coef2's read data through a
+guard read-back gate into the response register (+0.681 ns at ss), and
+the worst hold path through a guard register is +0.255 ns at ff. The clock
+tree, the chains and the feed points are the low-power revision's.

@@ -15,7 +15,7 @@ and give hold at ss. The routed and sign-off rows use extracted parasitics and g
 hold at ff_n40C_1v95. The DRC column counts router markers on the routed row
 and the DRC deck's markers on sign-off rows. The idle-power rows
 give their ratio in the record (r07 19.99%, r08 9.80%, r12 10.22%, r21
-7.67%, r24 10.02% base and 8.04% grade, r25 10.90% base and 10.93% guard, r27 10.84% compact, r29 6.06% low-power).
+7.67%, r24 10.02% base and 8.04% grade, r25 10.90% base and 10.93% guard, r27 10.84% compact, r29 6.06% low-power, r31 6.12% low-power guard).
 Grade rows are timed at 10 ns. The low-power rows (LP) give the standard-cell
 power in their record.
 Area is standard-cell area with taps, SRAMs excluded.
@@ -82,6 +82,7 @@ r30    fad6ddc    release ECO       +1.142    0        +0.073    \-        0    
 r30    fad6ddc    release grade     +0.961    0        +0.112    \-        0      312,123    `r29-low-power-revision.rst`_
 r30    fad6ddc    release compact   +1.599    0        +0.081    \-        0      233,421    `r29-low-power-revision.rst`_
 r30    fad6ddc    release LP        +0.946    0        +0.088    \-        0      207,528    `r29-low-power-revision.rst`_
+r31    a41f2d9    LP guard s-off    +0.679    0        +0.088    \-        0      207,528    `r31-low-power-guard-eco.rst`_
 =====  =========  ================  ========  =======  ========  ========  =====  =========  ======================================
 
 .. _r01-first-synthesis.rst: r01-first-synthesis.rst
@@ -97,3 +98,4 @@ r30    fad6ddc    release LP        +0.946    0        +0.088    \-        0    
 .. _r25-spare-cells.rst: r25-spare-cells.rst
 .. _r27-compact-derivative.rst: r27-compact-derivative.rst
 .. _r29-low-power-revision.rst: r29-low-power-revision.rst
+.. _r31-low-power-guard-eco.rst: r31-low-power-guard-eco.rst
