@@ -2182,7 +2182,7 @@ testbench cover the rest.
 
 The equivalence tool cannot relate flops behind an opened island gate to the
 RTL's flops behind the root gate whose enable it takes: on the final netlist
-it ends without an answer (no relation between the registers, exit 2), also
+it finds no relation between the registers and ends without an answer, also
 with the reset named and with its allowances for copied clock gates and for
 clock gates read as enables, while the same netlist with the nine guard
 flops clocked from the root gates' outputs is proved equal in 42 s. The

@@ -156,9 +156,9 @@ $(ECO_EQUIV_NETLIST): $(ECO_FINAL).odb $(EXPORT_SCRIPT)
 	@mkdir -p $(@D)
 	$(call run_export,$(ECO_FINAL).odb,$@)
 
-# The proof cannot relate flops behind an opened island gate to the RTL's
-# flops behind the root gate whose enable it takes (no relation between the
-# registers, exit 2). So it takes a copy of the netlist in which those flops
+# The proof finds no relation between flops behind an opened island gate
+# and the RTL's flops behind the root gate whose enable it takes, and ends
+# without an answer. So it takes a copy of the netlist in which those flops
 # hang on the root gate's clock, once the island-gate check has shown each
 # opened island gate to be a copy of its root gate: the same enable net, and
 # its clock and scan enable from the same ports through buffers alone.

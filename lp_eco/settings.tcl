@@ -31,5 +31,5 @@ set hold_term         runs
 # ----------------------------------------------------------------------
 
 # The router found no access point to these spares' pins under the held
-# wiring of the low-power layout (DRT-0073).
+# wiring of the low-power layout.
 set shut_in_spares    {spare_scheduler_and2b_1_3}

@@ -18,16 +18,11 @@ digest of that release, and the base guard revision rebuilt to its release
 First edit
 ----------
 
-The guard edits of the base guard revision stopped on the low-power
-netlist, because its synthesis built three of the guard's taps another way.
-
-.. code-block:: text
-
-   Error: eco.tcl, 296 no net on _19134_/B1
-   Error: eco.tcl, 296 the current entry choice is not an inverted switch
-   Error: eco.tcl, 296 expected one underflow NOR, found 0
-
-The FIFO gate's ready term is an or3 whose output meets the decision in an
+The guard edits of the base guard revision stopped three times on the
+low-power netlist, because its synthesis built three of the guard's taps
+another way (the lines are in ``tools/log_excerpts.rst``, section 5). The
+queries expected a ready term with the decision on its B1 pin, a
+current-entry choice from an inverter and an underflow NOR. The FIFO gate's ready term is an or3 whose output meets the decision in an
 a211o and an a21oi, the current-entry choice an and2_4 of two terms without
 an inverter, and the underflow event an OR of the selected ready term with
 an o21ai that reads runs, so the inverted event. The queries now find either
@@ -35,13 +30,8 @@ form. A spare inverter makes the switch from the choice, and the underflow
 takes its guard term through an OR. With those the edit mapped 51 gates and
 nine flops, opened the regs and scheduler islands on ``net27988`` (the
 register gate's enable, behind its slew buffer) and ``_01009_`` (the
-decision), and the route stopped on one spare:
-
-.. code-block:: text
-
-   [ERROR DRT-0073] No access point for spare_scheduler_and2b_1_3/X (sky130_fd_sc_hd__and2b_1).
-
-The held wiring of the low-power layout covers that spare's output, so the
+decision), and the route stopped on one spare, whose output pin the router
+could not reach. The held wiring of the low-power layout covers that spare's output, so the
 setting ``shut_in_spares`` leaves it out. The next layout had no cell added,
 moved or removed, held all 23,777 other nets identical, and gave
 13.443 mW of standard cells, setup +0.681 ns at ss and hold +0.088 ns at
@@ -121,30 +111,22 @@ Equivalence
 
 The project's equivalence job, on the final netlist against the patched
 RTL with the stages of its synthesis as hints, ended after about eight
-minutes without an answer:
-
-.. code-block:: text
-
-   diagnosis: registers without partner (clock gates): candidate island_gate_fifo, candidate island_gate_host, candidate island_gate_lanes01, candidate island_gate_lanes23 and 5 more
-   diagnosis: not decided (no-proof): u_fifo1.u_sram.csb1 (160 gates over 32 inputs and registers)
-   diagnosis: 32 points rest on registers without partner and were not compared in full
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, which may be hresetn=0, sym_rst_n=0: ...
-
-Each variant of the job below was run once on the same netlist, in a
+minutes without an answer. It found no partner for the island gates, left
+the read select of u_fifo1 undecided, and found no relation between the
+registers (``tools/log_excerpts.rst``, section 5). Each variant of the job below was run once on the same netlist, in a
 scratch folder.
 
 ==============================================  ===========================
 Job                                             Verdict
 ==============================================  ===========================
-as released                                     no answer (exit 2)
-clock gates read as enables                     no answer (exit 2)
-copied clock gates allowed                      no answer (exit 2)
+as released                                     no answer
+clock gates read as enables                     no answer
+copied clock gates allowed                      no answer
 both allowances                                 stopped at 7 minutes
 reset named, held 4 cycles                      no answer, budget used
-                                                (exit 2)
-low-power synthesis stages added as hints       no answer (exit 2)
+low-power synthesis stages added as hints       no answer
 low-power revision's own final netlist          equivalent, 14 s
-the guard's final netlist with the hold term    no answer (exit 2)
+the guard's final netlist with the hold term    no answer
 from the running decision (slew aside)
 the guard's final netlist with the nine guard   equivalent, 42 s
 flops on the root gates' clocks
