@@ -363,10 +363,12 @@ checks:
 
 # The whole sign-off from a clean checkout: every level to GDS with its
 # views, the command on each and the own checks. The six sign-off runs
-# go side by side, three threads each, and the low-power revision's idle
-# power is then held to the base revision's of the same run.
+# go three at a time, four threads each: six side by side took the 47 GB of
+# the machine, and the kernel stopped two routing checks. The low-power
+# revision's idle power is then held to the base revision's of the same
+# run.
 SIGNOFF_FLAGS   ?=
-SIGNOFF_THREADS ?= 3
+SIGNOFF_THREADS ?= 4
 
 signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(BUILD_DIR)/power.toml
 	$(MAKE) eco-final eco-gds $(ECO_DIR)/power.toml
@@ -379,7 +381,7 @@ signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(BUILD_DIR)/power.toml
 	$(MAKE) REVISION=$(COMPACT) views
 	$(MAKE) REVISION=$(LP) views eco-views
 	status=0; \
-	$(MAKE) -j 6 --keep-going def-digest grade-def-digest compact-def-digest lp-def-digest eco-def-digest base-pins \
+	$(MAKE) -j 3 --keep-going def-digest grade-def-digest compact-def-digest lp-def-digest eco-def-digest base-pins \
 	    base-signoff eco-signoff grade-signoff compact-signoff lp-signoff lp-eco-signoff || status=1; \
 	$(MAKE) lp-idle-compare lp-eco-idle-compare || status=1; \
 	exit $$status
