@@ -108,12 +108,14 @@ all: place
 
 # A stamp holds the digest of a stage's inputs and its settings, and is
 # rewritten only when that digest changes. Stages depend on stamps, so
-# they are redone on a change of content, never of date.
+# they are redone on a change of content, never of date. Own checks and
+# views may judge one stamp from two make calls at once, so each call
+# writes a new digest to a file of its own.
 # $(call stamp,FILES,SETTINGS)
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(2)'; echo '$(TOOL_VERSIONS)'; } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.$$$$.new; { sha256sum $(1); echo '$(2)'; echo '$(TOOL_VERSIONS)'; } | sha256sum > $$new; \
+    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # ======================================================================
