@@ -209,6 +209,44 @@ read path whose figure rests on the typical view. The held-wiring check
 found all 23,777 held nets identical, clock nets included, and the GDS XOR
 no change up to li1 (li1 has 48 more shapes, all inside existing li1).
 
+Release 1.7 (run r32)
+---------------------
+
+``make release`` ran from a clean checkout of commit a4fae12 with an empty
+HOME and took 55 minutes 53 seconds, the six sign-off runs three at a time
+at four threads each. It gave SIGNOFF PASS under the release bars for all
+six levels, and every own check passed. The level's final DEF equals that
+of r31 byte for byte, and its figures are those above; its mutants run
+caught 29 of 30 and 20 of 20. The DEF digests of the base (release 1.4),
+the grade (1.3), the compact derivative (1.5), the low-power revision and
+the base guard revision (1.6) and the base's PINS digest, for the base and
+the low-power revision, all held. The idle comparisons read:
+
+.. code-block:: text
+
+   idle cells     1.819 mW  (build/sifnos_bhp_lp/checks/idle_power/idle/result.txt)
+   not above      3.714 mW  (build/sifnos_bhp/checks/idle_power/idle/result.txt)
+   difference     -1.894 mW
+   idle compare PASS
+   idle cells     1.838 mW  (build/sifnos_bhp_lp_eco/checks/idle_power/idle/result.txt)
+   against        1.819 mW  (build/sifnos_bhp_lp/checks/idle_power/idle/result.txt)
+   difference     +0.018 mW
+   idle compare PASS
+
+Two earlier attempts did not count. The first ran the six sign-off runs
+side by side, and the kernel stopped two routing checks when the 47 GB ran
+out. The second, three at a time, passed every sign-off run, but two make
+calls judged the final stage's stamp of this level at once and one lost its
+temporary file, so the level's own checks after it were not made. Each
+stamp now writes its own temporary file.
+
+The sign-off mutants run of this level left one survivor in the full set,
+``phase == 3'd0`` stuck at 1 in ``next_loading``, which loads the entry
+copies from the held read data in more phases and changes nothing at the
+ports. The gate-enable check, run on that mutant in a scratch copy, failed
+in all twelve runs ("entry gate enable 1 in phase 2, expected 0"), but the
+sign-off mutants run does not use it.
+
 Not measured
 ------------
 

@@ -83,6 +83,12 @@ r30    fad6ddc    release grade     +0.961    0        +0.112    \-        0    
 r30    fad6ddc    release compact   +1.599    0        +0.081    \-        0      233,421    `r29-low-power-revision.rst`_
 r30    fad6ddc    release LP        +0.946    0        +0.088    \-        0      207,528    `r29-low-power-revision.rst`_
 r31    a41f2d9    LP guard s-off    +0.679    0        +0.088    \-        0      207,528    `r31-low-power-guard-eco.rst`_
+r32    a4fae12    release base      +1.449    0        +0.074    \-        0      224,568    `r31-low-power-guard-eco.rst`_
+r32    a4fae12    release ECO       +1.142    0        +0.073    \-        0      224,568    `r31-low-power-guard-eco.rst`_
+r32    a4fae12    release grade     +0.961    0        +0.112    \-        0      312,123    `r31-low-power-guard-eco.rst`_
+r32    a4fae12    release compact   +1.599    0        +0.081    \-        0      233,421    `r31-low-power-guard-eco.rst`_
+r32    a4fae12    release LP        +0.946    0        +0.088    \-        0      207,528    `r31-low-power-guard-eco.rst`_
+r32    a4fae12    release LP guard  +0.679    0        +0.088    \-        0      207,528    `r31-low-power-guard-eco.rst`_
 =====  =========  ================  ========  =======  ========  ========  =====  =========  ======================================
 
 .. _r01-first-synthesis.rst: r01-first-synthesis.rst
