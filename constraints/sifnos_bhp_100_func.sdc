@@ -107,9 +107,11 @@ set_false_path -hold -from [get_clocks sym_clk] -to $handshake_stages
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks sym_clk] -to $irq_stage
 set_false_path -hold -from [get_clocks sym_clk] -to $irq_stage
 
-# Response data and error are loaded at the edge that raises the
-# acknowledge and are read two hclk edges after it reaches its first
-# stage, so 10.0 ns on their wires leaves more than a period of margin.
+# Response data and error are loaded no later than the edge that raises
+# the acknowledge and have no reset, so they stay still until it falls,
+# through a sym_clk reset too. They are read two hclk edges after the
+# acknowledge reaches its first stage, so 10.0 ns on their wires leaves
+# more than a period of margin.
 set_max_delay 10.0 -ignore_clock_latency -from $response_registers -to [get_clocks hclk]
 set_false_path -hold -from $response_registers -to [get_clocks hclk]
 

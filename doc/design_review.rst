@@ -41,7 +41,8 @@ listed below. Bench runs are named as in the specification, section 14.2.
      - Four-phase level handshake. The request rises only with the
        synchronized acknowledge low, the sym_clk side serves nothing after
        its reset until it sees the request low, and its synchronized reset
-       state turns accesses into ERROR. Hold registers have no reset.
+       state turns accesses into ERROR. Hold and response registers have
+       no reset.
        Completed by R2-2.
      - sym_reset, ahb_reset (mid-access, odd and even access counts)
    * - DR-3

@@ -90,7 +90,8 @@ coefficient banks) are kept. During the reset and in cycle 0:
 
 * ``sym_ready``, ``vec_strobe``, ``vec_lit`` and ``vec_data`` are 0;
 * every AHB access completes with ERROR, including one already waiting
-  (section 5.4).
+  (section 5.4), except one whose acknowledge was already crossing when the
+  reset began (section 5.3).
 
 3.2 hclk domain
 ---------------
@@ -258,9 +259,11 @@ first edge S at which its synchronized request is 1 while it is idle:
 
 The acknowledge stays high until the synchronized request is seen low, and
 falls at that edge. The response registers (read data and error flag) change
-only when the acknowledge rises. From a ``sym_clk`` reset on, the error flag
-reads 1, so an acknowledge that is already crossing when the reset begins
-completes its transfer with ERROR.
+only when the acknowledge rises, and keep their values through a ``sym_clk``
+reset. An acknowledge that is already crossing when the reset begins
+therefore completes its transfer with the response that the access was
+served with, unless the synchronized reset state ends it with ERROR first
+(section 5.2).
 
 The synchronizer of the request into ``sym_clk`` resets to 1, so a request
 that is still high after a short ``sym_clk`` reset is never taken for a new

@@ -151,10 +151,13 @@ falls out of step when one side alone is reset and a request is then
 replayed. The front end raises its request only while the synchronized
 acknowledge is 0, and loads the address, direction and write-data hold
 registers at the edge at which it raises it. The hold registers have no reset,
-so a request that has crossed always carries whole values. After its own reset
-the sym_clk side serves nothing until it has seen the request low, and it
-reports its reset state to hclk through a synchronizer. While that state is
-1, the front end completes all transfers with ERROR.
+so a request that has crossed always carries whole values. The response
+registers (read data and error flag) have no reset either, so an acknowledge
+that is crossing when the sym_clk side is reset still completes with whole
+values. After its own reset the sym_clk side serves nothing until it has seen
+the request low, and it reports its reset state to hclk through a
+synchronizer. While that state is 1, the front end completes all transfers
+with ERROR.
 
 After ``hresetn`` rises, the front end raises no request before the 16th hclk
 edge. An acknowledge that answers a request from before the reset has fallen
@@ -814,12 +817,13 @@ A ``running`` flag without reset survives  The flag is cleared at the first
 the mutant runs                            decision edge after a reset. A read
                                            served before that edge is one that
                                            the reset interrupted, which ends
-                                           with ERROR, and a new access is
-                                           served only after it at an ``hclk``
-                                           of 20 ns or longer. The gate-enable
-                                           check catches it, because it
-                                           compares STATUS.RUNNING during the
-                                           reset.
+                                           with ERROR or with the response
+                                           served before the reset, and a new
+                                           access is served only after it at
+                                           an ``hclk`` of 20 ns or longer. The
+                                           gate-enable check catches it,
+                                           because it compares STATUS.RUNNING
+                                           during the reset.
 The grade's ``stepping`` stuck at 1        It only issues coefficient reads
 survives the mutant runs                   that no lane takes and a column 0
                                            flag for gated lanes. The

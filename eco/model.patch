@@ -27,7 +27,7 @@
      swap_pending   <= 1'b0;
      bank           <= 1'b0;
      running        <= 1'b0;
-@@ -272,6 +276,7 @@
+@@ -271,6 +275,7 @@
      logic [7:0]  consumed;
      logic        event_underflow, event_drop, event_superframe, event_swap, event_table_end;
      logic        next_running, next_table_end, next_bank;
@@ -35,7 +35,7 @@
      logic [7:0]  next_lit;
      logic [3:0]  next_pattern;
      logic        all_present, step;
-@@ -332,6 +337,7 @@
+@@ -331,6 +336,7 @@
        next_bank      = bank;
        next_lit       = entry_lit;
        next_pattern   = entry_pattern;
@@ -43,7 +43,7 @@
        if (is_decision) begin
          strobe_pending <= sf_strobe;
          if (strobe_pending) begin
-@@ -349,21 +355,31 @@
+@@ -348,21 +354,31 @@
              next_pattern   = entry[19:16];
              index         <= '0;
              dwell_left    <= entry[15:0] - 16'd1;
@@ -76,7 +76,7 @@
              end else begin
                next_running    = 1'b0;
                next_table_end  = 1'b1;
-@@ -385,8 +401,8 @@
+@@ -384,8 +400,8 @@
          for (int k = 0; k < 8; k++)
            if (next_lit[k] && occ[k] == 8'd0)
              all_present = 1'b0;
@@ -87,7 +87,7 @@
  
          result_mask   = '0;
          result_vector = '0;
-@@ -501,6 +517,7 @@
+@@ -500,6 +516,7 @@
                      ADDR_CTRL: begin
                        host_ctrl_write = 1'b1;
                        ctrl_en <= host_wdata[0];

@@ -18,7 +18,7 @@ diff -ruN a/rtl/bhp_regs.sv b/rtl/bhp_regs.sv
        REGISTER_STATUS:          register_read_data[15:0] = {index, 4'h0, table_end, swap_pending, bank, running};
        REGISTER_TABLE_LAST:      register_read_data[7:0] = table_last;
        REGISTER_IRQ_STATUS:      register_read_data[4:0] = irq_status;
-@@ -213,6 +214,7 @@
+@@ -211,6 +212,7 @@
    always_ff @(posedge clock or negedge reset_n) begin
      if (!reset_n) begin
        enable <= 1'b0;
@@ -26,7 +26,7 @@ diff -ruN a/rtl/bhp_regs.sv b/rtl/bhp_regs.sv
        table_last <= '0;
        irq_status <= '0;
        irq_enable <= '0;
-@@ -222,6 +224,7 @@
+@@ -220,6 +222,7 @@
      end else begin
        if (register_write && register_offset == REGISTER_CTRL) begin
          enable <= hold_write_data[0];

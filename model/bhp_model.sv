@@ -246,14 +246,13 @@ module bhp_model (
     serve_state    <= SERVE_IDLE;
     unready        <= 1'b1;
     ack            <= 1'b0;
-    response_data  <= '0;
 
     // The request synchronizer resets to 1, so that a request still high
-    // after a short reset is not served. The response reads ERROR, so that
-    // an acknowledge taken during the reset completes with ERROR.
+    // after a short reset is not served. The response registers keep their
+    // values, because the host side may still be taking an acknowledge from
+    // before the reset.
     request_stage1 <= 1'b1;
     request_stage2 <= 1'b1;
-    response_error <= 1'b1;
     for (int k = 0; k < 8; k++) begin
       write_pointer[k] <= '0;
       read_pointer[k]  <= '0;

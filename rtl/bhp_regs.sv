@@ -188,12 +188,10 @@ module bhp_regs (
     end
   end
 
-  // The host side can still take an acknowledge from before a reset while
-  // the reset is on, so the error flag resets to 1 to end that access in ERROR
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      response_error <= 1'b1;
-    end else if (serve) begin
+  // Error flag. Like the data it has no reset, because the host side can
+  // still be taking an acknowledge from before a reset.
+  always_ff @(posedge clock) begin
+    if (serve) begin
       response_error <= access_error;
     end
   end

@@ -139,7 +139,7 @@ reason = "four-phase request and acknowledge, the sym_clk reset state and the in
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb.hold_*", "u_regs.response_*"]
-reason = "held still while the request (into sym_clk) or the acknowledge (into hclk) is high, and read only behind that synchronized level"
+reason = "no reset, so held still while the request (into sym_clk) or the acknowledge (into hclk) is high, through a reset of either domain too, and read only behind that synchronized level"
 
 # ----------------------------------------------------------------------
 # Scan and structure
