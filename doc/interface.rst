@@ -19,6 +19,7 @@ banks of coefficients are loaded by a host over AHB-Lite.
 This document gives everything that is visible at the ports and in the
 registers. A testbench and a reference model can be written from it alone.
 Cycle numbers refer to rising edges of ``sym_clk`` unless ``hclk`` is named.
+A signal is 1 at an edge when that edge samples it as 1.
 
 2 Ports
 =======
@@ -117,6 +118,7 @@ A symbol is taken at a rising edge T where ``sym_valid`` and ``sym_ready``
 are both 1. It is held in a link register during the next cycle and written to
 its slot's FIFO at edge T+1. A symbol whose slot field is 8 to 15 is taken
 and dropped at T+1: DROP_COUNT increments and IRQ_STATUS.DROP is set.
+``sym_valid`` may fall without a transfer.
 
 Each slot has a FIFO of 128 symbols. Its occupancy ``occ[k]`` counts a symbol
 from edge T+1 and stops counting it at the step decision that consumes it
@@ -129,6 +131,11 @@ the domain is out of reset and every slot has ``occ[k] + pend[k] <= 125``,
 using the values before the edge, and with 0 otherwise. It never depends on
 ``sym_data``. The margin of three covers the symbol in the link register, the
 one taken at that edge and the one that may be taken at the next.
+
+``sym_ready`` is common to all slots, so a full FIFO stops the link for every
+slot. The source must not offer a slot more than 125 symbols ahead of the
+steps that consume it. A FIFO that no coming step drains stops the link until
+a ``sym_clk`` reset.
 
 4.2 Vector period
 -----------------
@@ -173,7 +180,10 @@ before D). A step consumes one symbol from each lit slot (``occ[k]`` drops by 1
 at D). When the scheduler runs, M is not zero and some lit slot is empty, the
 period is blank, nothing is consumed, UNDERFLOW_COUNT increments and
 IRQ_STATUS.UNDERFLOW is set. The dwell count advances in every period, blank
-or not, so dwell switches stay on the symbol timeline.
+or not, so dwell switches stay on the symbol timeline. A late symbol is not
+dropped, so after an underflow the lit slots that held a symbol run one
+period behind the dwell timeline. The source keeps the timeline by offering
+every symbol before the decision edge of its period.
 
 4.4 Vector arithmetic
 ---------------------
@@ -195,7 +205,8 @@ the edge that raises ``vec_strobe``, and hold until the next such edge.
 
 The step decided at edge D leaves at edge D+10: ``vec_lit = M`` and beam b of
 ``vec_data`` is ``y[b]`` for b in M and 0 otherwise. A blank period gives
-``vec_lit = 0`` and ``vec_data = 0`` at its D+10.
+``vec_lit = 0`` and ``vec_data = 0`` at its D+10. The vectors that leave at
+the edges that begin cycles 2 and 10 are blank.
 
 4.6 Throughput and latency
 --------------------------
@@ -205,7 +216,9 @@ every period, 8 cycles a vector. The latency of a vector runs from the edge T
 at which the last of its symbols is taken to the edge at which ``vec_strobe``
 rises with it. The earliest decision that can use a symbol taken at T is at
 T+2, so the latency is 12 cycles when T+2 is a decision edge and 19 at worst.
-The limit is 19 cycles.
+The limit is 19 cycles. The latency holds for a vector whose symbols find
+their FIFOs empty and whose step starts at the first decision that can use
+them.
 
 5 Host interface
 ================
@@ -222,7 +235,8 @@ ones included, and stalls with ``hreadyout`` low until that side has served
 it. An ERROR from that side starts in the cycle after the edge that takes the
 acknowledge. An ERROR takes two cycles, the first with ``hreadyout = 0, hresp = 1`` and
 the second with ``hreadyout = 1, hresp = 1``. ``hrdata`` is 0 except in the
-last cycle of a read that completes with OKAY.
+last cycle of a read that completes with OKAY. Outside its own data phases
+the slave drives ``hreadyout = 1`` and ``hresp = 0``.
 
 5.2 Front end states
 --------------------
@@ -255,31 +269,32 @@ first edge S at which its synchronized request is 1 while it is idle:
   S sees the old value;
 * a register read returns the value before S;
 * an SRAM write or read is issued at S, a read's data is taken at S+1;
-* the acknowledge rises at S+1 for an SRAM read and at S otherwise.
+* the acknowledge rises at S+1 for an SRAM read that is served without
+  ERROR, and at S otherwise.
 
-The acknowledge stays high until the synchronized request is seen low, and
-falls at that edge. The response registers (read data and error flag) change
-only when the acknowledge rises, and keep their values through a ``sym_clk``
-reset. An acknowledge that is already crossing when the reset begins
-therefore completes its transfer with the response that the access was
-served with, unless the synchronized reset state ends it with ERROR first
-(section 5.2).
+The acknowledge stays high until the first edge that samples the synchronized
+request as 0, and falls at that edge. The response registers (read data and
+error flag) change only when the acknowledge rises, and keep their values
+through a ``sym_clk`` reset. An acknowledge that is already crossing when the
+reset begins therefore completes its transfer with the response that the
+access was served with, unless the synchronized reset state ends it with
+ERROR first (section 5.2).
 
 The synchronizer of the request into ``sym_clk`` resets to 1, so a request
 that is still high after a short ``sym_clk`` reset is never taken for a new
 one. The synchronizers of the acknowledge, the reset state and the interrupt
 into ``hclk`` reset to 0. ``irq`` is the output of its synchronizer, whose
-input is a ``sym_clk`` register that holds the OR of IRQ_STATUS AND
-IRQ_ENABLE. The address, direction and write data registers that cross
+input is a ``sym_clk`` register loaded at every edge with the OR of
+IRQ_STATUS AND IRQ_ENABLE as they stand after that edge. The address, direction and write data registers that cross
 have no reset, and are read only while the request is high.
 
 5.4 Resets and the crossing
 ---------------------------
 
 After its own reset the ``sym_clk`` side is not ready: it serves nothing and
-reports its reset state as 1 until it sees the synchronized request low.
-While the front end sees that state, it completes every transfer with ERROR
-and raises no request. A request from before a ``sym_clk`` reset is therefore
+reports its reset state as 1 until the first edge that samples the
+synchronized request as 0. While the front end sees that state, it completes
+every transfer with ERROR and raises no request. A request from before a ``sym_clk`` reset is therefore
 never served after it, and the first transfer after the reset is served once
 the state has cleared.
 
@@ -306,11 +321,11 @@ Range             Contents           Access
 The registers are listed below. Reserved bits read 0 and ignore writes.
 Addresses not listed inside 0x0000 - 0x003F give ERROR.
 
-=======  ===============  ======  =====  ===================================================
+=======  ===============  ======  =====  ====================================================================
 Offset   Name             Bits    Reset  Function
-=======  ===============  ======  =====  ===================================================
+=======  ===============  ======  =====  ====================================================================
 0x000    CTRL             [0]     0      EN: scheduler enable
-\        \                [1]     0      SWAP: write 1 to request a bank swap, reads pending
+\        \                [1]     0      SWAP: write 1 to request a bank swap, 0 has no effect, reads pending
 \        \                [11:8]  0      reserved, GUARD in the guard revision (section 8.1)
 0x004    STATUS           [0]     0      RUNNING
 \        \                [1]     0      BANK: active coefficient bank
@@ -323,7 +338,7 @@ Offset   Name             Bits    Reset  Function
 0x014    UNDERFLOW_COUNT  [15:0]  0      blank periods for want of symbols
 0x018    DROP_COUNT       [15:0]  0      symbols with slot 8 to 15
 0x020    FIFO_LEVEL0..7   [7:0]   0      ``occ[k]`` at 0x020 + 4k, read only
-=======  ===============  ======  =====  ===================================================
+=======  ===============  ======  =====  ====================================================================
 
 IRQ_STATUS bits: [0] UNDERFLOW, [1] DROP, [2] SUPERFRAME, [3] SWAP,
 [4] TABLE_END. ``irq`` is the synchronized OR of IRQ_STATUS AND IRQ_ENABLE.
@@ -361,6 +376,8 @@ FIFO write and step read of one FIFO word       cannot occur: ``sym_ready`` is h
 Strobe and dwell end in one period              entry 0 is taken
 Reset of either domain in mid-access            see sections 3 and 5.4
 ==============================================  ======================================
+
+A pending swap ends only at the next superframe switch or a ``sym_clk`` reset.
 
 7 Memories and word formats
 ===========================
@@ -416,13 +433,13 @@ periods, the guard. In a guard period no step starts and the lit flags are
 cleared, while every lane stays clocked. The length is set in CTRL, whose
 bits in the guard revision are listed below.
 
-=======  ====  ======  =====  ===================================================
+=======  ====  ======  =====  ====================================================================
 Offset   Name  Bits    Reset  Function
-=======  ====  ======  =====  ===================================================
+=======  ====  ======  =====  ====================================================================
 0x000    CTRL  [0]     0      EN: scheduler enable
-\        \     [1]     0      SWAP: write 1 to request a bank swap, reads pending
+\        \     [1]     0      SWAP: write 1 to request a bank swap, 0 has no effect, reads pending
 \        \     [11:8]  0      GUARD: guard periods at each dwell switch, 0 to 15
-=======  ====  ======  =====  ===================================================
+=======  ====  ======  =====  ====================================================================
 
 In the guard revision CTRL[11:8] reads back the GUARD value last written. In
 the base revision these bits are reserved and read 0 whatever is written.

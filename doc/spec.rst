@@ -38,8 +38,9 @@ A period in which no step starts is blank. It leaves ``vec_lit = 0`` and
 mask is zero, when a lit slot is empty (an underflow, which is counted), and
 after the walk has passed TABLE_LAST until the next superframe strobe. The
 dwell count advances in blank periods too, so dwell switches stay on the
-symbol timeline. The block interface, section 4.3, gives the rules in order of
-priority.
+symbol timeline. A late symbol is not dropped, so the symbols stay on it only
+while the source offers each one before the decision edge of its period. The
+block interface, section 4.3, gives the rules in order of priority.
 
 1.3 Structure
 -------------
@@ -362,9 +363,10 @@ edge that sees the symbol is T+2. When T+2 is a decision edge, the latency is
 2 + 10 = 12 cycles. When T+1 is a decision edge, the symbol misses it and the
 next decision edge is T+9, so the latency is 9 + 10 = 19 cycles. Symbols taken
 at the other six phases fall between, so the latency is 12 to 19 cycles. The
-limit is 19 cycles, which leaves no cycle to spare. A timing fix on this chain
-must not add a register stage, and the multiply-accumulate stays in one
-cycle. The bench reports the worst case as ``latency_cycles``.
+limit is 19 cycles, which leaves no cycle to spare. It holds for a vector
+whose symbols find their FIFOs empty (block interface, section 4.6). A timing
+fix on this chain must not add a register stage, and the multiply-accumulate
+stays in one cycle. The bench reports the worst case as ``latency_cycles``.
 
 7.3 Budgets on the chain
 ------------------------
