@@ -35,7 +35,7 @@ endef
 # $(call run_layout,SCRIPT,STAGE_IN,STAGE_OUT)
 define run_layout
 rm -f $(3).odb $(3).def
-env NETLIST=$(NETLIST) SDC=$(FUNC_SDC) SCAN_EN_FREE=1 BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) \
+env NETLIST=$(NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) SCAN_EN_FREE=1 BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) \
     STAGE_IN=$(2) STAGE_OUT=$(3) \
     $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(3).log $(1) > /dev/null \
     || { tail -n 20 $(3).log; exit 1; }
