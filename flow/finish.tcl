@@ -82,7 +82,7 @@ foreach corner $corners library [list $cell_lib $fast_cell_lib] {
   define_scene shift_$corner -mode shift -liberty $libraries
   read_spef -corner shift_$corner $::env(STAGE_OUT)_$corner.spef
 }
-read_sdc [file join [file dirname $::env(SDC)] ${design}_shift.sdc]
+read_sdc $::env(SHIFT_SDC)
 
 set scenes [concat $corners [lmap corner $corners { format shift_%s $corner }]]
 report_corner_timing $report_dir/final_timing.rpt $scenes
