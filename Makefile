@@ -80,8 +80,9 @@ REVISION_SETTINGS :=
 # The base revision adds spare cells between placement and the clock tree.
 SPARE_STAGE := yes
 
-# A design whose pins the pin stage copies; empty places them anew
-PIN_SOURCE  :=
+# The DEF whose pins the pin stage copies, so that each revision keeps
+# the pins that it was handed off with. Empty places them anew.
+PIN_SOURCE  := pins/$(REVISION).def
 
 ifeq ($(REVISION),$(GRADE))
 include grade/grade.mk
@@ -93,7 +94,7 @@ else ifneq ($(REVISION),$(DESIGN))
 $(error REVISION is $(DESIGN), $(GRADE), $(COMPACT) or $(LP))
 endif
 
-export REVISION_SETTINGS
+export REVISION_SETTINGS PIN_SOURCE
 FLOORPLAN_FLAGS := --settings flow/settings.tcl $(REVISION_SETTINGS:%=--settings %) \
     --limits signoff/$(REVISION).limits.toml $(if $(filter yes,$(SPARE_STAGE)),--spares doc/spec.rst)
 

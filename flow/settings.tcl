@@ -88,7 +88,7 @@ set host_pin_width    {}
 
 # DEF of a design whose signal pins the pin stage copies by name; empty
 # places them by interface as above.
-set pin_source        {}
+set pin_source        $::env(PIN_SOURCE)
 
 # ----------------------------------------------------------------------
 # Power grid

@@ -6,7 +6,6 @@
 # bands, grid, clock root and spare stage. The pins are copied from the
 # base revision's placed design.
 set core_size         {2447.66 1882.24}
-set pin_source        $::env(PIN_SOURCE)
 
 # ----------------------------------------------------------------------
 # Placement

@@ -13,7 +13,7 @@ RTL_READY     := $(GRADE_SRC)/patches.txt
 DESIGN_JSON   := grade/design.json
 REVISION_SETTINGS := flow/$(GRADE).tcl
 
-# The grade keeps the layout of release 1.3, which has no spare cells.
+# The grade has no spare cells.
 SPARE_STAGE   :=
 
 $(BUILD_DIR)/src.sha256: FORCE

@@ -26,7 +26,6 @@ SPARE_STAGE   := yes
 # The pin stage copies the pins of the base revision's placed design.
 BASE_PINS_DEF := build/$(DESIGN)/spares.def
 PIN_SOURCE    := $(BASE_PINS_DEF)
-export PIN_SOURCE
 
 $(BUILD_DIR)/src.sha256: FORCE
 	$(call stamp,$(sort $(wildcard rtl/* tb/gate_enable_tb.sv)) $(LP_PATCHES))
