@@ -211,6 +211,28 @@ proc intersection {first second} {
   return $common
 }
 
+# Registers in the fan-in of a net, by RTL name, up to a number of gates
+proc cone_registers {net depth} {
+  set registers {}
+  set nets [list $net]
+  for {set level 0} {$level <= $depth && [llength $nets] > 0} {incr level} {
+    set next {}
+    foreach current $nets {
+      set inst [driver $current]
+      if {$inst eq "NULL"} { continue }
+      if {[[$inst getMaster] findMTerm Q] ne "NULL"} {
+        set name [string map {\\ ""} [$inst getName]]
+        set cut [string first "\$" $name]
+        lappend registers [expr {$cut > 0 ? [string range $name 0 [expr {$cut - 1}]] : $name}]
+        continue
+      }
+      lappend next {*}[input_nets $inst]
+    }
+    set nets [lsort -unique $next]
+  }
+  return [lsort -unique $registers]
+}
+
 proc only {what items} {
   if {[llength $items] != 1} { error "expected one $what, found [llength $items]" }
   return [lindex $items 0]
@@ -225,8 +247,8 @@ proc is_buffer {inst} {
 }
 
 # Loads of runs that lead only to the dwell registers' enable pins, through
-# the buffers that repair put in
-proc dwell_enable_loads {net} {
+# the buffers that repair put in, and the number of pins that they reach
+proc dwell_enable_reach {net} {
   set loads {}
   set total 0
   foreach iterm [logic_loads $net] {
@@ -236,6 +258,11 @@ proc dwell_enable_loads {net} {
       incr total $reached
     }
   }
+  return [list $loads $total]
+}
+
+proc dwell_enable_loads {net} {
+  lassign [dwell_enable_reach $net] loads total
   if {$total != 17} { error "runs reaches $total dwell enable pins, not 17" }
   return $loads
 }

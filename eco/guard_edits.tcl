@@ -35,7 +35,6 @@ if {[lsearch -exact [input_nets $entry_select] $ready_next] < 0} {
 }
 set entry_ready_n [output_net $entry_select]
 set current_ready_n [output_net $current_select]
-set selected_ready [output_net [only "selected ready" [common_loads [list $entry_ready_n $current_ready_n]]]]
 
 # The current entry is selected unless the decision switches entries.
 # Where synthesis built that choice without an inverter from the switch,
@@ -51,47 +50,60 @@ if {[is_inverter $switch_driver]} {
 # Running decision without a pending strobe, which meets dwell_last in the
 # advance gate
 set dwell_last_loads [logic_loads $dwell_last]
-set dwell_last_buffer [only "dwell_last buffer" $dwell_last_loads]
-set dwell_last_buffered [output_net [$dwell_last_buffer getInst]]
-set running_terms {}
-foreach iterm [logic_loads $running] {
-  lappend running_terms [output_net [$iterm getInst]]
+if {$dwell_last_gate eq "buffer" || $hold_term eq "running"} {
+  set dwell_last_buffer [only "dwell_last buffer" $dwell_last_loads]
+  set dwell_last_buffered [output_net [$dwell_last_buffer getInst]]
 }
-set advance_inputs {}
-foreach iterm [logic_loads $dwell_last_buffered] {
-  lappend advance_inputs {*}[input_nets [$iterm getInst]]
-}
-set running_decision [only "running decision" [intersection $running_terms $advance_inputs]]
-set running_master [[[driver $running_decision] getMaster] getName]
-if {$hold_term eq "running" && ![regexp {__and[0-9]+b?_[0-9]+$} $running_master]} {
-  error "the running decision comes from $running_master, not from an AND"
+if {$hold_term eq "running"} {
+  set running_terms {}
+  foreach iterm [logic_loads $running] {
+    lappend running_terms [output_net [$iterm getInst]]
+  }
+  set advance_inputs {}
+  foreach iterm [logic_loads $dwell_last_buffered] {
+    lappend advance_inputs {*}[input_nets [$iterm getInst]]
+  }
+  set running_decision [only "running decision" [intersection $running_terms $advance_inputs]]
+  set running_master [[[driver $running_decision] getMaster] getName]
+  if {![regexp {__and[0-9]+b?_[0-9]+$} $running_master]} {
+    error "the running decision comes from $running_master, not from an AND"
+  }
 }
 
-# Runs, on the dwell registers' enable pins
+# Runs: the first net ahead of the dwell registers' enable pins that
+# reaches all 17 of them through the buffers that repair put in
 set runs [pin_net [register u_scheduler.dwell_last] DE]
+while {[lindex [dwell_enable_reach $runs] 1] != 17} {
+  set runs_driver [driver $runs]
+  if {$runs_driver eq "NULL" || ![regexp {__(clk)?buf_[0-9]+$} [[$runs_driver getMaster] getName]]} {
+    error "no net ahead of the dwell enable pins reaches all of them"
+  }
+  set runs [only "runs buffer input" [input_nets $runs_driver]]
+}
 
-# Underflow: the load of the selected ready term that is a NOR with !runs,
-# or else an OR with a term that reads runs, which is the inverted
-# underflow event
-set underflow_gate ""
-set underflow_inverted 0
-foreach iterm [logic_loads $selected_ready] {
-  if {[string match *__nor2_* [[[$iterm getInst] getMaster] getName]]} {
-    lappend underflow_gate [$iterm getInst]
+# Underflow: the set term of IRQ_STATUS.UNDERFLOW, which reads scheduler
+# registers where the clear term reads host ones. An AND-OR next state
+# takes the event on its OR input, a NAND of the two terms its inverse.
+set irq_underflow [register "u_regs.irq_status\[0\]"]
+set irq_next [driver [source_net [pin_net $irq_underflow D]]]
+set set_terms {}
+foreach iterm [$irq_next getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+  set term [source_net [$iterm getNet]]
+  set registers [cone_registers $term 4]
+  if {"u_regs.irq_status\[0\]" ni $registers && [lsearch -glob $registers u_scheduler.*] >= 0} {
+    lappend set_terms [list $term [[$iterm getMTerm] getName]]
   }
 }
-if {$underflow_gate eq ""} {
-  foreach iterm [logic_loads $selected_ready] {
-    set inst [$iterm getInst]
-    if {![string match *__or2_* [[$inst getMaster] getName]]} { continue }
-    set other [only "underflow OR input" [lsearch -all -inline -exact -not [input_nets $inst] $selected_ready]]
-    if {[lsearch -exact [input_nets [driver $other]] $runs] >= 0} {
-      lappend underflow_gate $inst
-      set underflow_inverted 1
-    }
-  }
+lassign [only "underflow set term" $set_terms] underflow_term set_pin
+set irq_master [[$irq_next getMaster] getName]
+if {[regexp {__a21o_[0-9]+$} $irq_master] && $set_pin eq "B1"} {
+  set underflow_inverted 0
+} elseif {[regexp {__nand2_[0-9]+$} $irq_master]} {
+  set underflow_inverted 1
+} else {
+  error "the underflow flag's next state is $irq_master with the event on $set_pin"
 }
-set underflow_term [output_net [only "underflow gate" $underflow_gate]]
 
 # Host side: the CTRL write strobe is the term that the enable register's
 # next state and its write-data gate share.
@@ -103,9 +115,8 @@ foreach net [input_nets $enable_next] {
 }
 set ctrl_write [only "CTRL write" [intersection [lmap input [input_nets $enable_next] { source_net $input }] $shared]]
 
-# The serve term of the crossing reads the four handshake registers.
-set serve_n [output_net [only "serve" [common_loads [list \
-  [q_net u_regs.acknowledge] [q_net u_regs.unready] [q_net u_regs.reading] [q_net u_regs.u_request_sync.q]]]]]
+# The response error flag loads on the serve term alone.
+set serve [source_net [pin_net [register u_regs.response_error] DE]]
 
 set scheduler_reset [pin_net [register u_scheduler.running] RESET_B]
 set regs_reset [pin_net [register u_regs.enable] RESET_B]
@@ -123,10 +134,10 @@ for {set bit 0} {$bit < 4} {incr bit} {
 
 # Read back in bits 11:8: the old response holds 0 there for CTRL.
 # A nor4 spare rises too slowly at ss, so the offset decode is an OR that
-# the serve term's NOR inverts.
+# blocks the serve term.
 set ctrl_other [gate ctrl_other or4_1 A [q_net u_ahb.hold_address\[2\]] B [q_net u_ahb.hold_address\[3\]] \
   C [q_net u_ahb.hold_address\[4\]] D [q_net u_ahb.hold_address\[5\]]]
-set ctrl_serve [gate ctrl_serve nor2_1 A $serve_n B $ctrl_other]
+set ctrl_serve [gate ctrl_serve and2b_1 A_N $ctrl_other B $serve]
 for {set bit 0} {$bit < 4} {incr bit} {
   set response [register "u_regs.response_data\[[expr {$bit + 8}]\]"]
   set old [pin_net $response D]

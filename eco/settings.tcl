@@ -19,9 +19,10 @@ set island_enables    {}
 set dwell_last_gate   flop
 
 # The hold term is taken from the running decision (running), or from runs
-# and the pending strobe (runs) where that decision's driver is too weak to
-# reach a spare.
-set hold_term         running
+# and the pending strobe (runs) where that decision is not an AND's output
+# or its driver is too weak to reach a spare. In the base layout it comes
+# inverted from a nand3_1.
+set hold_term         runs
 
 # ----------------------------------------------------------------------
 # Spares
