@@ -389,13 +389,10 @@ signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(BUILD_DIR)/power.toml
 	$(MAKE) lp-idle-compare lp-eco-idle-compare || status=1; \
 	exit $$status
 
-# Each revision's routed DEF is that of its release, byte for byte: the
-# base revision's that of release 1.4, which added the spare cells, the
-# grade's that of release 1.3, the compact derivative's that of release
-# 1.5 and the low-power revision's that of release 1.6. The guard
-# revision's final DEF is that of release 1.6 as well. The DEFs are built
-# above; a prerequisite here would have this job check the stages' stamps
-# while the own checks do.
+# Each revision's routed DEF is that of release 1.8, byte for byte, as
+# is the guard revision's final DEF. The DEFs are built above; a
+# prerequisite here would have this job check the stages' stamps while
+# the own checks do.
 def-digest:
 	sha256sum --check signoff/$(REVISION).def.sha256
 
@@ -561,7 +558,7 @@ eco-island-gates: $(ECO_FINAL).def
 	python3 scripts/check_island_gates.py --def $(ECO_FINAL).def --settings eco/settings.tcl \
 	    $(ECO_SETTINGS:%=--settings %) --report $(ECO_CHECK_DIR)/island_gates.rpt
 
-# The guard revision's final DEF is that of release 1.6. The DEF is
+# The guard revision's final DEF is that of release 1.8. The DEF is
 # built by the sign-off job before this runs.
 eco-def-digest:
 	sha256sum --check signoff/$(REVISION)_eco.def.sha256
