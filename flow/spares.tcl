@@ -148,6 +148,51 @@ proc reaches_port {net port} {
   return 0
 }
 
+# Whether a net leads to the port alone, through buffers
+proc only_to_port {net port} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] ne $port} { return 0 }
+  }
+  set reached [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} { return 0 }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} { continue }
+      if {![only_to_port [$output getNet] $port]} { return 0 }
+      set reached 1
+    }
+  }
+  return $reached
+}
+
+# The pin that joins a chain's last flop to scan_out: the port itself on
+# the flop's net, or the input of the first buffer on the way whose output
+# leads to the port alone. Repair may share a buffer between the port and
+# functional loads, and such a buffer stays on the flop.
+proc port_tail {net port} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} { return $bterm }
+    }
+    set shared ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} { continue }
+      set inst [$iterm getInst]
+      if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} { continue }
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} { continue }
+        if {[only_to_port [$output getNet] $port]} { return $iterm }
+        if {[reaches_port [$output getNet] $port]} { set shared [$output getNet] }
+      }
+    }
+    if {$shared eq ""} { return "" }
+    set net $shared
+  }
+  return ""
+}
+
 proc chain_members {block chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set members {}
@@ -248,19 +293,7 @@ proc restitch_chains {block flop_spares} {
     set first [lindex $members($chain) 0]
     set last  [lindex $members($chain) end]
     set head($chain) [[$first findITerm SCD] getNet]
-    set tail_net [[data_output $last] getNet]
-    set tail($chain) ""
-    foreach bterm [$tail_net getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$chain\]"} { set tail($chain) $bterm }
-    }
-    foreach iterm [$tail_net getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} { continue }
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] "scan_out\[$chain\]"]} {
-          set tail($chain) $iterm
-        }
-      }
-    }
+    set tail($chain) [port_tail [[data_output $last] getNet] "scan_out\[$chain\]"]
     if {$tail($chain) eq ""} { error "chain $chain has no way to scan_out\[$chain\]" }
     foreach inst $members($chain) { dict lappend domains $chain_port($chain) $inst }
   }
