@@ -8,12 +8,11 @@
 
 # The tree builder would spend skew on timing unless it is bounded.
 proc build_clock_tree {} {
-  global max_skew clock_buffers
-  if {$clock_buffers eq ""} {
-    clock_tree_synthesis -max_skew $max_skew
-  } else {
-    clock_tree_synthesis -max_skew $max_skew -buf_list $clock_buffers
-  }
+  global max_skew clock_buffers clock_sink_slew
+  set options [list -max_skew $max_skew]
+  if {$clock_buffers ne ""} { lappend options -buf_list $clock_buffers }
+  if {$clock_sink_slew ne ""} { lappend options -max_slew $clock_sink_slew }
+  clock_tree_synthesis {*}$options
 }
 
 # ======================================================================
