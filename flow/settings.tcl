@@ -227,6 +227,10 @@ set hold_margin       0.05
 # Cells of the clock trees; empty lets the tree builder choose
 set clock_buffers     {}
 
+# Slew that the trees' leaves aim at on register clock pins at ss, in ns;
+# empty takes the libraries' pace
+set clock_sink_slew   {}
+
 # Setup repair before detailed routing: 'all' sizes every cell for slack
 # and area, 'failing' changes only the cells of failing paths.
 set setup_repair      all

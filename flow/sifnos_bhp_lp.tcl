@@ -46,6 +46,13 @@ set spare_flop_gates  1
 set clock_buffers     {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set max_skew          0.30
 
+# The leaves aim at 0.20 ns of slew at ss, not the libraries' 0.163 ns.
+# Sign-off allows 150 ps at typical, and the libraries' aim reached 99 ps
+# there with 298 tree buffers, so the tree spent 0.11 mW more than in
+# release 1.7 and the revision missed its 13.5 mW (13.52). At 0.20 ns it
+# takes 267 buffers and reaches 128 ps at typical.
+set clock_sink_slew   0.20
+
 # Only failing paths are repaired after the tree (7,017 cells resized in
 # the base revision, 4,982 of them up, with no endpoint failing).
 set setup_repair      failing
@@ -54,5 +61,7 @@ set setup_repair      failing
 # Routing
 # ----------------------------------------------------------------------
 
-# The repair on global routes keeps a smaller margin for extraction.
-set route_slew_margin 3
+# The repair on global routes keeps a smaller margin for extraction. At
+# 3 % the symbol bus into lanes 2 and 3 reached 0.767 ns at ss in
+# sign-off's extraction of the release 1.8 layout; 8 % kept it in.
+set route_slew_margin 8
