@@ -211,6 +211,26 @@ proc intersection {first second} {
   return $common
 }
 
+# The copy of a net behind the buffers and inverter pairs that repair put
+# on it alone, where each stage is the only load of the one before
+proc buffered_copy {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set loads [logic_loads $net]
+    if {[llength $loads] != 1} { return $net }
+    set inst [[lindex $loads 0] getInst]
+    if {[regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]} {
+      set net [output_net $inst]
+      continue
+    }
+    if {![is_inverter $inst]} { return $net }
+    set inverted [output_net $inst]
+    set second [logic_loads $inverted]
+    if {[llength $second] != 1 || ![is_inverter [[lindex $second 0] getInst]]} { return $net }
+    set net [output_net [[lindex $second 0] getInst]]
+  }
+  return $net
+}
+
 # Registers in the fan-in of a net, by RTL name, up to a number of gates
 proc cone_registers {net depth} {
   set registers {}
@@ -458,11 +478,12 @@ if {[llength $waiting] > 0} { error "[llength $waiting] guard gates have no taps
 # The spares are of the smallest drive. A guard register or gate whose
 # output slew, estimated from the placement, exceeds the limit drives its
 # loads through a free spare buffer beside it, and a register's scan
-# successor stays on its Q. The limit is 80 % of the constraints' 0.75 ns,
-# because the estimate is not the extracted wire. A net with one or two
-# loads within the reach is slow because of its driver, and a buffer would
-# only load it more.
-set slew_limit 0.6
+# successor stays on its Q. The limit is two thirds of the constraints'
+# 0.75 ns, because the estimate is not the extracted wire: in the
+# low-power layout of release 1.8, GUARD[2] was estimated at 0.55 ns and
+# extracted at 0.89 ns. A net with one or two loads within the reach is
+# slow because of its driver, and a buffer would only load it more.
+set slew_limit 0.5
 set buffer_reach [dbu 100.0]
 estimate_parasitics -placement
 
@@ -516,9 +537,16 @@ foreach entry $drivers {
 }
 
 # A net of the start layout that the guard's spares read and whose slew,
-# so estimated, now exceeds the limit keeps its old loads, and the spares
-# read it through the free spare buffer nearest to its driver, which then
-# carries the least wire.
+# so estimated, now exceeds the limit keeps its old loads. Where a logic
+# gate drives it and a free spare of that gate's master lies within the
+# reach, the spare copies the gate on the same inputs and drives the taps,
+# so the net keeps its old load. Otherwise the spares read it through the
+# free spare buffer nearest to its driver, which then carries the least
+# wire. A buffer adds its input and wire to a weak gate, so a net that a
+# logic gate drives takes one only above 0.6 ns: in the low-power layout a
+# buffer left the CTRL write strobe's nor2_1 at 0.88 ns and a nand3_1 at
+# 0.79 ns.
+set weak_tap_limit 0.6
 estimate_parasitics -placement
 foreach name [lsort [dict keys $tapped]] {
   set net [$block findNet $name]
@@ -527,28 +555,68 @@ foreach name [lsort [dict keys $tapped]] {
     if {[$iterm isOutputSignal]} { set output $iterm }
   }
   if {$output eq ""} { continue }
-  set pin [get_pins [[$output getInst] getName]/[[$output getMTerm] getName]]
+  set driver [$output getInst]
+  set pin [get_pins [$driver getName]/[[$output getMTerm] getName]]
   set slew [get_property $pin slew_max]
   if {$slew <= $slew_limit} { continue }
 
   set spare_pins [dict get $tapped $name]
-  lassign [[$output getInst] getLocation] x y
-  set best ""
-  set best_distance inf
-  foreach spare [dict get $free_cells buf_8] {
-    set d [distance $spare $x $y]
-    if {$d < $best_distance} {
-      set best $spare
-      set best_distance $d
+  lassign [$driver getLocation] x y
+
+  set driver_master [string map {sky130_fd_sc_hd__ ""} [[$driver getMaster] getName]]
+  set copy ""
+  if {![is_buffer $driver] && [[$driver getMaster] findMTerm Q] eq "NULL" && [dict exists $free_cells $driver_master]} {
+    set copy_distance inf
+    foreach spare [dict get $free_cells $driver_master] {
+      set d [distance $spare $x $y]
+      if {$d <= $buffer_reach && $d < $copy_distance} {
+        set copy $spare
+        set copy_distance $d
+      }
     }
   }
-  if {$best eq ""} { error "no free spare buf_8 for the taps of $name" }
-  dict set free_cells buf_8 [lsearch -all -inline -exact -not [dict get $free_cells buf_8] $best]
-  dict set assigned [$best getName] 1
+
+  set weak [expr {![is_buffer $driver] && [[$driver getMaster] findMTerm Q] eq "NULL"}]
+  if {$copy eq "" && $weak && $slew <= $weak_tap_limit} { continue }
 
   set tap [odb::dbNet_create $block eco_tap_[string map {\\ "" [ _ ] _ . _} $name]]
   $tap setSigType SIGNAL
   dict set created [$tap getName] 1
+
+  if {$copy ne ""} {
+    dict set free_cells $driver_master [lsearch -all -inline -exact -not [dict get $free_cells $driver_master] $copy]
+    dict set assigned [$copy getName] 1
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        connect $copy [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    connect $copy [[$output getMTerm] getName] $tap
+    connect_loads $spare_pins $tap
+    lappend mapping [list "copy of the driver of $name" $driver_master [$copy getName] [microns $copy_distance]]
+    puts [format "eco: %s slew %.2f ns with the taps, which read a copy of %s on %s" $name $slew [$driver getName] [$copy getName]]
+    continue
+  }
+
+  # The buffer goes on the way from the driver to the taps, nearest to the
+  # driver: the one nearest to the driver overall lay 213 um beyond it in
+  # the low-power layout, and its wire broke the slew limit.
+  set tap_x [median [lmap iterm $spare_pins { lindex [[$iterm getInst] getLocation] 0 }]]
+  set tap_y [median [lmap iterm $spare_pins { lindex [[$iterm getInst] getLocation] 1 }]]
+  set span [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+  set best ""
+  set best_distance inf
+  foreach spare [dict get $free_cells buf_8] {
+    set d [distance $spare $x $y]
+    set detour [expr {$d + [distance $spare $tap_x $tap_y] - $span}]
+    if {$detour <= $buffer_reach && $d < $best_distance} {
+      set best $spare
+      set best_distance $d
+    }
+  }
+  if {$best eq ""} { error "no free spare buf_8 on the way to the taps of $name" }
+  dict set free_cells buf_8 [lsearch -all -inline -exact -not [dict get $free_cells buf_8] $best]
+  dict set assigned [$best getName] 1
   connect $best A $net
   connect $best X $tap
   connect_loads $spare_pins $tap

@@ -14,17 +14,30 @@ set running       [q_net u_scheduler.running]
 
 # The FIFO gate's step_possible term reads all three ready registers:
 # one OR-AND cell with the decision on B1, or an OR whose output meets the
-# decision in an AND-OR term of each of its loads.
+# decision in an AND-OR term of each of its loads. A NOR meets the
+# inverted decision in an OR-AND term instead, and the decision is then
+# the output of an inverter on that net.
 set step_possible_gate [only "step_possible gate" [common_loads [list $ready_entry0 $ready_next $ready_current]]]
+set step_possible_master [[$step_possible_gate getMaster] getName]
 if {[$step_possible_gate findITerm B1] ne "NULL"} {
   set decision [pin_net $step_possible_gate B1]
-} else {
+} elseif {[regexp {__(or|nor)[0-9]_[0-9]+$} $step_possible_master -> kind]} {
   set partners {}
   foreach iterm [logic_loads [output_net $step_possible_gate]] {
     set partner [dict get {A1 A2 A2 A1} [[$iterm getMTerm] getName]]
     lappend partners [pin_net [$iterm getInst] $partner]
   }
   set decision [only "decision" [lsort -unique $partners]]
+  if {$kind eq "nor"} {
+    set inverted {}
+    foreach iterm [logic_loads $decision] {
+      if {[is_inverter [$iterm getInst]]} { lappend inverted [output_net [$iterm getInst]] }
+    }
+    set decision [lindex [lsort -unique $inverted] 0]
+    if {$decision eq ""} { error "the inverted decision has no inverter" }
+  }
+} else {
+  error "the step_possible term comes from $step_possible_master"
 }
 
 # Entry select: entry 0 and next entry in one cell, current entry in another
@@ -51,8 +64,8 @@ if {[is_inverter $switch_driver]} {
 # advance gate
 set dwell_last_loads [logic_loads $dwell_last]
 if {$dwell_last_gate eq "buffer" || $hold_term eq "running"} {
-  set dwell_last_buffer [only "dwell_last buffer" $dwell_last_loads]
-  set dwell_last_buffered [output_net [$dwell_last_buffer getInst]]
+  set dwell_last_buffered [buffered_copy $dwell_last]
+  if {$dwell_last_buffered eq $dwell_last} { error "dwell_last has no buffer of its own" }
 }
 if {$hold_term eq "running"} {
   set running_terms {}

@@ -15,8 +15,12 @@ set island_enables    {}
 # ----------------------------------------------------------------------
 
 # The guard holds dwell_last back at the flop's output (flop), or behind
-# the buffer that repair put on it (buffer), where the advance logic lies.
-set dwell_last_gate   flop
+# the buffers or inverter pair that repair put on it (buffer), where the
+# advance logic lies. In the base layout the flop lies 600 um from the
+# scheduler's spares, and its inverter pair drives the copy there. Gated
+# at the flop, its output reached 1.55 ns of slew at ss through the spare
+# buffer that the taps then needed.
+set dwell_last_gate   buffer
 
 # The hold term is taken from the running decision (running), or from runs
 # and the pending strobe (runs) where that decision is not an AND's output

@@ -13,7 +13,17 @@
 set island_enables    {regs u_register_gate scheduler u_decision_gate}
 
 # ----------------------------------------------------------------------
+# Guard logic
+# ----------------------------------------------------------------------
+
+# dwell_last drives its three loads itself, from 110 um north of the
+# scheduler's spares, so the guard holds it back at the flop.
+set dwell_last_gate   flop
+
+# ----------------------------------------------------------------------
 # Spares
 # ----------------------------------------------------------------------
 
-set shut_in_spares    {}
+# The router left the inputs of this spare shorted to each other under the
+# held wiring of the low-power layout.
+set shut_in_spares    {spare_regs_nor2_1_2}
