@@ -25,7 +25,7 @@ Grade      ``build/sifnos_bhp_100``       the base function with sym_clk at
                                           10.0 ns (section 9)
 Compact    ``build/sifnos_bhp_compact``   the base function in a die of 3.796 mm2
                                           (section 11)
-Low-power  ``build/sifnos_bhp_lp``        the base function with 16 % less
+Low-power  ``build/sifnos_bhp_lp``        the base function with 19 % less
                                           standard-cell power (section 12)
 Low-power  ``build/sifnos_bhp_lp_eco``    the guard function on the low-power
 guard                                     revision's layout, changed in metal
@@ -51,7 +51,8 @@ flops hold in the chains.
 The die is 2,467.90 x 1,904.00 um (4.699 mm2), with the core 10.12 um in
 from the east and west edges and 10.88 um from the south and north edges.
 The pins are listed below by edge. No pin is on the north edge. The LEF
-abstract gives each pin's shape.
+abstract gives each pin's shape. The pins have kept their places since
+release 1.3, because every layout copies them from the block's pin file.
 
 =====  ======  =====  ============================================================
 Edge   Layer   Pins   Ports
@@ -89,14 +90,14 @@ SRAMs' assumed 6 mW each, so they are estimates.
 =========  =================  ==================  =======================
 Revision   VDD                VSS                 Run
 =========  =================  ==================  =======================
-Base       1.57 % (28.2 mV)   1.30 % (23.3 mV)    r12
-Guard      1.57 % (28.2 mV)   1.30 % (23.3 mV)    r18
+Base       1.57 % (28.3 mV)   1.30 % (23.3 mV)    r34
+Guard      1.57 % (28.3 mV)   1.30 % (23.3 mV)    r34
 =========  =================  ==================  =======================
 
-At full load the standard cells draw 33.5 mW at the typical corner (r12) and
-the nine SRAMs are assumed to draw 54 mW, 48.6 mA in all. In the idle state
-of the specification the standard cells draw 10.0 % of their full-load power
-in the base revision and 10.1 % in the guard revision at GUARD = 0 (run r23,
+At full load the standard cells draw 34.9 mW at the typical corner (r34) and
+the nine SRAMs are assumed to draw 54 mW, 49.4 mA in all. In the idle state
+of the specification the standard cells draw 10.38 % of their full-load power
+in the base revision and 10.40 % in the guard revision at GUARD = 0 (run r34,
 with the power windows run in two states).
 
 4 Clocks and resets
@@ -106,15 +107,15 @@ Both clocks enter on the south edge and are asynchronous to each other. The
 port budgets are taken at the mean arrival of each tree, so the chip must
 bring each clock to the block's pin earlier than to its own flops by the
 insertion delay listed below. The figures are sign-off's mean arrivals at
-the base revision's registers (r12). The guard revision's tree is the base's,
+the base revision's registers (r34). The guard revision's tree is the base's,
 with nine more flops on its leaves, and sign-off read its mean arrival of
-sym_clk at ss as 3.14 ns (r18).
+sym_clk at ss as 2.81 ns (r34).
 
 =========  =======  ==============  ==============  ==============  ===========
 Clock      Period   ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95    Skew (ss)
 =========  =======  ==============  ==============  ==============  ===========
-sym_clk    12.5 ns  3.13 ns         1.75 ns         1.17 ns         0.29 ns
-hclk       20.0 ns  0.98 ns         0.57 ns         0.39 ns         under 0.1 ns
+sym_clk    12.5 ns  2.80 ns         1.55 ns         1.04 ns         0.29 ns
+hclk       20.0 ns  1.00 ns         0.56 ns         0.38 ns         under 0.1 ns
 =========  =======  ==============  ==============  ==============  ===========
 
 ``sym_rst_n`` is asserted asynchronously and released inside the block
@@ -204,15 +205,15 @@ by location, at most 300 flops a chain, so a chain needs no lockup latch.
 ``scan_en`` selects shift, opens the clock gates through their test enable
 and must be held at 0 in operation. ``scan_mode`` bypasses the sym_clk
 reset synchronizer and must be 1 in shift and 0 in operation. Shift runs at
-20 MHz on both clocks. The chains of release 1.4, the same in both
+20 MHz on both clocks. The chains of release 1.8, the same in both
 revisions, are listed below.
 
 =========  =======  =====================  =====  ==============
 Chain      Clock    Ports                  Flops  Of them spares
 =========  =======  =====================  =====  ==============
-0          sym_clk  scan_in/scan_out[0]    216    6
-1          sym_clk  scan_in/scan_out[1]    235    25
-2          sym_clk  scan_in/scan_out[2]    221    11
+0          sym_clk  scan_in/scan_out[0]    215    5
+1          sym_clk  scan_in/scan_out[1]    239    29
+2          sym_clk  scan_in/scan_out[2]    218    8
 3          sym_clk  scan_in/scan_out[3]    214    4
 4          sym_clk  scan_in/scan_out[4]    210    0
 5          sym_clk  scan_in/scan_out[5]    218    8
@@ -221,8 +222,8 @@ Chain      Clock    Ports                  Flops  Of them spares
 =========  =======  =====================  =====  ==============
 
 Each spare flop sits in the chain of the stripe in which it lies, after its
-nearest functional flop, so the chain ends and the scan pins are those of
-release 1.3. In the guard revision nine of the spare flops hold GUARD,
+nearest functional flop, so each chain keeps its ends, and the scan pins
+are those of release 1.3. In the guard revision nine of the spare flops hold GUARD,
 ``guard_active`` and ``guard_count``. The chain report of the base build
 folder (``reports/scan_chains.rpt``) gives the order of every chain.
 
@@ -269,9 +270,8 @@ The grade ``sifnos_bhp_100`` runs sym_clk at 10.0 ns with the base
 revision's function, cycle for cycle, for modulators that run each beam at
 12.5 Mbaud. Its top module is ``sifnos_bhp``, with the base revision's
 outline, pins, port order, supplies, hclk and port budgets in ns, so a chip
-takes either block in the same place. It is signed off from release 1.3
-(run r24), whose layout inputs are those of run r21. The differences are
-listed below, with the figures of run r21.
+takes either block in the same place. The differences are listed below,
+with the figures of the release run r34.
 
 =========================  ==================================================
 Item                       Grade
@@ -280,15 +280,14 @@ Build folder and views     ``build/sifnos_bhp_100``, ``make grade-views``
 Constraints                ``constraints/sifnos_bhp_100_func.sdc`` and
                            ``_shift.sdc``: sym_clk 10.0 ns, crossings and
                            ``sym_rst_n`` bounded to 10.0 ns
-Setup and hold             +0.97 ns at ss, +0.11 ns at ff (flow); sign-off
-                           figures in the README
-sym_clk insertion delay    3.09 ns at ss, 1.13 ns at ff, skew 0.24 ns at ss
-                           (own clock tree report)
-hclk insertion delay       1.12 ns at ss, 0.43 ns at ff
+Setup and hold             +0.75 ns at ss, +0.14 ns at ff (sign-off)
+sym_clk insertion delay    2.84 ns at ss, 1.05 ns at ff (own clock tree
+                           report), skew 0.25 ns at ss (sign-off)
+hclk insertion delay       1.18 ns at ss, 0.44 ns at ff
 Static drop                0.89 % VDD, 0.87 % VSS against a block share of
                            1.45 % (estimates)
-Full-load and idle power   52.9 mW and 4.06 mW of standard cells at tt
-                           (7.67 %)
+Full-load and idle power   51.9 mW and 4.06 mW of standard cells at tt
+                           (7.82 %)
 Scan chains                271 flops in chains 0 to 5, 270 in chain 6 and
                            111 in chain 7
 =========================  ==================================================
@@ -301,14 +300,15 @@ its bars, so the grade's supply wiring beside the SRAMs differs from the base
 revision's, while the met4 straps and the feed points of the chip grid are
 the same.
 
-The grade has no spare cells. Its layout is that of release 1.3, which
+The grade has no spare cells. Its layout is that of release 1.8, which
 ``make signoff`` holds to by the digest of its DEF, so a late change of the
 grade needs a full mask set. The scan chains are longer than the base
 revision's, so test programs differ. The stand-alone constraints of the grade are up to 0.14 ns more
 pessimistic than the sign-off constraints on output paths at ss (0.04 ns at
 ff). The timing models agree with flat timing at all 16 arcs of each mode
 and corner, setup and hold within 0.1 ps and outputs within 53 % of the
-1 % + 2 ps tolerance (``make grade-check-views``, run r21).
+1 % + 2 ps tolerance (``make grade-check-views``, run r21). The release
+run r34 checked the views of release 1.8 in the same way.
 
 10 Spare cells and metal changes
 ================================
@@ -324,20 +324,22 @@ and their spares before and after the guard revision.
 =========  ==================  ======  ==========  =========
 Island     Anchor (um)         Spares  Guard uses  Left
 =========  ==================  ======  ==========  =========
-scheduler  1,220.8, 943.8      91      30          61
-fifo       1,221.8, 856.8      30      0           30
+scheduler  1,228.7, 922.1      91      32          59
+fifo       1,214.4, 845.9      30      1           29
 root       1,323.0, 1,017.3    46      8           38
-regs       1,213.5, 761.6      69      19          50
-host       1,438.4, 108.8      34      0           34
-lanes01    1,547.4, 726.2      30      0           30
-lanes23    2,139.5, 734.4      30      0           30
-lanes45    1,711.7, 1,262.1    30      0           30
-lanes67    2,167.1, 1,248.5    30      0           30
+regs       1,241.5, 745.3      69      22          47
+host       1,434.7, 62.6       34      0           34
+lanes01    1,576.4, 737.1      30      0           30
+lanes23    2,122.0, 750.7      30      0           30
+lanes45    1,748.0, 1,267.5    30      0           30
+lanes67    2,171.2, 1,229.4    30      0           30
 =========  ==================  ======  ==========  =========
 
-The guard revision uses 57 spares: 42 gates (mux2_1 x9, or2_1 x11, a22o_1
-x5, a21o_1 x4, xnor2_1 x3, and2b_1 x3, or4_1 x2, and one each of nor2_1,
-o31a_1, and2_1, or3_1 and inv_1), six buf_8 for slew and nine sym_clk flops.
+The guard revision uses 63 spares: 45 gates (or2_1 x11, mux2_1 x9, a22o_1
+x5, and2b_1 x5, a21o_1 x4, xnor2_1 x3, and2_1 x2, inv_1 x2, or4_1 x2, and
+one each of o31a_1 and or3_1), nine buf_8 for slew and nine sym_clk flops.
+One and2_1 copies the gate that drives the CTRL write strobe, so that the
+strobe keeps its old load.
 The ECO's mapping report (``reports/eco_mapping.rpt`` of the guard build
 folder) names each spare. A later change of the same size still finds at
 least as many spares of each of these masters in the regs, scheduler and
@@ -355,10 +357,8 @@ Layers                   Change
 =======================  =================================================
 mcon, met1, via, met2,   the guard's wiring between the spares and their
 via2, met3               taps
-via3, met4               the dwell counter enable routed anew below met4
-                         (49 um2 of met4 gone), and three new vias where
-                         branches join met4 wires of the AHB hold
-                         registers' copies
+via3, met4               nets that the guard changes, where they leave or
+                         join met4 (144.4 um2 of met4 in the XOR)
 via4, met5, li1 and      none
 below
 =======================  =================================================
@@ -371,7 +371,8 @@ constraints, port budgets and supplies in a die of 2,457.32 x 1,544.96 um
 (3.796 mm2), for chips with less room beside the modulator. Its top module
 is ``sifnos_bhp``, and it is built with ``make compact-final`` and
 ``make compact-views``. The pins keep the base's edges, layers and port
-order, and their positions are derived again, as listed below.
+order. Their positions were derived for release 1.5, as listed below, and
+every later layout copies them.
 
 =====  ======  =====  ============================================================
 Edge   Layer   Pins   Placement
@@ -380,7 +381,8 @@ West   met3    30     over the lane band, beside bhp_input
 East   met3    201    over the lane band
 South  met2    111    sym_clk at x = 1,323.19 um below the clock gap, sf_strobe
                       and sym_rst_n west of it, AHB-Lite, hclk and irq from
-                      x = 1,333 to 1,490 um, scan pins below their chains' ends
+                      x = 1,333 to 1,490 um, scan pins below the chains' ends of
+                      release 1.5
 =====  ======  =====  ============================================================
 
 The host band of the base is folded into the lane band, and the AHB front
@@ -390,20 +392,20 @@ and every SRAM is fed at both ends of its bars, so the feed points of the
 assumed chip grid are 212 on VDD and 222 on VSS
 (``signoff/sifnos_bhp_compact.power.toml``). The block's share of the drop
 is 1.6 % (specification, section 19.5), and a chip that places the
-derivative must allow for its higher current density of 13.0 mA/mm2 at full
-load. The figures of run r27 are listed below.
+derivative must allow for its higher current density of 12.9 mA/mm2 at full
+load. The figures of the release run r34 are listed below.
 
 =========================  ==================================================
 Item                       Derivative
 =========================  ==================================================
-Setup and hold             +1.60 ns at ss, +0.08 ns at ff (sign-off)
-sym_clk insertion delay    3.01 ns at ss, 1.09 ns at ff, skew 0.34 ns at ss
-                           (own clock tree report)
-hclk insertion delay       0.93 ns at ss, 0.36 ns at ff
+Setup and hold             +1.77 ns at ss, +0.10 ns at ff (sign-off)
+sym_clk insertion delay    3.52 ns at ss, 1.30 ns at ff (own clock tree
+                           report), skew 0.16 ns at ss (sign-off)
+hclk insertion delay       0.95 ns at ss, 0.36 ns at ff
 Static drop                0.84 % VDD, 0.79 % VSS against a block share of
                            1.6 % (estimates)
-Full-load and idle power   34.8 mW and 3.77 mW of standard cells at tt
-                           (10.84 %)
+Full-load and idle power   33.9 mW and 3.98 mW of standard cells at tt
+                           (11.74 %)
 Scan chains                217 flops in chains 0 to 5, 216 in chain 6 and
                            109 in chain 7
 =========================  ==================================================
@@ -415,15 +417,15 @@ follows the AHB front end into the south channel.
 =========  ==================  ======
 Island     Anchor (um)         Spares
 =========  ==================  ======
-scheduler  970.6, 720.8        91
-fifo       904.4, 661.0        30
+scheduler  1,030.4, 726.2       91
+fifo       1,002.3, 669.1      30
 root       1,323.0, 769.8      46
-regs       1,035.0, 527.7      69
-host       1,327.1, 29.9       34
-lanes01    1,510.2, 603.8      30
-lanes23    2,146.4, 593.0      30
-lanes45    1,639.9, 922.1      30
-lanes67    2,153.3, 930.2      30
+regs       1,138.0, 538.6      69
+host       1,321.6, 32.6       34
+lanes01    1,525.4, 622.9      30
+lanes23    2,138.5, 609.3      30
+lanes45    1,658.8, 919.4      30
+lanes67    2,153.7, 938.4      30
 =========  ==================  ======
 
 The hand-off views of the derivative were checked as the others' were
@@ -440,24 +442,24 @@ and its spares wait for it or another late change.
 =====================
 
 The low-power revision ``sifnos_bhp_lp`` is the base revision's function,
-cycle for cycle, with about 16 % less standard-cell power (specification,
+cycle for cycle, with about 19 % less standard-cell power (specification,
 section 20). Its top module is ``sifnos_bhp``, and it is built with
 ``make lp-final`` and ``make lp-views``. The outline, the pins, the supplies,
 the grid and its feed points, the port budgets and the routing layers are
 the base's, and its DEF's PINS section equals the base's digest, so the
 chip's routing to the block stays as it is. Its power against the base's at
-tt on the workload run (sign-off power check, runs r28 and r29) is listed
+tt on the workload run (sign-off power check, release run r34) is listed
 below. SRAM power rests on the typical view and is an estimate.
 
 ==========================  ==============  ==============
 Power                       Base            Low-power
 ==========================  ==============  ==============
-Standard cells              15.92 mW        13.42 mW
-Clock                       3.22 mW         2.32 mW
-Sequential                  3.55 mW         3.06 mW
-Combinational               9.14 mW         8.05 mW
+Standard cells              16.34 mW        13.26 mW
+Clock                       3.12 mW         2.18 mW
+Sequential                  3.57 mW         2.98 mW
+Combinational               9.65 mW         8.09 mW
 SRAMs, estimate             84.52 mW        65.60 mW
-Idle, standard cells        3.71 mW         1.82 mW
+Idle, standard cells        3.63 mW         1.70 mW
 ==========================  ==============  ==============
 
 The new clock gates stand at the root beside the base's: one for the six
@@ -473,8 +475,8 @@ pin, or take the difference out of the port budgets' margins.
 Clock      Base, ss      Low-power,    Base, ff      Low-power,
                          ss                          ff
 =========  ============  ============  ============  ============
-sym_clk    3.10 ns       3.66 ns       1.14 ns       1.34 ns
-hclk       0.93 ns       1.43 ns       0.36 ns       0.55 ns
+sym_clk    2.89 ns       3.44 ns       1.06 ns       1.26 ns
+hclk       1.04 ns       1.23 ns       0.39 ns       0.46 ns
 =========  ============  ============  ============  ============
 
 The sym_clk spare flops of each island stand behind a gate of their own,
@@ -484,7 +486,7 @@ whose term covers every change of the flops taken from the island, as the
 guard revision of section 13 does. The tie cell's high output beside the
 gate serves only for flops that change in every cycle, because it runs the
 island's branch in every cycle (specification, sections 20.5 and 21.4). The
-chains hold 213, 248, 220, 214, 210, 218 and 204 flops on sym_clk and 109
+chains hold 217, 243, 221, 214, 210, 218 and 204 flops on sym_clk and 109
 on hclk, with the island gates' hold flops in them, so the revision's test
 program differs from the base's.
 
@@ -501,19 +503,19 @@ DEF digest ``make signoff`` checks. Every cell, the SRAMs, the clock tree,
 the grid and its feed points, the pins, the outline and the chains are the
 low-power revision's, and every net that the guard does not change keeps
 its wiring. Its power against the low-power revision's at tt on each
-revision's workload run (sign-off power check, runs r30 and r31) is listed
+revision's workload run (sign-off power check, release run r34) is listed
 below. SRAM power rests on the typical view and is an estimate.
 
 ==========================  ==============  ==============
 Power                       Low-power       Low-power
                                             guard
 ==========================  ==============  ==============
-Standard cells              13.42 mW        13.44 mW
-Clock                       2.32 mW         2.33 mW
-Sequential                  3.06 mW         3.06 mW
-Combinational               8.05 mW         8.05 mW
+Standard cells              13.26 mW        13.28 mW
+Clock                       2.18 mW         2.19 mW
+Sequential                  2.98 mW         2.99 mW
+Combinational               8.09 mW         8.10 mW
 SRAMs, estimate             65.60 mW        65.60 mW
-Idle, standard cells        1.82 mW         1.84 mW
+Idle, standard cells        1.70 mW         1.72 mW
 ==========================  ==============  ==============
 
 The guard takes nine spare sym_clk flops from two islands whose gates were
@@ -536,11 +538,11 @@ islands keep all their spares. The ECO's mapping report
 ==========  =====================================================  ====  ====
 Island      Spares used                                            Used  Left
 ==========  =====================================================  ====  ====
-scheduler   5 a22o_1, 1 and2_1, 3 and2b_1, 3 buf_8, 2 inv_1,       33    58
+scheduler   5 a22o_1, 1 and2_1, 3 and2b_1, 2 buf_8, 2 inv_1,       32    59
             5 mux2_1, 1 o31a_1, 4 or2_1, 1 or3_1, 3 xnor2_1,
             5 sym_clk flops
-regs        4 a21o_1, 5 buf_8, 4 mux2_1, 1 nor2_1, 2 or4_1,        20    49
-            4 sym_clk flops
+regs        4 a21o_1, 1 and2b_1, 5 buf_8, 4 mux2_1, 1 nor2_1,      21    48
+            2 or4_1, 4 sym_clk flops
 root        8 or2_1                                                8     38
 ==========  =====================================================  ====  ====
 
@@ -551,19 +553,21 @@ masks serve both.
 =======================  =================================================
 Layers                   XOR area, um2
 =======================  =================================================
-mcon                     6.8
-met1, via                271.3, 14.0
-met2, via2               756.8, 16.5
-met3, via3               820.1, 2.0
-met4                     169.3: nets that the guard changes, some routed
-                         anew without met4 and two new ones with it
+mcon                     8.0
+met1, via                300.3, 13.0
+met2, via2               974.3, 16.2
+met3, via3               704.5, 0.7
+met4                     165.1: nets that the guard changes, where they
+                         leave or join met4
 via4, met5, li1 and      none
 below
 =======================  =================================================
 
-Setup at ss is +0.68 ns and hold at ff +0.09 ns (sign-off). The worst path
+Setup at ss is +0.90 ns and hold at ff +0.09 ns (sign-off). The worst path
 through the guard's cells runs from u_coef2's read data through a read-back
-gate into the response register. The insertion delays are the low-power
+gate into the response register (+0.79 ns at ss, own guard path report).
+The nor2_1 in the regs island copies the gate that drives the CTRL write
+strobe, so that the strobe keeps its old load. The insertion delays are the low-power
 revision's (section 12). The hand-off views were checked as the others'
 were (``make lp-check-eco-views``).
 

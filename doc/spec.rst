@@ -525,7 +525,11 @@ South  sf_strobe, AHB-Lite, irq, clocks,    111   sym_clk in the gap east of
                                                   host band's front end
 =====  ===================================  ====  ===============================
 
-No pin is placed on the north edge.
+No pin is placed on the north edge. The pins were placed so for release 1.3.
+Each later layout copies them by name from ``pins/sifnos_bhp.def``, which
+holds that placement, because the pin placer orders pins by the netlist and
+a new synthesis would move them. The grade and the compact derivative copy
+theirs in the same way from their own pin files.
 
 9.5 Layout pictures
 -------------------
@@ -1050,17 +1054,17 @@ the selected entry equals ``selected_ready & !guard_next``, so ``step`` and
 ready terms, as the patched RTL does. The patched RTL therefore needed no
 restatement.
 
-The guard logic takes the cells below, nine flops and 42 logic cells before
-repair.
+The guard logic takes the cells below in release 1.8, nine flops and 44
+logic cells before repair.
 
 ============================================  =====  ===========
 Logic                                         Flops  Logic cells
 ============================================  =====  ===========
 GUARD, CTRL write and read-back               4      10
-``guard_count``, ``guard_active`` and terms   5      19
-Decision points                               0      5
+``guard_count``, ``guard_active`` and terms   5      20
+Decision points                               0      6
 Lane enables                                  0      8
-Total                                         9      42
+Total                                         9      44
 ============================================  =====  ===========
 
 This is one flop more than the requirements' estimate of eight, for the
@@ -1069,7 +1073,7 @@ cells in free rows, and repair added 16 buffers for slew and load on the new
 nets, so 67 cells were added and none was moved, resized or removed, against
 the requirements' 300. The nine flops took the clock leaf of the nearest flop
 of their module and joined scan chain 1. From release 1.4 no cell is added,
-moved or removed: the gates, six buffers for slew and the nine flops are
+moved or removed: the gates, the buffers for slew and the nine flops are
 spares of the base, whose clocks and scan places they keep (section 18.5).
 SRAM placement, the clock tree and the power grid are those of the base
 revision, which the sign-off configuration of the guard revision holds to the
@@ -1352,28 +1356,28 @@ netlist.
 17.8 Results
 ------------
 
-The grade's figures from the release run r24 are listed below against its
-targets. The drop and the paths that touch the SRAMs rest on their typical
+The grade's figures from the release run r34 of release 1.8 are listed
+below against its targets. The drop and the paths that touch the SRAMs rest on their typical
 model and are estimates.
 
 ====================================  ==================  ====================
 Figure                                Target              Grade
 ====================================  ==================  ====================
-sym_clk setup at ss, extracted        at least 0          +0.961 ns
-Hold at ff                            at least 0          +0.112 ns
+sym_clk setup at ss, extracted        at least 0          +0.750 ns
+Hold at ff                            at least 0          +0.136 ns
 Static drop, VDD and VSS              at most 1.45 %      0.89 % and 0.87 %
-Idle against full-load cell power     at most 15 %        8.04 %
+Idle against full-load cell power     at most 15 %        7.82 %
 Vector period, latency                8, at most 19       8, 19 cycles
-Synthesized cells                     at most 52,500      30,848
+Synthesized cells                     at most 52,500      31,061
 Die area                              4.65 to 4.75 mm2    4.699 mm2
-Utilization, routed                   at most 50 %        49.03 %
+Utilization, routed                   at most 50 %        48.97 %
 DRC and LVS                           clean               clean
 ====================================  ==================  ====================
 
 The run record r20 gives the worst path of each class of section 17.3
-before and after. The release run r24 gave SIGNOFF PASS for the grade under
-the release bars, with every own check passed, so the grade is signed off
-from release 1.3. Its layout inputs are those of release 1.2.
+before and after, on the layout of release 1.3; the classes were not timed
+again on the layout of release 1.8. The release run r34 gave SIGNOFF PASS
+for the grade under the release bars, with every own check passed.
 
 18 Spare cells
 ==============
@@ -1451,9 +1455,11 @@ The mix follows from a mapping of the guard logic of section 16 onto the
 spare library, which holds the two-input NAND, NOR, AND, OR, XOR and XNOR,
 the inverter, the two-input multiplexer, the AND-OR cells a21o, a22o, o31a,
 and2b, or3, or4 and nor4, AOI21 and OAI21 (a21oi, o21ai), a strong buffer
-(buf_8), a delay cell for hold (dlygate4sd3_1) and a diode. The mapping takes
-42 gates, six buffers for slew (section 18.5) and nine flops, listed below by
-the islands that their taps reach.
+(buf_8), a delay cell for hold (dlygate4sd3_1) and a diode. The islands were
+sized on the first metal-only mapping of release 1.4, 42 gates, six buffers
+for slew (section 18.5) and nine flops, listed below by the islands that
+their taps reach. The mapping of release 1.8 takes 45 gates, nine buffers
+and nine flops from the same islands and one buffer from the fifo island.
 
 ==================  ============================================  =====
 Islands in reach    Mapped gates and flops                        Cells
@@ -1473,8 +1479,8 @@ multiplexers, AOI21 and OAI21, one strong buffer, two delay cells, two diodes
 and four sym_clk flops, and the host island four hclk flops as well. The
 mapping first took a nor4_1 for the CTRL address decode, whose output rose in
 0.79 ns at ss into a single load against the limit of 0.75 ns, so the decode
-is an or4_1 that the serve term's nor2_1 inverts, and the regs island holds
-both. The 390 spares are 2.2 % of the 17,441 synthesized cells.
+is an or4_1 that blocks the serve term, and the regs island holds both. The
+390 spares are 2.2 % of the 17,523 synthesized cells of release 1.8.
 
 18.3 Spare stage
 ----------------
@@ -1495,9 +1501,9 @@ point. The stage then works as listed below.
   refuses held sinks. Repair may size them, and one was sized to sdfrtp_2.
 * Each spare flop joins the chain whose stripe contains it, after the
   nearest flop of the chain that is neither its last nor a synchronizer
-  stage. The stripes and the scan pins are still set by the functional
-  flops alone, so the chain ends and the pins stay where release 1.3 put
-  them.
+  stage. The stripes are still set by the functional flops alone, so the
+  chain ends stay where the functional stitch put them, and the scan pins
+  are those of release 1.3 (section 9.4).
 
 18.4 Scan chains
 ----------------
@@ -1531,15 +1537,23 @@ spare sym_clk flops whose reset comes from the same source as the module's
 registers: GUARD in the regs island beside the CTRL register, and
 ``guard_active`` and ``guard_count`` in the scheduler island. Their clocks,
 scan connections and places are those of the base. A guard register or gate
-whose output slew, estimated from the placement, exceeds 0.6 ns (80 % of the
-limit) and which drives more than two loads or a load beyond 100 um drives
-them through a spare buffer beside it. That took six buf_8 spares, for the
-four GUARD registers, ``guard_active`` and the dwell counter enable. No hold
-repair was needed, so no delay cell is used.
+whose output slew, estimated from the placement, exceeds 0.5 ns (two thirds
+of the limit, since the estimate is not the extracted wire) and which drives
+more than two loads or a load beyond 100 um drives them through a spare
+buffer beside it. A net of the base that the spares tap and whose estimate
+then exceeds 0.5 ns keeps its old loads: a spare copy of its driving gate
+within 100 um drives the taps where one exists, and otherwise a spare
+buffer on the way from the driver to the taps, except that a logic gate's
+net takes a buffer only above 0.6 ns, because a buffer loads a weak gate
+as much as the taps. In release 1.8 that took nine buf_8 spares, for the
+four GUARD registers, ``guard_active``, ``guard_next``, the dwell counter
+enable and two copies of the AHB hold registers' write data, and one
+and2_1 that copies the CTRL write strobe's gate. No hold repair was
+needed, so no delay cell is used.
 
-The changed nets are those whose pins changed: 97 nets lost a pin or are new
-and are routed anew, 17 only gained pins and keep their wires, and two tie
-nets lost every load and were removed. The route runs in a session of its own
+The changed nets are those whose pins changed: in release 1.8, 112 nets lost
+a pin or are new and are routed anew, and 16 only gained pins and keep
+their wires. The route runs in a session of its own
 that reads the edited layout as DEF, with every other net, the clock nets
 included, held as special wiring of its own shapes, so that the router
 neither moves nor reroutes it. The changed nets are kept to met1 to met3 as
@@ -1547,17 +1561,14 @@ far as the router can, and their routes are then spliced into the edited
 layout. Antennas are cured by layer hops, which the router adds as metal
 bridges, and no diode was needed.
 
-The route does not hold met4 exactly. Ten of the changed nets had met4 in
-the base. One of them, the dwell counter enable, lost pins to the guard and
-was routed anew on met1 to met3, so its 158 um of met4 and its vias to met3
-are gone (49 um2 of met4 in the GDS XOR). Three others, copies of the AHB
-hold registers' outputs that cross the south macro row on met4, gained
-branches that join their met4 wires by new vias. Sign-off's frozen check
-with met4 held as a layer reported four changes on these nets, three new
-vias between met3 and met4 and one gone. The changed nets were kept to met1
-to met3 as far as the router could. With the top routing layer at met3 the
-router draws anew every changed net that has met4, which removed the met4
-of all ten nets in a trial route. Every change stays on the changed nets:
+The route does not hold met4 exactly. Changed nets that had met4 in the
+base and are routed anew lose it, and branches of extended nets join their
+met4 wires by new vias (144.4 um2 of met4 in the GDS XOR of release 1.8;
+in release 1.4 the first kind was the dwell counter enable and the second
+three copies of the AHB hold registers' outputs). The changed nets are kept
+to met1 to met3 as far as the router can. With the top routing layer at
+met3 the router draws anew every changed net that has met4, which removed
+the met4 of all such nets in a trial route of release 1.4. Every change stays on the changed nets:
 the held-wiring check finds every other net's wiring, met4 included, equal
 to the base's. The sign-off configuration of the guard revision therefore
 keeps the base layers, placement, clock tree, pins, pin order and outline,
@@ -1807,13 +1818,20 @@ sits 248 um lower, and the trunk up the clock gap is shorter by as much. The
 skew at ss is 51 ps larger than the base's. The drop falls to about half of
 the base's, because every SRAM is fed at both ends, as in the grade.
 
+In release 1.8 the derivative was laid out again on the pins of release 1.5
+(run r34): setup +1.772 ns at ss and hold +0.101 ns at ff (sign-off), drop
+0.84 % and 0.79 %, idle 11.74 % of full load, routed utilization 58.06 %,
+24,529 placed cells, and sym_clk insertion of 3.52 ns at ss (mean over the
+flops).
+
 The scan chains are stitched again after the spare stage, over the
 functional and the spare flops together, in stripes of equal count. The
 seven sym_clk chains hold 217 flops each, but one with 216, and the hclk
-chain 109. The scan pins then move beside the new chain ends. The spare
-islands hold the 390 spares and 94 tie cells of section 18.2. The scheduler,
-fifo, root, regs and lane islands lie in the lane band, and the host island
-lies beside the AHB front end in the south channel.
+chain 109. The scan pins stay where release 1.5 placed them, beside that
+release's chain ends. The spare islands hold the 390 spares and 94 tie
+cells of section 18.2. The scheduler, fifo, root, regs and lane islands lie
+in the lane band, and the host island lies beside the AHB front end in the
+south channel.
 
 20 Low-power revision
 =====================
@@ -1838,7 +1856,7 @@ Idle standard-cell power        at most 15 % of      at most 15 % of full
                                 full load            load, and not above the
                                                      base's in the same run
 Pins                            release 1.3          the base's PINS digest
-Routed DEF                      release 1.4 digest   its own
+Routed DEF                      release 1.8 digest   its own, release 1.8
 ==============================  ===================  =======================
 
 Standard-cell power is the sign-off power check's ``power_mw`` less
@@ -1950,8 +1968,8 @@ Setting                 Base            Low-power revision
 ======================  ==============  ======================================
 core_size               from 46 %       2,447.66 x 1,882.24 um, the base's
                         utilization     core
-pin_source              pins placed     the base's placed DEF, pins copied by
-                        by interface    name
+pin_source              its pin file    the base's placed DEF, pins copied by
+                        (section 9.4)   name
 place_keep_resize       kept            0: the timed pass drops its own
                                         buffers and sizes
 place_density           0.40            0.60
@@ -1960,8 +1978,10 @@ spare_flop_gates        0               1 (section 20.5)
 clock_buffers           builder's       clkbuf_4, clkbuf_8, clkbuf_16
                         choice
 max_skew                0.15 ns         0.30 ns
+clock_sink_slew         libraries'      0.20 ns at ss
+                        pace
 setup_repair            all             failing: cells of failing paths only
-route_slew_margin       none            3 %
+route_slew_margin       none            8 %
 ======================  ==============  ======================================
 
 Without the timed placement's own buffers, the limits' repair after
@@ -1970,12 +1990,17 @@ sits on the coefficient and symbol buses into the lanes and on the host
 write data into the SRAMs, and a denser placement shortens them. Without the
 timed pass's sizing, weak drivers into full adders came within 1 % of the
 slew limit after extraction, so the repair after placement keeps 20 % of
-each limit in hand and the repair on global routes 3 %. With the builder's
-own cells, the tree balanced the gated branches against each other with
-buf_12 cells. Clock buffers from clkbuf_4 to clkbuf_16 at a skew limit of
-0.30 ns build it with fewer and smaller cells. clkbuf_2 saved another
-0.12 mW but made the insertion delay 1.47 ns longer than the base's, which a
-chip that takes the revision in place of the base would have to absorb.
+each limit in hand and the repair on global routes 8 %, since at 3 % the
+symbol bus into the lanes reached 0.767 ns after extraction in the layout of
+release 1.8. With the builder's own cells, the tree balanced the gated
+branches against each other with buf_12 cells. Clock buffers from clkbuf_4
+to clkbuf_16 at a skew limit of 0.30 ns build it with fewer and smaller
+cells. clkbuf_2 saved another 0.12 mW but made the insertion delay 1.47 ns
+longer than the base's, which a chip that takes the revision in place of the
+base would have to absorb. The leaves aim at 0.20 ns of slew at ss, not at
+the libraries' 0.163 ns, which left 51 ps of sign-off's 150 ps at typical
+unused and took 31 more tree buffers and 0.25 mW in the layout of release
+1.8 (run record r33).
 
 20.5 Spare islands
 ------------------
@@ -2022,6 +2047,8 @@ Clock cells clkbuf_2 to clkbuf_8, skew limit 0.30 ns       13.73     -0.27
 Scheduler's decision and entry gates                       13.18     -0.55
 Base core, hold flops, slew margins (sign-off fixes)       13.30     +0.12
 Clock cells clkbuf_4 to clkbuf_16                          13.42     +0.12
+New netlist of release 1.8, the same settings              13.52     +0.10
+Clock leaves at 0.20 ns, 8 % slew margin on global routes  13.26     -0.26
 =========================================================  ========  ========
 
 The gates of cause 3 did not pay alone on the first layout, where the
@@ -2030,28 +2057,29 @@ the new branches cost 0.41 mW and synthesis drew 278 more cells. The
 scheduler's gates were added once the power report showed its flops as the
 largest group left on the free-running clock. The second fallback, a power
 weight at synthesis, did not pay (-0.07 and +0.13 mW) and is not used. The
-final layout's figures against the base revision's of release 1.5 are
-listed below. Power and drop rest on the SRAMs' typical view and are
+final layout's figures against the base revision's, both of release 1.8
+(run r34), are listed below. Power and drop rest on the SRAMs' typical view and are
 estimates.
 
 ================================  ==================  ==================
-Figure                            Base (r28)          Low-power (r29)
+Figure                            Base                Low-power
 ================================  ==================  ==================
-Standard-cell power, workload     15.92 mW            13.42 mW
-Clock, sequential, combinational  3.22, 3.55, 9.14    2.32, 3.06, 8.05
-Idle against full load            3.71 of 34.07 mW    1.82 of 30.00 mW
-                                  (10.90 %)           (6.06 %)
-Setup at ss, sign-off             +1.449 ns           +0.946 ns
-Hold at ff, sign-off              +0.074 ns           +0.088 ns
+Standard-cell power, workload     16.34 mW            13.26 mW
+Clock, sequential, combinational  3.12, 3.57, 9.65    2.18, 2.98, 8.09
+Idle against full load            3.63 of 34.93 mW    1.70 of 29.65 mW
+                                  (10.38 %)           (5.75 %)
+Setup at ss, sign-off             +1.666 ns           +0.955 ns
+Hold at ff, sign-off              +0.053 ns           +0.094 ns
 Static drop, block share 1.8 %    1.57 %              1.17 %
-sym_clk insertion at ss, mean     3.10 ns             3.66 ns
-sym_clk skew at ss and ff         0.29 ns, 0.11 ns    0.36 ns, 0.14 ns
-Utilization, routed (sign-off)    47.13 %             46.76 %
-Synthesized cells                 17,441              17,719
-Placed cells                      24,408              21,658
+sym_clk insertion at ss, mean     2.89 ns             3.44 ns
+sym_clk skew at ss, sign-off      0.29 ns             0.39 ns
+Clock slew at typical, sign-off   101 ps              128 ps
+Utilization, routed (sign-off)    47.29 %             46.74 %
+Synthesized cells                 17,523              17,514
+Placed cells                      24,713              21,452
 ================================  ==================  ==================
 
-The chains hold 213, 248, 220, 214, 210, 218 and 204 flops on sym_clk and
+The chains hold 217, 243, 221, 214, 210, 218 and 204 flops on sym_clk and
 109 on hclk, with the spare flops and the island gates' hold flops. The pins
 equal the base's digest, and the feed points of the assumed chip grid are
 the base's 385 on VDD and 395 on VSS.
@@ -2066,7 +2094,7 @@ The low-power revision is the part that a rack of hot-standby modulators
 takes, so it is delivered in both revisions, as the base is. The sixth
 level, ``sifnos_bhp_lp_eco``, is the guard revision of section 16 built as a
 metal-only change on the low-power revision's routed database of release
-1.6, as section 18.5 builds it on the base. Its function is the guard
+1.8, as section 18.5 builds it on the base. Its function is the guard
 revision's, cycle for cycle, with its patched model and testbench, all its
 runs at 12.5 ns and the base's random seeds 2 and 3 as extra runs. Its
 limits are the low-power revision's, so the goal on standard-cell power
@@ -2087,7 +2115,7 @@ Clock tree, placement, pins,    \-                     the low-power
 outline                                                revision's
 Wiring of unchanged nets        \-                     the low-power
                                                        revision's, net by net
-Routed DEF                      release 1.6 digest     own, from the start
+Routed DEF                      release 1.8 digest     own, from the start
                                                        database of that
                                                        digest
 ==============================  =====================  =====================
@@ -2204,12 +2232,12 @@ unchanged final netlist with the synthesized netlist and with the RTL.
 
 The ECO scripts of section 18.5 take the start database and the choices
 below as settings, each with the base guard revision's value as its
-default, so the base guard revision rebuilds to its release 1.6 DEF. The
-low-power layout's synthesis built three of the guard's taps in another
-form, which the queries find: the current-entry choice is an AND without
-an inverter (a spare inverter makes the switch), the underflow event comes
-inverted from an OR (its guard term is an OR), and the running decision
-comes from a NAND.
+default. The queries find the guard's taps in either revision's netlist,
+whose synthesis builds some of them in another form: the decision from the
+FIFO gate's ready term on an OAI cell's B1 or behind a NOR's inverted
+output, the underflow event as the set term of IRQ_STATUS.UNDERFLOW's next
+state, on an a21o or inverted on a nand2, and the serve term as the enable
+of the response error flag.
 
 ================  ==========  ============================================
 Setting           Base        Low-power revision and reason
@@ -2218,34 +2246,27 @@ start database    the base's  the low-power revision's routed database
                   routed one
 island_enables    none        regs on u_register_gate, scheduler on
                               u_decision_gate (section 21.4)
-dwell_last_gate   flop        buffer: the dwell counter lies 400 um from
-                              the scheduler's spares, and gated at the flop
-                              its output slewed 1.03 ns at ss
-hold_term         running     runs: the running decision comes from a
-                              nand4_1 of 5 fF, which a spare 55 um away
-                              took to 12 fF and 0.78 ns of slew at ss. In a
-                              guard the advance is blocked, so runs is the
-                              superframe switch or the running decision,
-                              and the hold is runs, guard_active and no
-                              pending strobe.
-shut_in_spares    none        spare_scheduler_and2b_1_3, whose output the
-                              router could not reach under the held wiring
+dwell_last_gate   buffer      flop: the flop drives its three loads
+                              itself, 110 um from the scheduler's spares
+hold_term         runs        runs. In a guard the advance is blocked, so
+                              runs is the superframe switch or the running
+                              decision, and the hold is runs, guard_active
+                              and no pending strobe.
+shut_in_spares    none        spare_regs_nor2_1_2, whose inputs the router
+                              left shorted under the held wiring
 ================  ==========  ============================================
 
-A net of the start layout that the guard's spares read and whose estimated
-slew then exceeds 0.6 ns keeps its old loads, and the spares read it through
-the free spare buffer nearest to its driver. One net took such a buffer, the
-CTRL write strobe from an and2_1 into the four GUARD multiplexers. The
-spares that the change uses are listed below by island and master, 52 gates
-and nine flops in all, with eight buf_8 for slew. No delay cell or diode was
-needed.
+The spares that the change uses in release 1.8 are listed below by island
+and master, 52 gates and nine flops in all, with seven buf_8 for slew and
+one nor2_1 that copies the gate of the CTRL write strobe. No delay cell or
+diode was needed.
 
 ==========  =====================================================  =====
 Island      Spares                                                 Count
 ==========  =====================================================  =====
-regs        4 a21o_1, 5 buf_8, 4 mux2_1, 1 nor2_1, 2 or4_1,        20
-            4 sym_clk flops
-scheduler   5 a22o_1, 1 and2_1, 3 and2b_1, 3 buf_8, 2 inv_1,       33
+regs        4 a21o_1, 1 and2b_1, 5 buf_8, 4 mux2_1, 1 nor2_1,      21
+            2 or4_1, 4 sym_clk flops
+scheduler   5 a22o_1, 1 and2_1, 3 and2b_1, 2 buf_8, 2 inv_1,       32
             5 mux2_1, 1 o31a_1, 4 or2_1, 1 or3_1, 3 xnor2_1,
             5 sym_clk flops
 root        8 or2_1                                                8
@@ -2254,30 +2275,30 @@ root        8 or2_1                                                8
 21.6 Results
 ------------
 
-The level's figures against the low-power revision's of release 1.6 are
-listed below (run records r30 and r31). Power and drop rest on the SRAMs'
-typical view and are estimates.
+The level's figures against the low-power revision's, both of release 1.8,
+are listed below (release run r34, run record r33). Power and drop rest on
+the SRAMs' typical view and are estimates.
 
 ================================  ==================  ==================
-Figure                            Low-power (r30)     Its guard (r31)
+Figure                            Low-power           Its guard
 ================================  ==================  ==================
-Standard-cell power, workload     13.42 mW            13.44 mW
-Clock, sequential, combinational  2.32, 3.06, 8.05    2.33, 3.06, 8.05
-Guard's spares (61 cells)         \-                  0.009 mW
-Idle against full load            1.82 of 30.00 mW    1.84 of 30.02 mW
-                                  (6.06 %)            (6.12 %)
-Setup at ss, sign-off             +0.946 ns           +0.679 ns
-Hold at ff, sign-off              +0.088 ns           +0.088 ns
+Standard-cell power, workload     13.26 mW            13.28 mW
+Clock, sequential, combinational  2.18, 2.98, 8.09    2.19, 2.99, 8.10
+Idle against full load            1.70 of 29.65 mW    1.72 of 29.67 mW
+                                  (5.75 %)            (5.81 %)
+Setup at ss, sign-off             +0.955 ns           +0.901 ns
+Hold at ff, sign-off              +0.094 ns           +0.094 ns
 Static drop, block share 1.8 %    1.17 %              1.17 %
 Cells added, moved, removed       \-                  0, 0, 0
-Nets changed                      \-                  124 (107 routed
-                                                      anew, 17 extended)
+Nets changed                      \-                  131 (110 routed
+                                                      anew, 21 extended)
 Masks changed                     \-                  mcon, met1, via,
                                                       met2, via2, met3,
                                                       via3, met4
 ================================  ==================  ==================
 
-The worst setup path of the level runs from u_coef2's read data through a
-guard read-back gate into the response register (+0.681 ns at ss), and
-the worst hold path through a guard register is +0.255 ns at ff. The clock
-tree, the chains and the feed points are the low-power revision's.
+The worst setup path through the guard's cells runs from u_coef2's read
+data through a guard read-back gate into the response register (+0.79 ns
+at ss, own guard path report), and the worst hold path through a guard
+register is +0.229 ns at ff. The clock tree, the chains and the feed points
+are the low-power revision's.

@@ -15,7 +15,8 @@ and give hold at ss. The routed and sign-off rows use extracted parasitics and g
 hold at ff_n40C_1v95. The DRC column counts router markers on the routed row
 and the DRC deck's markers on sign-off rows. The idle-power rows
 give their ratio in the record (r07 19.99%, r08 9.80%, r12 10.22%, r21
-7.67%, r24 10.02% base and 8.04% grade, r25 10.90% base and 10.93% guard, r27 10.84% compact, r29 6.06% low-power, r31 6.12% low-power guard).
+7.67%, r24 10.02% base and 8.04% grade, r25 10.90% base and 10.93% guard, r27 10.84% compact, r29 6.06% low-power, r31 6.12% low-power guard, r33 and r34 10.38% base, 10.40% guard,
+7.82% grade, 11.74% compact, 5.75% low-power and 5.81% low-power guard).
 Grade rows are timed at 10 ns. The low-power rows (LP) give the standard-cell
 power in their record.
 Area is standard-cell area with taps, SRAMs excluded.
@@ -89,6 +90,19 @@ r32    a4fae12    release grade     +0.961    0        +0.112    \-        0    
 r32    a4fae12    release compact   +1.599    0        +0.081    \-        0      233,421    `r31-low-power-guard-eco.rst`_
 r32    a4fae12    release LP        +0.946    0        +0.088    \-        0      207,528    `r31-low-power-guard-eco.rst`_
 r32    a4fae12    release LP guard  +0.679    0        +0.088    \-        0      207,528    `r31-low-power-guard-eco.rst`_
+r33    (3d64fff)  LP sign-off       +0.967    0        +0.108    \-        0      207,800    `r33-response-registers.rst`_
+r33    b84c46e    base sign-off     +1.666    0        +0.053    \-        0      231,817    `r33-response-registers.rst`_
+r33    b84c46e    ECO sign-off      +1.592    0        +0.053    \-        0      231,817    `r33-response-registers.rst`_
+r33    b84c46e    grade sign-off    +0.750    0        +0.136    \-        0      309,563    `r33-response-registers.rst`_
+r33    b84c46e    compact s-off     +1.772    0        +0.101    \-        0      223,553    `r33-response-registers.rst`_
+r33    b84c46e    LP sign-off       +0.955    0        +0.094    \-        0      206,552    `r33-response-registers.rst`_
+r33    b84c46e    LP guard s-off    +0.901    0        +0.094    \-        0      206,552    `r33-response-registers.rst`_
+r34    513e93e    release base      +1.666    0        +0.053    \-        0      231,817    `r33-response-registers.rst`_
+r34    513e93e    release ECO       +1.592    0        +0.053    \-        0      231,817    `r33-response-registers.rst`_
+r34    513e93e    release grade     +0.750    0        +0.136    \-        0      309,563    `r33-response-registers.rst`_
+r34    513e93e    release compact   +1.772    0        +0.101    \-        0      223,553    `r33-response-registers.rst`_
+r34    513e93e    release LP        +0.955    0        +0.094    \-        0      206,552    `r33-response-registers.rst`_
+r34    513e93e    release LP guard  +0.901    0        +0.094    \-        0      206,552    `r33-response-registers.rst`_
 =====  =========  ================  ========  =======  ========  ========  =====  =========  ======================================
 
 .. _r01-first-synthesis.rst: r01-first-synthesis.rst
@@ -105,3 +119,4 @@ r32    a4fae12    release LP guard  +0.679    0        +0.088    \-        0    
 .. _r27-compact-derivative.rst: r27-compact-derivative.rst
 .. _r29-low-power-revision.rst: r29-low-power-revision.rst
 .. _r31-low-power-guard-eco.rst: r31-low-power-guard-eco.rst
+.. _r33-response-registers.rst: r33-response-registers.rst

@@ -6,6 +6,7 @@
 import argparse
 import math
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -116,9 +117,22 @@ def compare(mode, corner, signoff, standalone):
     return rows, faults
 
 
+# Ports that the sign-off SDC defines clocks on
+def clock_ports(sdc_path):
+    with open(sdc_path) as handle:
+        text = handle.read()
+    ports = set(re.findall(r"create_clock\b[^\n]*\[get_ports\s+\{?\s*([^\]\}\s]+)", text))
+    if not ports:
+        raise CheckError(f"{sdc_path} defines no clock on a port")
+    return ports
+
+
 # Each port's worst setup and hold slack, held to the same rules as the
-# port tables. Returns the largest differences by direction and credit.
-def compare_ports(mode, corner, signoff, standalone):
+# port tables. A clock port's slack is the worst of every path that its
+# clock launches or captures, the output paths included, so it follows the
+# rule of the outputs. Returns the largest differences by direction and
+# credit.
+def compare_ports(mode, corner, signoff, standalone, clocks):
     faults = []
     extremes = {}
     for crpr, reference in sorted(signoff.items()):
@@ -131,7 +145,7 @@ def compare_ports(mode, corner, signoff, standalone):
                 difference = differ(first, second)
                 key = (direction, crpr)
                 extremes[key] = max(extremes.get(key, 0.0), abs(difference))
-                optimistic_only = crpr == "1" and direction == "output"
+                optimistic_only = crpr == "1" and (direction == "output" or port in clocks)
                 if (difference > TOLERANCE_NS) if optimistic_only else (abs(difference) > TOLERANCE_NS):
                     faults.append(f"{mode} {corner} {port} {check} with credit {'on' if crpr == '1' else 'off'}: "
                                   f"{difference:+.4f} ns")
@@ -185,7 +199,8 @@ def main():
                 (standalone_tables, standalone_ports) = tables[(mode, corner, "standalone")]
                 rows, found = compare(mode, corner, signoff_tables, standalone_tables)
                 faults += found
-                extremes, found = compare_ports(mode, corner, signoff_ports, standalone_ports)
+                clocks = clock_ports(os.path.join(options.constraints, f"{options.sdc_stem}_{mode}.sdc"))
+                extremes, found = compare_ports(mode, corner, signoff_ports, standalone_ports, clocks)
                 faults += found
                 port_lines.append(f"{mode:<6} {corner:<13} " + "  ".join(
                     f"{direction}s credit {'on' if crpr == '1' else 'off'} {value:.4f}"
