@@ -140,8 +140,29 @@ and 23,608 nets compared), and the masks from mcon to met4 change. Both final
 netlists are proved equal to their patched RTL. The DEF digests of all five
 routed layouts and of the base guard's final DEF are those of these
 layouts, and the base's PINS section still matches the digest of release
-1.3. The release run r34 from a clean checkout of commit 513e93e rebuilt
-them to the same digests and gave the same figures.
+1.3.
+
+Release
+-------
+
+The first release run, from a clean checkout of commit 513e93e with an
+empty HOME, rebuilt every layout to its digest and gave SIGNOFF PASS for
+all six levels under the release bars, with the record check within its
+2 % of the figures above. One own check failed, the grade's stand-alone
+constraints:
+
+.. code-block:: text
+
+   FAIL  func ff_n40C_1v95 sym_clk setup with credit on: -0.0719 ns
+
+The slack of the sym_clk port is the worst of every path that the clock
+launches or captures, and on the grade's new layout that is an output
+path, where the stand-alone SDC may lose the credit of the reference pin
+(3.099 ns against 3.170 ns). The check held the clock port to the inputs'
+rule of exact agreement; it now holds ports with a clock to the outputs'
+rule, under which a lower stand-alone figure passes and a higher one still
+fails. The release run r34, from a clean checkout of commit 90cb67b, is
+the release of record.
 
 Not checked
 -----------

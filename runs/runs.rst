@@ -97,12 +97,12 @@ r33    b84c46e    grade sign-off    +0.750    0        +0.136    \-        0    
 r33    b84c46e    compact s-off     +1.772    0        +0.101    \-        0      223,553    `r33-response-registers.rst`_
 r33    b84c46e    LP sign-off       +0.955    0        +0.094    \-        0      206,552    `r33-response-registers.rst`_
 r33    b84c46e    LP guard s-off    +0.901    0        +0.094    \-        0      206,552    `r33-response-registers.rst`_
-r34    513e93e    release base      +1.666    0        +0.053    \-        0      231,817    `r33-response-registers.rst`_
-r34    513e93e    release ECO       +1.592    0        +0.053    \-        0      231,817    `r33-response-registers.rst`_
-r34    513e93e    release grade     +0.750    0        +0.136    \-        0      309,563    `r33-response-registers.rst`_
-r34    513e93e    release compact   +1.772    0        +0.101    \-        0      223,553    `r33-response-registers.rst`_
-r34    513e93e    release LP        +0.955    0        +0.094    \-        0      206,552    `r33-response-registers.rst`_
-r34    513e93e    release LP guard  +0.901    0        +0.094    \-        0      206,552    `r33-response-registers.rst`_
+r34    90cb67b    release base      +1.666    0        +0.053    \-        0      231,817    `r33-response-registers.rst`_
+r34    90cb67b    release ECO       +1.592    0        +0.053    \-        0      231,817    `r33-response-registers.rst`_
+r34    90cb67b    release grade     +0.750    0        +0.136    \-        0      309,563    `r33-response-registers.rst`_
+r34    90cb67b    release compact   +1.772    0        +0.101    \-        0      223,553    `r33-response-registers.rst`_
+r34    90cb67b    release LP        +0.955    0        +0.094    \-        0      206,552    `r33-response-registers.rst`_
+r34    90cb67b    release LP guard  +0.901    0        +0.094    \-        0      206,552    `r33-response-registers.rst`_
 =====  =========  ================  ========  =======  ========  ========  =====  =========  ======================================
 
 .. _r01-first-synthesis.rst: r01-first-synthesis.rst
